@@ -1,0 +1,55 @@
+# ==============================================================================
+# concentrator.toml  Sign-off configuration of the concentrator block
+# ==============================================================================
+
+include = "signoff/concentrator.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/concentrator/results/sky130hd/concentrator/base/1_2_yosys.v"
+odb   = "build/concentrator/results/sky130hd/concentrator/base/6_final.odb"
+gds   = "build/concentrator/results/sky130hd/concentrator/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"
