@@ -30,10 +30,10 @@ changes only after a rising edge of its clock.
 =================  =====  =========  ========  ===========================================
 Port               Dir    Width      Clock     Function
 =================  =====  =========  ========  ===========================================
-clk_core           in     1          ---       core clock, 75 MHz
-clk_bc             in     1          ---       bunch clock, 40.08 MHz
-clk_tx             in     1          ---       serializer clock, 80.16 MHz, twice clk_bc
-clk_cfg            in     1          ---       slow-control clock, 10 MHz
+clk_core           in     1          none      core clock, 75 MHz
+clk_bc             in     1          none      bunch clock, 40.08 MHz
+clk_tx             in     1          none      serializer clock, 80.16 MHz, twice clk_bc
+clk_cfg            in     1          none      slow-control clock, 10 MHz
 rst_core_n         in     1          async     clk_core domain reset, active low
 rst_bc_n           in     1          async     clk_bc domain reset, active low
 rst_tx_n           in     1          async     clk_tx domain reset, active low
@@ -52,10 +52,10 @@ reg_wdata          in     32         clk_cfg   write data
 reg_ack            out    1          clk_cfg   register acknowledge
 reg_rdata          out    32         clk_cfg   read data
 busy               out    1          clk_bc    asks the trigger system to hold accepts
-scan_en            in     1          ---       scan shift enable, 0 in functional mode
-test_mode          in     1          ---       holds every reset inactive, 0 in functional mode
-scan_in            in     8          ---       scan chain inputs
-scan_out           out    8          ---       scan chain outputs, 0 in functional mode
+scan_en            in     1          none      scan shift enable, 0 in functional mode
+test_mode          in     1          none      holds every reset inactive, 0 in functional mode
+scan_in            in     8          none      scan chain inputs
+scan_out           out    8          none      scan chain outputs, 0 in functional mode
 =================  =====  =========  ========  ===========================================
 
 2.2 Clocks
@@ -88,25 +88,27 @@ Bits   Hit word         End-of-event word
 
 The time is a 21-bit count that wraps. Time a precedes time b when
 (b - a) mod 2^21 is below 2^20. The hits of one event on all ports, after the
-port offsets are added, must lie within 2^20 counts of each other, otherwise
-their order in the packet is undefined.
+port offsets are added, must lie less than 2^20 counts apart, otherwise their
+order in the packet is undefined.
 
 3.2 Capture and drops
 ---------------------
 
-Each port has a 16-entry crossing buffer into clk_core followed by a
+Each port has a crossing buffer of 16 entries into clk_core followed by a
 256-word input buffer. A hit word that finds the crossing buffer full, or
 arrives while the hit path is held in reset by rst_core_n, is dropped and
-counted in DROP_COUNTk. An end-of-event word is never dropped for a full
+counted in DROP_COUNTk. An end-of-event word is not dropped for a full
 crossing buffer. It is held and written as soon as an entry is free, and hits
-that arrive meanwhile are dropped. If a second end-of-event word arrives
-while one is held, the held word is replaced, so that port contributes no
-data to the event of the replaced word.
+that arrive meanwhile are dropped. A further end-of-event word that arrives
+while one is held is dropped, so the port stores nothing for that event and
+closes its record as missing (section 5.1).
 
 A hit that finds fewer than two free words in its input buffer is dropped and
 counted in OVERFLOW_COUNT. An end-of-event word is stored whenever one word is
-free. Any drop of a hit sets the lost-hits flag in the trailer of the event
-that the port's next end-of-event word closes.
+free. The lost-hits flag of a port's end-of-event word is set when a hit of
+that port was dropped after the previous end-of-event word arrived, whether
+that word was stored or dropped. It appears in the trailer of the packet that
+the stored event joins.
 
 4 Link words
 ============
@@ -131,7 +133,9 @@ other    none              the word is ignored
 
 Other bits of a command word are ignored. A burst word whose address would
 pass register 31 is taken from the link and discarded, and nothing is
-written for it. A write to a read-only or reserved address is ignored.
+written for it. A write to a read-only or reserved address is ignored. A
+command whose data words are cut off by rst_bc_n is abandoned, and the link
+words after release are decoded as commands.
 
 4.2 Trigger accepts
 -------------------
@@ -140,9 +144,14 @@ Each trigger accept is stored as a trigger record in a 16-entry trigger
 buffer. The record holds the event ID and bunch ID for the packet header. An
 accept that finds the buffer full, or arrives while the hit path is held in
 reset by rst_core_n, is lost. It is counted in TRIGGER_LOST and sets the
-trigger-lost flag in the trailer of the next record that is stored. Event IDs
-are expected to increase by one from accept to accept. The event tag of a
-record is bits 7 to 0 of its event ID.
+trigger-lost flag in the trailer of the next record that is stored. Records
+and TDC data that are inside the hit path when its reset is asserted are
+discarded without being counted. This includes accepts and TDC words of the
+first 3 clk_bc cycles after rst_core_n falls, which the clk_bc side takes
+before it sees the reset. Event IDs are expected to increase by one from
+accept to accept, also across resets of the block. The event tag of a record
+is bits 7 to 0 of its event ID. Up to four records are taken out of the
+trigger buffer for event building, so up to 20 accepts can be waiting.
 
 5 Event building
 ================
@@ -153,7 +162,7 @@ record is bits 7 to 0 of its event ID.
 Events are built in the order of the trigger records. For each record every
 enabled port supplies the hits that precede its end-of-event word with that
 record's tag. Tags are compared in modulo 256. A port's stored event with tag
-t is older than record tag r when (r - t) mod 256 lies in 1 to 127, and newer
+t is older than record tag r when (r - t) mod 256 lies in 1 to 128, and newer
 when (t - r) mod 256 lies in 1 to 127. For each record, each enabled port
 acts as given below on the oldest event stored in its input buffer.
 
@@ -171,18 +180,22 @@ port disabled                          contributes no data and no flag. Its stor
 
 A port's event is stored once its end-of-event word is in the input buffer,
 so the decision for a port is always made on a whole event. A record for
-which no port has data is sent as an empty packet (hit count 0) with the
-missing-port flag. No event is built while the trigger buffer is empty.
+which every enabled port closes as missing or by timeout is sent as an empty
+packet (hit count 0) with the missing-port flag. With every port disabled,
+each record is sent as an empty packet with no flag. No event is built while
+no record is waiting.
 
 5.2 Timeout
 -----------
 
 Each port has its own timeout counter. It counts clk_core cycles while the
-port is enabled, has no complete event stored, some other port has already
-started merging the same record, and the event buffer is not stalling the
-merge. The counter restarts at 0 for each record. When it reaches
-EVENT_TIMEOUT the port closes the event with the missing-port flag and
-TIMEOUT_COUNT is incremented. The port's late data for that event is then
+port is enabled, has no complete event stored, some other enabled port has
+already decided on the same record (merged its data or closed it as
+missing), and the event buffer is not stalling the merge. The counter
+restarts at 0 for each record. When it reaches EVENT_TIMEOUT the port closes
+the event with the missing-port flag and TIMEOUT_COUNT (not MISSING_COUNT) is
+incremented. A record on which no enabled port has decided waits without a
+timeout. The port's late data for that event is then
 older than the next record and is discarded as unmatched. EVENT_TIMEOUT
 equal to 0 disables the timeout.
 
@@ -202,7 +215,8 @@ started when the set reaches the clk_core domain. STATUS bit 1 is high while
 written values wait to be sent to clk_core. Once it reads 0 after a write,
 every record whose trigger accept arrives later uses the new values, and a
 record that arrived earlier uses either the old or the new set. EVENT_TIMEOUT
-and BUFFER_THRESHOLD take effect when they reach clk_core.
+and BUFFER_THRESHOLD take effect as soon as they reach clk_core, even while
+an earlier set of enables and offsets is still waiting for its record.
 
 5.5 Event size
 --------------
@@ -245,20 +259,24 @@ bytes of the ASCII string 123456789 this gives 0x29B1.
 6.3 Rate
 --------
 
-A packet with n hits takes n + 2 clk_core cycles to build, so a 64-hit event
-leaves in 66 cycles when hits are waiting in the input buffers. The output
-stream runs at clk_tx, which is faster than clk_core, so packets follow each
-other with no gap other than that of the output crossing.
+A packet with n hits, n = 0 included, takes n + 2 clk_core cycles to build,
+so a 64-hit event leaves in 66 cycles when hits are waiting in the input
+buffers. The output stream runs at clk_tx, which is faster than clk_core, so
+packets follow each other with no gap other than that of the output crossing.
+An orbit word takes one clk_tx cycle of the stream and can delay the words
+after it by that cycle.
 
 6.4 tx_suspend
 --------------
 
-tx_suspend is sampled on every rising edge of clk_tx. When it is sampled high
-at edge n, the words driven after edges n + 1 and n + 2 can still be valid,
-and tx_valid is low after edge n + 3 and every later edge until tx_suspend is
-sampled low again. When it is sampled low at edge m, the first word can be
-driven after edge m + 3. No word is lost or repeated. The orbit word obeys
-tx_suspend like any other word.
+tx_suspend is sampled on every rising edge of clk_tx. A word is driven with
+tx_valid high after edge e only if tx_suspend was sampled low at edge e - 3.
+So when tx_suspend is sampled high at edge n, the words driven after edges
+n + 1 and n + 2 can still be valid, and tx_valid is low after edge n + 3 and
+every later edge until tx_suspend is sampled low again. When it is sampled
+low at edge m with words waiting, words are driven from edge m + 3 on. No
+word is lost or repeated. The orbit word obeys tx_suspend like any other
+word.
 
 6.5 Orbit word
 --------------
@@ -267,6 +285,9 @@ The bunch counter counts clk_bc cycles from 0 to ORBIT_LENGTH and then
 restarts at 0, and the orbit number counts these restarts. On each restart an
 orbit word carrying the new orbit number is sent once. If an orbit word is
 still waiting when the next restart comes, it is replaced by the newer one.
+After rst_bc_n the first orbit word carries orbit number 1 and is sent
+ORBIT_LENGTH + 1 clk_bc cycles after release. An orbit word that is waiting
+when rst_bc_n is asserted can still leave.
 
 7 Registers
 ===========
@@ -276,7 +297,8 @@ still waiting when the next restart comes, it is replaced by the newer one.
 
 The 32 registers are 32 bits wide. Read-write registers store only the bits
 listed, and every other bit reads 0. Counters are 16 bits, saturate at
-0xFFFF and are cleared only by reset. The map is given below.
+0xFFFF and are cleared only by reset (section 9.1 says which reset clears
+which). The map is given below.
 
 =======  ==================  ======  ==========  ===========================================
 Address  Name                Access  Reset       Bits
@@ -284,7 +306,7 @@ Address  Name                Access  Reset       Bits
 0x00     PORT_ENABLE         RW      0x000000FF  7:0 port k enabled
 0x01     EVENT_TIMEOUT       RW      0x00000400  15:0 timeout in clk_core cycles, 0 disables
 0x02     BUFFER_THRESHOLD    RW      0x000000A0  8:0 input-buffer words for busy
-0x03     TRIGGER_THRESHOLD   RW      0x0000000C  4:0 trigger-buffer entries for busy
+0x03     TRIGGER_THRESHOLD   RW      0x0000000B  4:0 trigger-buffer entries for busy
 0x04     ORBIT_LENGTH        RW      0x00000DEB  11:0 last bunch number of an orbit
 0x05     SCRATCH             RW      0x00000000  31:0 no function
 0x06     reserved            RO      0x00000000
@@ -297,14 +319,15 @@ Address  Name                Access  Reset       Bits
 0x1B     UNMATCHED_COUNT     RO      0x00000000  15:0 port events discarded without a record
 0x1C     TRUNCATED_COUNT     RO      0x00000000  15:0 events over 512 hits
 0x1D     OVERFLOW_COUNT      RO      0x00000000  15:0 hits dropped at full input buffers
-0x1E     STATUS              RO      ---         0 busy, 1 configuration transfer waiting
+0x1E     STATUS              RO      none        0 busy, 1 configuration transfer waiting
 0x1F     IDENT               RO      0x544F4643  31:0 block identifier
 =======  ==================  ======  ==========  ===========================================
 
 MISSING_COUNT to OVERFLOW_COUNT are counted in clk_core and copied to the
-registers continuously. A read returns a copy that is at most 2 us old. After
-any reset of the clk_bc or clk_core side STATUS reads 0x3 until the first
-configuration transfer is taken.
+registers continuously. A read returns a copy that is at most 2 us old. These
+five counters are cleared by rst_core_n as well as rst_bc_n. After any reset
+of the clk_bc or clk_core side STATUS reads 0x3 until the first configuration
+transfer is taken.
 
 7.2 Register port handshake
 ---------------------------
@@ -314,10 +337,10 @@ access are listed below.
 
 1. The host sets reg_addr, reg_write and reg_wdata and raises reg_req. These
    inputs stay stable while reg_req is high.
-2. The block makes the access and raises reg_ack after 3 to 8 clk_cfg cycles,
-   or up to 33 clk_bc cycles later when link writes hold the register write
-   path. For a read, reg_rdata is valid while reg_ack is high. A write leaves
-   reg_rdata unchanged.
+2. The block makes the access and raises reg_ack at most 8 clk_cfg cycles
+   after the edge that samples reg_req high, or up to 33 clk_bc cycles later
+   when link writes hold the register write path. For a read, reg_rdata is
+   valid while reg_ack is high. A write leaves reg_rdata unchanged.
 3. The host lowers reg_req after it sees reg_ack high.
 4. The block lowers reg_ack after 3 to 6 clk_cfg cycles. The host waits for
    reg_ack low before the next request.
@@ -333,7 +356,7 @@ meet on one register or on the write path are given below.
 =================================================  ==============================================
 Case                                               Outcome
 =================================================  ==============================================
-link write and port write in the same cycle         link write is applied, port write in the next
+link write and port write in the same cycle        link write is applied, port write in the next
                                                    cycle without a link write, so the port value
                                                    stands
 port write during a link burst                     applied in the first cycle after the burst's
@@ -347,6 +370,13 @@ event over 512 hits                                first 512 hits kept, truncate
 link write command followed by a trigger accept    the accept word is taken as the write's data
 =================================================  ==============================================
 
+A port request reaches clk_bc two to three clk_bc cycles after the edge that
+samples it, so the host cannot choose the cycle. Seen from the ports, a port
+write takes effect at some point between reg_req rising and reg_ack rising.
+A link write to the same register that is applied before reg_req rises is
+overwritten by the port write, one applied after reg_ack rises overwrites it,
+and for one in between the order is free and either value can stand.
+
 8 Busy
 ======
 
@@ -356,17 +386,23 @@ holds:
 - rst_bc_n is asserted (busy resets to 1),
 - the hit path is in reset, or the configuration transfer that follows its
   reset has not been taken,
-- the word count of any input buffer is BUFFER_THRESHOLD or more,
+- the word count of any input buffer is BUFFER_THRESHOLD or more while a
+  trigger record is waiting to be built,
 - the trigger buffer holds TRIGGER_THRESHOLD entries or more.
 
-busy follows the trigger buffer within 3 clk_bc cycles of the accept word and
-the input buffers within 3 clk_core and 4 clk_bc cycles. The default
-thresholds assume that the trigger system stops accepts within 2 clk_bc
-cycles of busy. The trigger threshold of 12 leaves 4 entries for the 2-cycle
-reaction and the 2 cycles of the busy path. The buffer threshold of 160 leaves
-96 words per port for the 16 words of the crossing buffer, 6 words that
-arrive over the busy path and the reaction, and 74 words of events already
-accepted.
+The input-buffer term counts only while a record waits, because stored data
+without any record (left over from before a reset, or of a lost accept) is
+discarded only when the next record arrives. busy rises within 2 clk_bc
+cycles of the accept word that reaches the trigger threshold, and within
+3 clk_core and 4 clk_bc cycles of an input buffer reaching its threshold.
+
+The default thresholds assume that the trigger system stops accepts within
+2 clk_bc cycles of busy. The trigger threshold of 11 leaves 5 entries, for
+the 2 cycles of the busy path, the 2 cycles of reaction and one spare. The
+buffer threshold of 160 leaves 96 words per port. The crossing buffer holds
+16 of them and the capture registers 3. The busy path and the reaction last
+at most 3 x 13.333 + 6 x 24.95 = 190 ns, or 8 words at one word per clk_bc
+cycle. That leaves 69 words for events already accepted.
 
 9 Resets
 ========
@@ -384,30 +420,37 @@ reset alone is given below.
 Reset       Cleared                                   Kept                             Seen at the ports while asserted
 ==========  ========================================  ===============================  ==========================================
 rst_bc_n    command decoder, registers (to reset      transmitter                      busy high, link and TDC words ignored,
-            values), bunch counter, register port                                      reg_ack low, tx_valid low once the output
-            handshake, hit path, output buffer                                         buffer is cleared, no orbit word
-rst_core_n  hit path, configuration copy in           registers, bunch counter,        busy high, TDC words dropped and counted,
-            clk_core, output buffer                   transmitter, register port       trigger accepts lost and counted, tx_valid
-                                                                                       low once the output buffer is cleared
-rst_tx_n    transmitter, output buffer                the rest. The packet in          tx_valid low, tx_data 0
-                                                      progress is discarded and
-                                                      the next packet is sent whole
+            values), counters, bunch counter,                                          reg_ack low, tx_valid low once the output
+            register port handshake, hit path,                                         buffer is cleared
+            output buffer
+rst_core_n  hit path, configuration copy in           registers, DROP_COUNTk,          busy high, TDC words dropped and counted,
+            clk_core, output buffer, counters         TRIGGER_LOST, bunch counter,     trigger accepts lost and counted, tx_valid
+            0x19 to 0x1D                              transmitter, register port       low once the output buffer is cleared
+rst_tx_n    transmitter, output buffer                the rest. Packets with a word    tx_valid low, tx_data 0
+                                                      in the output buffer or the
+                                                      framer are discarded
 rst_cfg_n   register port handshake                   registers                        reg_ack low, a request waits
 ==========  ========================================  ===============================  ==========================================
 
 The hit path contains the TDC capture, the crossing and input buffers, the
-trigger buffer, the merge, the event buffer and the framer. Words that are in
-the output pipeline of the transmitter when the output buffer is cleared can
-still leave (at most two), but no word from before the reset leaves after
-them. A register request that is in progress when rst_bc_n or rst_cfg_n is
-asserted is made again after release if reg_req is still high.
+trigger buffer, the merge, the event buffer and the framer. A domain that
+takes another domain's reset sees it asserted within 3 rising edges of its
+own clock, so the port behaviour of the table starts that much after the
+pin falls. Words that are in the output pipeline of the transmitter when the
+output buffer is cleared can still leave (at most two), but no word from
+before the reset leaves after them. Under rst_tx_n the packet at the output
+can end without its trailer. A register request that is in progress when
+rst_bc_n or rst_cfg_n is asserted is made again after release if reg_req is
+still high.
 
 9.2 After release
 -----------------
 
 A domain leaves reset within 3 rising edges of its clock after its own reset
 pin rises, and within 4 after any other reset pin that it takes rises. A word
-or request that arrives before then is treated as during reset. After the hit
+or request that arrives before then is treated as during reset, so a word in
+the first cycle after release is always treated so, and one in the fifth
+cycle or later is always taken. After the hit
 path leaves reset the first packet is that of the first trigger accept
 taken after the reset. TDC data of earlier events is discarded as unmatched.
 After every reset of either the clk_bc or the clk_core side, the register

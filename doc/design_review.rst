@@ -1,0 +1,327 @@
+.. ============================================================================
+.. design_review.rst  Review findings, fixes and covering tests
+.. ============================================================================
+
+======================
+Design review record
+======================
+
+1 Review of the plan
+====================
+
+The plan was reviewed against the project's requirements before design work
+began, and each finding was shown with a failing case. The findings, the fix
+now in the design or the reason for none, and the test or run that covers
+each finding are listed below. Bench runs are named by their +test argument
+(workload, registers, resets, reset_lengths, suspend, overflow, ports). Flow
+runs are named by the stage they reach (placement, global route, sign-off).
+Sections cited are those of the Concentrator design specification unless the
+interface specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Leaf queues of two entries are too shallow for the SRAM read loop. A
+       word read at E0 reaches the queue at E3 and dout1 cannot be held, so a
+       port gives at most two words in three to five cycles. A 64-hit event
+       with all hits on port 0 takes 96 to 128 cycles, and runs of eight hits
+       from one port give 104 cycles per event.
+     - high
+     - Eight-entry hit_queue after each time_offset, with reads started
+       against eight credits that cover the SRAM, wrapper and offset stages
+       (section 3.1).
+     - workload, FIGURE event_cycles
+   * - R2
+     - A throughput figure rounded to whole cycles passes a design that loses
+       up to half a cycle per event. Uniform hits with the first queues lose
+       0.2 to 0.4 cycles.
+     - medium
+     - The figure is given with two decimals over 64 events of mixed hit
+       patterns. The goal allows only the resolution of the measurement, two
+       clk_tx periods over 64 events, and is at most 66.03 (section 3.4).
+     - workload, and the goal bench_event_cycles in sign-off
+   * - R3
+     - busy does not see the trigger buffer. With small events and tx_suspend
+       high for 20 us, or 64-hit events every 624 ns, the 16-entry trigger
+       buffer fills while the input buffers are far below threshold. The next
+       accept is lost and the later headers carry the wrong IDs.
+     - high
+     - busy also rises when the trigger buffer holds TRIGGER_THRESHOLD
+       entries. A lost accept is counted in TRIGGER_LOST and flagged in the
+       next trailer (interface specification, sections 4.2 and 8).
+     - suspend, with empty and small events under a long tx_suspend, and
+       overflow, which fills the trigger buffer
+   * - R4
+     - The shadowed values are not held during a link burst. Eight offsets
+       written on consecutive clk_bc cycles change them three or four times
+       within one 115 ns handshake, so an offset can load torn (0x0FFFFF to
+       0x100000 as 0x1FFFFF) or the last writes do not reach clk_core.
+     - medium
+     - config_shadow loads held_snapshot when a transfer starts, and a write
+       during a transfer starts the next one (section 6).
+     - registers, with a burst of all offsets across the 2^20 boundary and
+       events whose order depends on the final offsets
+   * - R5
+     - Two writers on one register have no defined outcome. A link burst
+       writes registers 4 to 11 while a port write to register 6 arrives in
+       the third burst cycle.
+     - low
+     - One write path. The link write takes its cycle and the port write
+       follows in the next free cycle, so its value stands. A read returns
+       the value after that cycle's write (interface specification, section
+       7.3).
+     - registers, with the port access at each cycle offset within a burst
+   * - R6
+     - rst_bc_n resets only the write side of the output FIFO. With both
+       pointers at 13, the read side sees 19 words and sends stale entries
+       with tx_valid high.
+     - high
+     - Each side of a crossing takes all pins that reset either side. Both
+       sides of the output FIFO take rst_bc_n, rst_core_n and rst_tx_n
+       (section 7.1).
+     - resets, with rst_bc_n alone and rst_core_n alone while words wait
+       under tx_suspend
+   * - R7
+     - Events line up only by counting end-of-event words. After rst_core_n
+       in mid-event, an end-of-event word dropped at a full FIFO, or a port
+       enabled in mid-event, one port stays an event behind and each later
+       packet mixes two events under a correct length and CRC. A silent
+       enabled port hangs the root.
+     - high
+     - An event tag in each end-of-event word, pairing of stored events with
+       trigger records by tag at each leaf, a timeout for each port, and
+       enables and offsets applied by configuration epochs (section 2). The
+       tag check at the merge nodes of the plan is replaced by this alignment
+       (S4).
+     - resets, overflow and ports
+   * - R8
+     - rst_core_n alone returns the clk_core copies to their reset values
+       while the registers keep theirs. Offsets are lost, and a port disabled
+       for a dead TDC comes back enabled.
+     - medium
+     - transfer_pending resets to 1, so a transfer of the current values
+       follows each reset of either side, and busy stays high until it is
+       taken (section 7.3).
+     - resets, with rst_core_n alone, non-default offsets, a disabled port
+       and a link write during the reset
+   * - R9
+     - Case analysis does not separate the modes. sdfxtp and sdfrtp check
+       setup and hold on D and SCD with no condition on SCE. In func the
+       hops from a lockup latch to the SCD of another domain are unbounded
+       crossings, and in shift the functional crossings draw hold repair.
+     - medium
+     - In func, chain hops between domains are bounded like crossings. In
+       shift, the functional crossings keep their exceptions by pin, with
+       the reason that SCE selects SCD (section 8.2).
+     - sign-off timing in both modes, and the hold-repair split by cause
+   * - R10
+     - Clock insertion exceeds 3.5 ns at ss. With a trunk to the centroid of
+       the sinks, the path from the pin to the gated framer near
+       (2960, 1410) costs 2.39 + 0.45 + 0.83 = 3.67 ns, and clk_bc to the
+       lower-east registers about 3.9 ns.
+     - high
+     - Branched met4 trunks from the pins, each clocked sink within 4.1 mm
+       of its pin, banks, framer and transmitter in the south-east, the
+       north-east corner free of clocked cells, and a trunk-delay check
+       before routing (sections 5.4 and 9.4).
+     - placement with the trunk-delay check, and sign-off with the insertion
+       and skew check at each corner
+   * - R11
+     - The specification's limit of 66,000 cells gives a size bar of 99,000
+       logic cells, three times the planned 33,000.
+     - high
+     - None. The limit is a ceiling at twice the planned size, because
+       synthesis settings alone move the count by about half. The planned
+       size stays 33,000 cells and the measured count is reported against it
+       (section 1.3).
+     - first synthesis count in the run table
+   * - R12
+     - Choosing PORT_FIFO_DEPTH by cell count always picks 32, which adds
+       4,096 clk_bc flops and raises the utilization of the trial core to
+       about 47%.
+     - medium
+     - Partly taken. The depth is 16, as the interface specification
+       states, and stays one of the three values the requirements accept.
+       The count compared is logic_cells. The outline is derived again at
+       RTL freeze, which keeps utilization at 45%. The port FIFO stores
+       bursts and is not padding.
+     - first synthesis count, and the utilization check at RTL freeze
+   * - R13
+     - SRAM pins lie on all four faces (read address on the east face and the
+       east ends of the north and south faces, write controls on the west
+       face). Flush placement buries pins, and the write ports of the banks
+       faced away from the channel.
+     - medium
+     - No macro flush with the core edge, 14 um plus a routing channel on
+       each face, faces and orientations taken from the LEF, and the banks
+       side by side in the south-east in MX (section 9.2).
+     - placement, global route with no overflow, and the floorplan check in
+       CI
+   * - R14
+     - report_design_area counts decap, so its utilization rises with the
+       decap while the utilisation_pct of sign-off leaves it out.
+     - low
+     - Utilization is defined with fill and decap left out (section 9.1).
+     - utilization check
+
+2 Second review
+===============
+
+A second review worked cases through the event timeout, the offsets, the
+resets and the restart after reset. Its cases and the fixes now in the
+design are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+   * - S1
+     - The event timeout did not start when a TDC was dead, because the
+       merge waited on an empty queue while no port had closed the event.
+       It also closed healthy ports during tx_suspend.
+     - high
+     - A timer for each port, which counts only while that port has no
+       complete event stored, another port has started the same record and
+       the event buffer is not stalling the merge (section 2.3).
+     - ports, with a dead port, and suspend, with the timeout running
+   * - S2
+     - An offset change could land inside an event, because the hit queue
+       already held offset words of the next event. The hits then left
+       unsorted with no flag.
+     - medium
+     - Configuration epochs. A new set applies from the first record that no
+       port has begun, each leaf takes it just before it begins that record,
+       and the offset travels with each read (section 2.4).
+     - registers and ports, with offsets and enables changed under traffic
+   * - S3
+     - Asynchronous assertion of another domain's reset could corrupt logic
+       that keeps running. The cases are the framer under rst_tx_n, the
+       clk_bc side of the register handshake under rst_cfg_n, and the output
+       FIFO read side under rst_bc_n or rst_core_n while the transmitter
+       runs on.
+     - high
+     - In each domain that keeps running, foreign resets are asserted and
+       released through two registers of that domain's clock. The framer
+       abandons the packet when output_ready falls (sections 7.1 and 7.2).
+     - resets and reset_lengths, with each reset in each cycle of a
+       crossing transfer
+   * - S4
+     - One end-of-event word lost at a full FIFO put the hits of the seven
+       healthy ports under the wrong event.
+     - high
+     - End-of-event words are not dropped at capture but held and written
+       when space frees, and each port aligns itself against the tag of the
+       trigger record at its leaf, so only that port is affected (section
+       2.1).
+     - overflow
+   * - S5
+     - The restart after a reset discarded a complete event and could leave
+       ports an event apart.
+     - high
+     - A port's event is decided only once it is completely stored, and it is
+       paired by tag with the records accepted since the reset. A complete
+       event after the reset is kept, and partial ones are discarded as
+       unmatched (section 7.3).
+     - resets and reset_lengths, with each reset in mid-event
+   * - S6
+     - Hits that arrived after a timeout were merged into the next event.
+     - high
+     - Events are stored whole, and their tag is known before any hit is
+       read. The late event is older than the next record and is discarded
+       as unmatched (section 2.1).
+     - ports, with a port slower than EVENT_TIMEOUT
+
+3 Open cases of the changed architecture
+========================================
+
+The leaf alignment, the event_sequencer and the configuration epochs change
+the architecture, and they need the same review. The cases below are open.
+Each must be worked through and then fixed, or given the reason for no fix,
+and covered by a test that is still to be named. The severities are first
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 24 18
+
+   * - ID
+     - Case to be worked
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - A stored event whose tag lies 128 from the record's tag is neither
+       older nor newer by the rule of the interface specification (section
+       5.1), so the leaf has no outcome for it. A port reaches this when it
+       falls 128 events behind, for example a TDC that stalls and then
+       releases old events.
+     - low
+     - open
+     - to be named
+   * - T2
+     - Stored events without a record can hold busy high with no way out. If
+       rst_core_n is released early in a 255-hit event of one port, more than
+       160 words of that event are stored, above the default
+       BUFFER_THRESHOLD. busy stays high, the trigger system holds its
+       accepts, and no record arrives that would discard the event.
+     - high
+     - open
+     - to be named
+   * - T3
+     - With EVENT_TIMEOUT at 0 the leaf of a dead port waits on its record
+       indefinitely. A write of PORT_ENABLE that disables the port cannot
+       take effect, because the new set applies from the first record that
+       no leaf has begun and that leaf begins no further record. Only a
+       reset recovers.
+     - medium
+     - open
+     - to be named
+   * - T4
+     - Up to 20 records can wait for a port (four in the record table and 16
+       in the trigger buffer), but its event list holds 16 events. Under a
+       long tx_suspend with small events, more than 16 events of accepted
+       triggers can be stored at one port. The writer then stalls on an
+       end-of-event word, and once the port FIFO fills, hits of accepted
+       events are dropped at capture.
+     - medium
+     - open
+     - to be named
+   * - T5
+     - The timer of a port can reach EVENT_TIMEOUT in the cycle in which the
+       end-of-event word of that port is stored. The leaf must close the
+       record once, with its data or as timed out, and count one outcome. If
+       it does both, the stored hits follow the injected end-of-event word
+       and land in the next packet.
+     - medium
+     - open
+     - to be named
+   * - T6
+     - A new set can arrive (cfg_update) in the cycle in which a leaf begins
+       the record that looked unbegun. If the apply record is chosen from the
+       state before that cycle, that leaf builds the record with the old set
+       and the others with the new one, against the rule that a packet uses
+       one set for all ports (interface specification, section 5.4).
+     - medium
+     - open
+     - to be named
+   * - T7
+     - A record for which no port ever stores an event waits until a later
+       event reaches some port, because no timer starts before a port has
+       begun the record. With all TDCs silent the trigger buffer fills and
+       busy holds the accepts, and the empty packet that the interface
+       specification gives for such a record (section 5.1) is not sent.
+     - low
+     - open
+     - to be named

@@ -1,0 +1,810 @@
+.. ============================================================================
+.. spec.rst  Architecture, clocking, floorplan and power of the block
+.. ============================================================================
+
+=====================================
+Concentrator design specification
+=====================================
+
+1 Design
+========
+
+The concentrator collects hit words from the eight TDC macros of the
+front-end readout chip, sorts the hits of each triggered event by time and
+sends the event to the serializer as one packet. It is a single flat block in
+sky130hd with ten SRAM macros, built with OpenROAD-flow-scripts and the
+project's Tcl hooks. The RTL top module, the flow design and the sign-off
+configuration are all named concentrator. Ports, words, registers and reset
+behaviour are given in the Concentrator interface specification, which this
+document cites by section and does not repeat.
+
+The block is not partitioned. At the planned size one flat run is expected
+to take about two hours on eight threads, and a flat block needs no boundary
+budgets, no abstract clock latency and no split of the IR-drop limit.
+
+1.1 Data flow
+-------------
+
+Each TDC word is registered at the north edge in clk_bc by its port_capture,
+crosses into clk_core through the port FIFO and is written into the port's
+256x32 input buffer. The input buffer keeps a list of the complete events it
+holds and reads them out in the order of the trigger records that the
+event_sequencer presents. A word read from the buffer passes a time_offset
+stage, which adds the port offset, and waits in the port's hit_queue. Seven
+merge nodes in three levels merge the eight streams by hit time, and the
+event_buffer writes the sorted event into one of two 512x32 banks. The framer
+reads the other bank and sends the header, the hits and the trailer through
+the output FIFO into clk_tx, where the transmitter drives tx_data on the east
+edge.
+
+Link words enter on the east edge in clk_bc. The command_receiver decodes
+them into register writes, register bursts and trigger accepts. Each accept
+becomes a trigger record, which crosses into clk_core through the trigger FIFO
+and gives the event_sequencer the order of events and the IDs for the header.
+The 32 registers of config_registers have one write path in clk_bc, used by
+the link and by the register_port, which brings requests over from clk_cfg.
+The values used in clk_core reach that domain through config_shadow. The
+bunch_counter counts the orbit in clk_bc for the orbit word, and the
+busy_monitor drives busy from the input-buffer levels and the trigger FIFO
+level.
+
+1.2 Units
+---------
+
+Each unit below is one module. The merge clock is the gated clock of the
+merge unit (section 5.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 8 56
+
+   * - Unit (module)
+     - Clock
+     - Instances
+     - Function
+   * - port_capture
+     - clk_bc
+     - 8
+     - Registers tdc_data and tdc_valid at the pins and writes the port FIFO.
+       Drops and counts hits that find the FIFO full or the hit path in
+       reset, and holds an end-of-event word until the FIFO has room.
+   * - crossing_fifo
+     - two
+     - 10
+     - Gray-pointer FIFO with the depth as a parameter. Eight port FIFOs
+       (32 bits, PORT_FIFO_DEPTH entries), the trigger FIFO (29 bits, 16
+       entries) and the output FIFO (32 bits, 16 entries).
+   * - input_buffer
+     - clk_core, gated
+     - 8
+     - Writes its SRAM and its event list, pairs stored events with trigger
+       records, reads against credits and times out a silent port.
+   * - event_sequencer
+     - clk_core
+     - 1
+     - Reads trigger records into a four-entry record table, gives each leaf
+       its current record, keeps the started flags, the configuration epochs
+       and the missing, timeout, unmatched and overflow counters.
+   * - time_offset
+     - merge clock
+     - 8
+     - Adds the port offset modulo 2^21 and inserts the port number, one
+       register stage.
+   * - hit_queue
+     - merge clock
+     - 8
+     - Eight-entry queue, the storage behind the read credits.
+   * - merge_node
+     - merge clock
+     - 7
+     - Two-input merge by hit time with a two-entry queue on each input and
+       a registered output. Three levels of 4, 2 and 1 nodes.
+   * - event_buffer
+     - clk_core
+     - 1
+     - Writes the two banks in turn, counts hits, truncates at 512 hits and
+       retires each record.
+   * - framer
+     - clk_core, gated
+     - 1
+     - Header, hits and trailer with hit count and CRC-16, one word per
+       cycle.
+   * - transmitter
+     - clk_tx
+     - 1
+     - Reads the output FIFO, obeys tx_suspend and inserts the orbit word.
+   * - command_receiver
+     - clk_bc
+     - 1
+     - Decodes link words into register writes, bursts and trigger records.
+   * - config_registers
+     - clk_bc
+     - 1
+     - 32 registers of 32 bits with one write path.
+   * - register_port
+     - clk_cfg, clk_bc
+     - 1
+     - Four-phase request and acknowledge handshake into clk_bc.
+   * - config_shadow
+     - clk_bc, clk_core
+     - 1
+     - Snapshot and clk_core copy of the registers used in clk_core, and the
+       return of the clk_core status counters.
+   * - bunch_counter
+     - clk_bc
+     - 1
+     - Bunch counter, orbit marker and orbit number.
+   * - busy_monitor
+     - clk_core, clk_bc
+     - 1
+     - Compares the input-buffer and trigger FIFO levels with their
+       thresholds and drives busy.
+   * - wrappers
+     -
+     -
+     - sram_256x32 (8), sram_512x32 (2), clock_gate (10), synchronizer, and
+       reset_sync (one for each reset group of section 7.1).
+
+1.3 Size
+--------
+
+The planned size is 33,000 cells. The specification's cell limit of 66,000 is
+a ceiling at twice that size, because synthesis settings alone can move the
+count by about half. The count of each unit is taken from the first synthesis
+and recorded with that run.
+
+PORT_FIFO_DEPTH is 16, the depth given in the interface specification
+(section 3.2). The parameter also accepts 8 and 32, the other depths that the
+project's requirements allow. A change of depth moves the buffer-threshold
+derivation of the interface specification (section 8) and does not affect
+throughput.
+
+2 Event building
+================
+
+2.1 Stored events and records
+-----------------------------
+
+Each port aligns itself with the trigger records at its leaf, so a fault on
+one port affects only that port. The writer of an input buffer moves words
+from the port FIFO into the SRAM. When it stores an end-of-event word, it
+pushes the end address, the tag and the lost flag of the event into the event
+list, which holds 16 entries in flops. An event can be decided only once its
+last word is stored. The writer stalls on an end-of-event word while the
+event list is full.
+
+The event_sequencer reads trigger records from the trigger FIFO into a record
+table of four entries and gives each leaf its current record and tag. The
+leaf compares the tag of the oldest complete stored event with the tag of its
+record and acts as the interface specification gives (section 5.1). A
+matching event is read against credits, its hits first and its end-of-event
+word last. An older event is skipped by moving the read pointer past its end.
+For a newer event, a disabled port or a timeout, the leaf injects an
+end-of-event word with the record's tag, and that word takes a credit like a
+read. The record retires from the table when the event_buffer accepts the
+end-of-event word from the root. No leaf begins a record before the first
+configuration set after reset has been loaded (section 2.4).
+
+port_capture does not drop an end-of-event word for a full FIFO. It holds one
+such word, writes it when an entry frees and drops hits meanwhile. The tag of
+each event therefore reaches the leaf, and a full FIFO costs hits of that
+port only.
+
+2.2 Words in the merge tree
+---------------------------
+
+Inside the merge tree a hit carries its port number and its time with the
+offset added, and an end-of-event word carries two flags. Both formats are
+given below, from bit 31 down.
+
+================  ====================================================================
+Word              Fields
+================  ====================================================================
+hit               0, 0, port[2:0], channel[5:0], time plus offset[20:0]
+end-of-event      1, lost, missing, 21 zero bits, tag[7:0]
+================  ====================================================================
+
+The hit word is the output hit word of the interface specification (section
+6.1). The lost flag marks hits of the port dropped since its previous
+end-of-event word, and the missing flag marks a port that closed the record
+without data. A merge node that joins two end-of-event words ORs their flags
+and passes the tag of input a.
+
+2.3 Timeouts
+------------
+
+Each leaf has a timeout counter, which follows the rule of the interface
+specification (section 5.2). The event_sequencer keeps a started flag for
+each record in the table, set when the first leaf begins the record. The
+timer of a leaf counts while its port is enabled, no complete event is
+stored, the started flag of its record is set and the event_buffer is not
+stalling the merge. The stall (merge_stall) is a root word that waits for a
+free bank. Ports therefore do not time out while tx_suspend holds the output,
+and a dead TDC holds the tree for at most EVENT_TIMEOUT cycles.
+
+2.4 Configuration epochs
+------------------------
+
+Port enables and offsets change only between records. When config_shadow
+loads a new set into clk_core (cfg_update), the event_sequencer chooses the
+apply record, which is the first record that no leaf has begun. Each leaf
+takes the new enable and offset just before it begins that record. While
+some leaves have taken the set and others have not, cfg_accept is low and
+config_shadow holds the next set back. The offset in force travels with each
+read down the pipeline (out_offset), so a change at an event boundary cannot
+reach words of the previous event that are still in flight. EVENT_TIMEOUT
+and BUFFER_THRESHOLD are used as soon as they arrive.
+
+3 Pipeline and throughput
+=========================
+
+3.1 Read loop and credits
+-------------------------
+
+The read data of an SRAM cannot be held, because the kit model drives dout1
+unknown after each rising edge. A leaf therefore starts a read only against a
+credit, one for each of the eight hit_queue entries, and a word once read is
+not stalled on its way to the queue. The stages of a read are listed below.
+
+=====  ==================================================================
+Edge   Stage
+=====  ==================================================================
+E0     the leaf registers the SRAM address and takes one credit
+E1     the wrapper registers dout1 (read_data)
+E2     time_offset registers the word with the offset added
+E3     the word is written into the hit_queue
+=====  ==================================================================
+
+A credit returns when its word leaves the hit_queue. The loop from a pop to
+the next word at the head of the queue takes about five cycles: three from E0
+to E3, one at the head of the queue and one to return the credit. Five
+credits would just sustain one word per cycle from one port, and the eight
+credits leave three entries of margin on that loop. Because reads are started
+only against credits, the hit_queue cannot overflow although time_offset has
+no back-pressure. A port that supplies every hit of an event for many cycles
+in a row still runs at one word per cycle.
+
+3.2 Merge loop
+--------------
+
+Each merge node compares the heads of its two input queues by modular time
+(interface specification, section 3.1), pops the earlier word into its output
+register and accepts a new word on the popped input in the same cycle. Input
+a wins ties. A node moves a word only when both heads are present, sends a
+hit ahead of an end-of-event word, and joins two end-of-event words into one.
+This compare-and-pop loop is the only one-cycle loop of the data path. It is
+registered at the queue heads and at the node output, and it must close in
+one clk_core cycle at the slow corner. The two-entry input queues have a
+registered ready and sustain one word per cycle from one side.
+
+Level-1 node j merges ports j (input a) and j + 4 (input b). Level-2 node 0
+merges level-1 nodes 0 and 1, level-2 node 1 merges nodes 2 and 3, and the
+root merges the two level-2 nodes. With input a winning ties, this gives the
+order of equal times in the interface specification (section 5.3).
+
+3.3 Event rate
+--------------
+
+The event_buffer writes event n into bank n mod 2 while the framer reads event
+n - 1 from the other bank. A 64-hit event takes 65 cycles to write (64 hits
+and the end-of-event word) and 66 cycles to send (header, 64 hits and
+trailer), so the framer sets the rate at the 66 cycles of the interface
+specification (section 6.3). The framer addresses the bank one cycle ahead,
+and the SRAM read latency costs no cycles. The output FIFO is filled at
+75 MHz at most and drained at 80.16 MHz, which keeps it empty in steady state
+unless tx_suspend is high.
+
+3.4 Throughput measurement
+--------------------------
+
+The workload run of the testbench measures the rate at the output port. It
+prints ``FIGURE event_cycles N.NN``, the clk_core cycles from the header of
+one event to the header of the event 64 later, divided by 64 and given with
+two decimals. The workload mixes uniformly spread hits, runs of eight hits
+from one port, events with all hits on two ports and events with all hits on
+one port.
+
+The output crossing can move each header by up to two clk_tx periods. Over 64
+events this gives a resolution of (2 x 12.475 ns) / (64 x 13.333 ns) = 0.029
+cycles, taken as 0.03 cycles. The specification's goal for bench_event_cycles
+is therefore at most 66.03 cycles.
+
+4 Memories
+==========
+
+Each memory is a kit macro behind a wrapper, in which port 0 writes and port
+1 reads. The macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 6 12 10
+
+   * - Use
+     - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Area each (um2)
+   * - input buffers
+     - u_input_buffer_<k>/u_memory/u_macro
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 8
+     - 479.78 x 397.50
+     - 190,713
+   * - event banks
+     - u_event_buffer/u_bank_<b>/u_macro
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 2
+     - 683.10 x 416.54
+     - 284,538
+
+The ten macros cover 2,094,777 um2, of which the input buffers take
+1,525,700 um2 and the banks 569,077 um2. The specification's goal holds
+macro_area_um2 at 2,094,000 um2 or more.
+
+Read data leaves a macro after the falling edge. Each wrapper registers dout1
+at the next rising edge of its read clock with no logic in between, and loads
+only after a read, so the read path has half a clk_core cycle (6.67 ns). The
+banks are written on clk_core by the event_buffer and read on the gated clock
+of the framer, and sram_512x32 has separate write and read clocks for this.
+
+The SRAM Liberty files are typical only and are used at the slow and fast
+corners as well. Every timing figure on an SRAM path is therefore an estimate
+and is marked as one.
+
+5 Clocking
+==========
+
+5.1 Clocks
+----------
+
+The SDC name of each clock is the name of its pin. The clocks and their
+setup uncertainties are listed below.
+
+========  =========  ===========  ===========  =================================================
+Clock     Frequency  Period (ns)  Setup (ns)   Registers
+========  =========  ===========  ===========  =================================================
+clk_core  75 MHz     13.333       0.400        port and trigger FIFO read sides, input buffers,
+                                               sequencer, merge, event buffer, framer, output
+                                               FIFO write side, shadows
+clk_bc    40.08 MHz  24.950       0.749        port capture, FIFO write sides, command receiver,
+                                               registers, bunch counter, busy
+clk_tx    80.16 MHz  12.475       0.375        transmitter, output FIFO read side
+clk_cfg   10 MHz     100.000      3.000        register port front end
+clk_scan  20 MHz     50.000       1.500        all registers, in shift mode only, on all four
+                                               clock pins
+========  =========  ===========  ===========  =================================================
+
+Setup uncertainty is 3% of each period, rounded to the picosecond, and hold
+uncertainty is 0.05 ns in both modes. clk_tx is twice clk_bc and in phase with
+it at the pins, so paths from clk_bc to clk_tx are timed. All other pairs are
+asynchronous (section 6). Timing is signed off at ss_100C_1v60 and
+ff_n40C_1v95 with extracted parasitics and a 5% derate, and hold is also
+checked at tt_025C_1v80 (section 11).
+
+5.2 Port budgets
+----------------
+
+Each port budget is the part of its clock period that the chip outside the
+block takes. It is counted from the mean clock arrival at the block's
+registers of that clock, and the internal margin is the period less the
+budget and the setup uncertainty. The budgets and margins are listed below.
+
+===============================================  ========  =========  ===========  ===========
+Ports                                            Clock     Direction  Budget (ns)  Margin (ns)
+===============================================  ========  =========  ===========  ===========
+tdc_data, tdc_valid                              clk_bc    in         12.5         11.70
+link_data, link_valid                            clk_bc    in         10.0         14.20
+busy                                             clk_bc    out        11.2         13.00
+tx_data, tx_valid                                clk_tx    out        5.0          7.10
+tx_suspend                                       clk_tx    in         6.2          5.90
+reg_req, reg_write, reg_addr, reg_wdata          clk_cfg   in         50.0         47.00
+reg_ack, reg_rdata                               clk_cfg   out        50.0         47.00
+===============================================  ========  =========  ===========  ===========
+
+For tdc_data, for example, 24.950 - 12.5 - 0.749 = 11.70 ns remain for the
+path from the pin to its capture register. The minimum input and output
+delay is 0 ns. The drive and load that the budgets assume are given in the
+Concentrator integration notes (section 5).
+
+5.3 Clock gates
+---------------
+
+Each clock gate is a clock_gate wrapper around sky130_fd_sc_hd__sdlclkp_4,
+with its test enable driven by scan_en. The gates are listed below.
+
+=========================  ===============================  ==================================
+Instance                   Clocks                           Enable
+=========================  ===============================  ==================================
+u_gate_input_buffer_<k>    input buffer k and its SRAM      clock_request of the buffer
+u_gate_merge               time_offset, hit_queue and       OR of the units' active outputs and
+                           merge_node instances             of the buffers' merge_request
+u_gate_framer              framer and the bank read ports   clock_request of the framer
+=========================  ===============================  ==================================
+
+An enable is combinational and must be exact or conservative. A unit must
+not miss an edge that it needs, including the edges of its counters and of
+the timeout timer. The event_buffer and the event_sequencer run on the
+ungated clk_core.
+
+5.4 Clock trees
+---------------
+
+The insertion delay of each functional tree must be at most 3.5 ns and its
+skew at most 0.6 ns at every corner, over all register and SRAM clock pins of
+the domain. These limits let the chip match the block to the TDC macros and
+the serializer, which sit on the same chip trees. The clock pins lie within
+150 um of the south-west corner of a die about 3 mm wide. Each tree therefore
+gets planned, branched trunks of sky130_fd_sc_hd__clkbuf_16 at a fixed spacing
+on met4, from its pin along the west margin, the central channel and the south
+band, and the tree builder runs only below the trunk taps.
+
+The reach of a trunk follows from two planning figures of the slow corner. A
+buffered trunk costs about 0.5 ns per mm, and the local tree with its clock
+gate about 1.3 ns. With the 5% late derate applied, the 3.5 ns budget leaves
+3.5 / 1.05 = 3.33 ns of nominal delay. Less the 1.3 ns of the local tree,
+2.03 ns remain for the trunk, which reaches 2.03 / 0.5 = 4.07 mm. Each
+clocked sink must therefore lie within 4.1 mm (Manhattan) of its clock pin
+(section 9.4). The trunk delay is checked on the placed database before
+routing.
+
+The tree builder would put the SRAM clock pins on a separate macro tree deep
+in the clock network, and a late macro clock would make the SRAM inputs need
+hold repair. The SRAM clock pins are therefore taken off the tree before
+clock tree synthesis and hung on the register tree of their interface
+registers afterwards.
+
+clk_bc and clk_tx share one trunk route to the east side. The bunch counter,
+the orbit marker and the clk_tx registers that sample them then sit on
+leaves of matched delay, which limits the insertion mismatch on these timed
+paths at the fast corner.
+
+6 Crossings
+===========
+
+Each asynchronous crossing uses one of the schemes listed below. Each is
+bounded by set_max_delay -ignore_clock_latency of 12.475 ns, the shortest
+functional period, with set_false_path -hold. There are no clock groups and no
+blanket false paths. A register read by another domain without a synchronizer
+has a name beginning with held\_, and each two-stage synchronizer is a
+synchronizer instance with the flops first_stage and second_stage. The
+constraints find the crossings by these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 52
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - clk_bc
+     - clk_core
+     - TDC words of each port, trigger records
+     - crossing_fifo with Gray pointers through synchronizers and storage in
+       held_memory. The write-side level of the trigger FIFO also feeds busy
+       in clk_bc.
+   * - clk_core
+     - clk_tx
+     - output words
+     - crossing_fifo
+   * - clk_cfg
+     - clk_bc
+     - register requests and read data
+     - four-phase handshake with request and acknowledge synchronized and
+       the request fields and read data held
+   * - clk_bc
+     - clk_core
+     - shadowed register values
+     - toggle handshake from held_snapshot, loaded when a transfer starts. A
+       write during a transfer starts the next one.
+   * - clk_core
+     - clk_bc
+     - status counters
+     - second toggle handshake from held_status
+   * - clk_core
+     - clk_bc
+     - busy decision
+     - synchronizer, then the busy output register
+   * - clk_bc
+     - clk_tx
+     - bunch counter, orbit marker
+     - timed, in phase, no synchronizer. The transmitter detects the rising
+       edge of the marker, which is high for two clk_tx cycles.
+   * - reset pins
+     - each domain
+     - four resets
+     - reset_sync in each reset group (section 7)
+
+7 Resets
+========
+
+7.1 Reset groups
+----------------
+
+Each domain has an active-low reset pin. The reset_sync of a reset group
+clears both of its stages at once when the group's own pin (own_rst_n) is
+asserted and releases them through the two stages. The foreign pins of the
+group, ANDed into other_rst_n, enter at the first stage, so their assertion
+and their release both pass two registers of the group's clock. test_mode
+holds the output of each reset_sync inactive. The groups and the pins they
+take are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 18 38
+
+   * - Group
+     - Clock
+     - Own pin
+     - Foreign pins
+     - Units
+   * - clk_bc logic
+     - clk_bc
+     - rst_bc_n
+     - none
+     - command_receiver, config_registers, bunch_counter, port_capture,
+       busy_monitor clk_bc side
+   * - hit path, clk_bc side
+     - clk_bc
+     - rst_bc_n
+     - rst_core_n
+     - write sides of the port FIFOs and the trigger FIFO
+   * - hit path, clk_core side
+     - clk_core
+     - rst_core_n
+     - rst_bc_n
+     - read sides of the port FIFOs and the trigger FIFO, input buffers, time
+       offsets, hit queues, merge nodes, event_sequencer, event_buffer,
+       framer, clk_core sides of busy_monitor and config_shadow
+   * - output FIFO write side
+     - clk_core
+     - rst_core_n
+     - rst_bc_n, rst_tx_n
+     - write side of the output FIFO
+   * - output FIFO read side
+     - clk_tx
+     - rst_tx_n
+     - rst_bc_n, rst_core_n
+     - read side of the output FIFO
+   * - transmitter
+     - clk_tx
+     - rst_tx_n
+     - none
+     - transmitter
+   * - shadow, clk_bc side
+     - clk_bc
+     - rst_bc_n
+     - rst_core_n
+     - clk_bc side of config_shadow
+   * - register port, clk_bc side
+     - clk_bc
+     - rst_bc_n
+     - rst_cfg_n
+     - clk_bc side of register_port
+   * - register port, clk_cfg side
+     - clk_cfg
+     - rst_cfg_n
+     - rst_bc_n
+     - clk_cfg side of register_port
+
+Each side of a crossing takes all pins that reset either side, so a FIFO
+cannot compare a pointer from one side with a cleared pointer on the other.
+port_capture runs on the clk_bc logic reset and receives path_ready, the
+release of the hit path's clk_bc side. It can therefore drop and count TDC
+words while rst_core_n holds the hit path, and the command_receiver treats
+trigger accepts in the same way. The framer receives output_ready, the
+release of the output FIFO write side. When output_ready falls during a
+packet, the framer discards the rest of that event, frees its bank and starts
+again at the header of the next event.
+
+7.2 Foreign resets
+------------------
+
+Logic that keeps running under another domain's reset must see that reset as
+a synchronous event, because an asynchronous assertion can clear part of a
+register set in the middle of a cycle of its running clock. The cases are the
+framer, which runs on under rst_tx_n, the clk_bc side of the register
+handshake under rst_cfg_n, and the output FIFO read side, which the
+transmitter keeps reading under rst_bc_n or rst_core_n. The pin of the group
+itself still clears it at once, since that logic is reset as a whole and its
+clock runs during reset (interface specification, section 2.2).
+
+7.3 Release
+-----------
+
+The minimum length of each reset and the behaviour after release are given
+in the interface specification (sections 9.2 and 9.3). After the hit path
+leaves reset, each port pairs its stored events by tag with the records
+accepted since the reset. A complete event is kept until its record is
+found. A partial event belongs to a record lost during the reset, is older
+than the first record and is discarded as unmatched. After a reset of either
+side of config_shadow, transfer_pending is set and the current register
+values are sent to clk_core again. No leaf begins a record, and busy stays
+high, until that transfer has been taken.
+
+8 Test
+======
+
+8.1 Scan chains
+---------------
+
+Scan shift runs at 20 MHz, with clk_scan on all four clock pins. All
+registers are scan registers (sky130_fd_sc_hd__sdfxtp and sdfrtp). Eight
+chains, of equal length within one register, are stitched by placement and
+cross domains. A lockup latch (sky130_fd_sc_hd__dlxtn_1) is inserted wherever
+the clock changes along a chain. No chain ends on the first_stage of a
+synchronizer, because the crossing check of sign-off fails such a chain.
+test_mode holds each synchronized reset inactive, and scan_en opens the clock
+gates through their test enable. The scan ports stand in the RTL with
+scan_out tied low and are listed as inserted ports in the sign-off
+configuration.
+
+8.2 Modes
+---------
+
+The block is timed in two modes, with one SDC for each. The modes are listed
+below.
+
+=======  ====================================  ===========================================
+Mode     scan_en, test_mode (case analysis)    Clocks
+=======  ====================================  ===========================================
+func     0                                     clk_core, clk_bc, clk_tx, clk_cfg
+shift    1                                     clk_scan on all four clock pins
+=======  ====================================  ===========================================
+
+The scan registers of the kit check setup and hold on D and on SCD with no
+condition on SCE, so case analysis alone does not remove the paths of the
+other mode (Design review record, finding R9). Two sets of exceptions cover
+this:
+
+- In func, each chain hop that crosses domains (lockup latch to the next SCD)
+  is bounded like a crossing, by set_max_delay -ignore_clock_latency of
+  12.475 ns with set_false_path -hold.
+- In shift, the functional crossings keep their exceptions, applied by pin,
+  with the written reason that SCE selects SCD in that mode. They draw no
+  hold repair.
+
+9 Floorplan
+===========
+
+9.1 Die and utilization
+-----------------------
+
+The trial die is 3000 x 2000 um (1.5:1, long side east-west), with the core
+10 um inside it. Utilization is counted as sign-off's utilisation_pct counts
+it, which is standard cells, taps and macros over the core area, with fill
+and decap left out. The areas behind the 45% target are given below.
+
+=======================================================  ==========  =========
+Item                                                     Area (mm2)  Of core
+=======================================================  ==========  =========
+core, 2980 x 1980 um                                     5.900       100%
+ten SRAM macros                                          2.095       35.5%
+standard cells and taps after scan, tree and repair      0.60        10.2%
+total                                                    2.69        45.7%
+=======================================================  ==========  =========
+
+The standard-cell area is an expectation for the planned 33,000 cells. The
+outline is derived again at RTL freeze from the routed cell area, so that the
+final layout holds 45%.
+
+9.2 Macros
+----------
+
+The macros are placed in three groups. Rows A and B each hold four input
+buffers, 4 x 479.78 + 3 x 60 = 2,099 um wide with 60 um channels. With the
+north band (about 180 um) and the central channel (about 160 um) the two rows
+take 180 + 2 x 397.50 + 160 = 1,135 um of the 1,980 um core height. About
+845 um remain for the south band, which holds the event banks (416.54 um) and
+the framer below them. The placement of each macro is given below.
+
+==============================  ===============  ===========  ========================  ========================
+Instances                       Place            Orientation  Write face                Read face
+==============================  ===============  ===========  ========================  ========================
+u_input_buffer_0 to 3           row A            MX           north, to port FIFOs      south, to the channel
+u_input_buffer_4 to 7           row B            R0           south, to port FIFOs      north, to the channel
+u_event_buffer/u_bank_0 and 1   south-east,      MX           north, to the event       south, to the framer
+                                side by side                  writer
+==============================  ===============  ===========  ========================  ========================
+
+Input buffer j of row A and input buffer j + 4 of row B share column j. The
+pins of both macros lie on all four faces. The faces that the LEF gives in R0
+are listed below.
+
+=====  =========================================================================
+Face   Pins in R0
+=====  =========================================================================
+south  din0, wmask0, dout0 (unused), some addr0 bits, clk0 of the 256x32
+       macro, addr1 bits at the east end
+west   csb0, web0, the other addr0 bits, clk0 of the 512x32 macro
+north  dout1, clk1 and addr1 bits at the east end
+east   csb1 and the other addr1 bits
+=====  =========================================================================
+
+No macro is placed flush with the core edge. Each face keeps at least 14 um
+for tap rows plus a routing channel, and the channels between the macros of a
+row are 60 um wide. Halos and soft blockages keep logic out of the channel
+mouths. The scripts find the macros by master name and instance path, not by
+index, and the pin faces and orientations are checked from the LEF.
+
+9.3 Regions
+-----------
+
+The data flow runs from the north edge down into the central channel and
+then east and south to the banks, the framer and the transmitter. The
+regions below are a starting point that is judged at placement.
+
+========================  =====================================================================
+Region                    Contents
+========================  =====================================================================
+north band, about 180 um  port_capture of all eight ports beside their pins, port FIFOs 0 to 3
+row A                     input buffers 0 to 3
+central channel,          time offsets, hit queues and merge tree. Level-1 node j sits between
+about 160 um              ports j and j + 4, which face each other across the channel. The root
+                          is at the east end.
+row B                     input buffers 4 to 7
+south band, west and      port FIFOs 4 to 7 with their buffer writers under row B, registers,
+centre                    register port, busy, reset synchronizers, clock trunks
+south-east                event banks, and between them and the south edge the framer, the
+                          output FIFO and the transmitter beside the tx pins
+east, above the banks     event writer below the merge root, command receiver and bunch
+                          counter beside the link pins
+north-east corner         no clocked cell (section 9.4)
+========================  =====================================================================
+
+The TDC words of ports 4 to 7 reach their FIFOs in clk_bc, which has twice
+the clk_core period, through the 60 um channels between the macros of rows A
+and B.
+
+9.4 Clock reach
+---------------
+
+Each clocked sink must lie within 4.1 mm (Manhattan) of its clock pin
+(section 5.4). In die coordinates with the origin at the south-west corner, a
+sink at (x, y) of a clock whose pin lies at x = p on the south edge meets this
+when x + y is at most 4,100 um + p. The floorplan keeps the corner beyond the
+line x + y = 4,100 um free of registers and SRAM clock pins, which meets the
+rule for all four pins. The line meets the north core edge (y = 1,990 um) at
+x = 2,110 um and the east core edge (x = 2,990 um) at y = 1,110 um, and the
+corner covers about 0.39 mm2. The capture registers of port 3 in the north
+band and the link registers on the east edge are the clocked cells nearest
+to this line.
+
+10 Power
+========
+
+The grid has met1 rails along the standard-cell rows, met4 straps outside the
+macros and met5 straps across the whole block at the pitch of the chip's
+grid. The block's supply pins are its met5 straps. Each SRAM has vccd1 and
+vssd1 rings on met3 and met4, which a macro grid joins to met5. Static IR
+drop must stay within 2% of each rail (36 mV at 1.80 V), with 4 mW taken for
+each SRAM, or 40 mW for the ten. Decap is inserted before detailed routing.
+The switching activity for the power analysis comes from the workload run of
+the testbench.
+
+11 Targets the project measures
+===============================
+
+Sign-off does not measure the targets below. Short scripts of the project
+measure them, and make signoff fails when one is missed. The results are
+recorded with the runs that produce them, and results on SRAM paths are
+estimates (section 4).
+
+=========================  ====================================================  ==================================
+Target                     Limit                                                 Measured on
+=========================  ====================================================  ==================================
+utilization and outline    45% of a 1.5:1 core, fill and decap left out          placed and final database
+trunk delay                each clocked sink within the 3.5 ns budget            placed database with the trunks
+insertion delay and skew   3.5 ns and 0.6 ns in each functional domain, at       final database with extracted
+                           every corner                                          parasitics
+hold at tt                 met in func and shift                                 sta at tt_025C_1v80, nominal RC
+hold-repair area           under 8% of the standard-cell area, split into        final database
+                           crossings, SRAM pins, scan chains and other
+scan shift                 each chain flushes a pattern at gate level            final netlist
+four-state reset           no control output unknown after reset (Icarus)        RTL and final netlist
+=========================  ====================================================  ==================================
+
+A check in CI also holds the placed design and the flow settings to the
+floorplan and scan targets of sections 8 and 9: utilization, keep-outs, pin
+sides, macro orientations, chains and routing layers.

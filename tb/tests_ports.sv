@@ -1,0 +1,355 @@
+// ==============================================================================
+// tests_ports.sv  Offsets, enables, timeouts and mismatched ports
+// ==============================================================================
+
+package test_ports_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import concentrator_model_pkg::*;
+  import bench_log_pkg::*;
+  import event_data_pkg::*;
+  import bench_env_pkg::*;
+
+  localparam bit [31:0] MISSING_BIT = 32'h1000_0000;
+  localparam bit [31:0] FLAG_BITS   = 32'h3C00_0000;
+
+  class test_ports;
+    bench_env env;
+    bit       done;
+
+    // Offsets within 0x100 of 0 modulo 2^21
+    localparam bit [20:0] WRAP_OFFSETS[8] = '{21'h1FFFF0, 21'h000008, 21'h1FFFFF, 21'h000000,
+                                              21'h000001, 21'h1FFFF8, 21'h0000FF, 21'h1FFF00};
+
+    function new(bench_env env);
+      this.env = env;
+      done     = 0;
+    endfunction
+
+    task run();
+      env.limit_ns = 900000.0;
+      env.startup();
+      time_wrap_and_offsets();
+      disabled_ports();
+      enable_mid_run();
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      silent_port();
+      healthy_under_suspend();
+      mismatched_ports();
+      data_after_timeout();
+      waiting_without_decision();
+      env.write(REG_EVENT_TIMEOUT, 32'h400);
+      first_event_after_reset();
+      configuration_boundaries();
+      tag_distance();
+      env.final_checks();
+    endtask
+
+    task set_offsets(bit [20:0] offsets[8]);
+      bit [31:0] burst[$];
+      for (int k = 0; k < 8; k++) burst.push_back(32'(offsets[k]));
+      env.link_burst(REG_PORT_OFFSET, burst);
+      env.wait_config();
+    endtask
+
+    function event_data everywhere(int per_port);
+      event_data ev = env.new_event();
+      env.patterns.spread_over(ev, 8'hFF, per_port, 3000);
+      return ev;
+    endfunction
+
+    // ============================================================================
+    // Time order
+    // ============================================================================
+
+    task time_wrap_and_offsets();
+      bit [20:0] zero[8] = '{default: 21'h0};
+      int        check;
+      bench_log::test("ports: time wrap, offsets modulo 2^21 and the tie order 0, 4, 1, 5, 2, 6, 3, 7");
+      check = bench_log::begin_check("time order");
+      set_offsets(WRAP_OFFSETS);
+      for (int i = 0; i < 6; i++) begin
+        event_data ev = env.new_event();
+        for (int k = 0; k < 8; k++)
+          for (int j = 0; j < 6; j++) ev.add_hit(k, 6'(j), 21'h1FFFF0 + 21'(j * 5 + i + k));
+        env.send(ev);
+      end
+
+      // Equal times after the offsets
+      for (int i = 0; i < 6; i++) begin
+        event_data ev = env.new_event();
+        bit [20:0] at = env.patterns.random_base();
+        for (int k = 0; k < 8; k++) begin
+          if (i > 0 && env.random.chance(30)) continue;
+          ev.add_hit(k, 6'(k), at - WRAP_OFFSETS[k]);
+          ev.add_hit(k, 6'(k + 8), at - WRAP_OFFSETS[k] + 21'd1);
+        end
+        env.send(ev);
+      end
+      env.wait_idle();
+      set_offsets(zero);
+      bench_log::end_check("time order", check);
+    endtask
+
+    // ============================================================================
+    // Enables
+    // ============================================================================
+
+    task disabled_ports();
+      event_data ev;
+      int        check;
+      bench_log::test("ports: disabled ports contribute no data and no flag");
+      check = bench_log::begin_check("disabled ports");
+      env.write(REG_PORT_ENABLE, 32'hA5);
+      env.wait_config();
+      for (int i = 0; i < 6; i++) env.send(everywhere(3));
+      env.write(REG_PORT_ENABLE, 32'h00);
+      env.wait_config();
+      ev = everywhere(2);
+      env.send(ev);
+      env.wait_packet(ev.event_id);
+      env.expect_trailer(ev.event_id, FLAG_BITS | 32'h03FF_0000, 32'h0, "every port disabled");
+      env.write(REG_PORT_ENABLE, 32'hFF);
+      env.wait_config();
+      env.wait_idle();
+      bench_log::end_check("disabled ports", check);
+    endtask
+
+    // Enables change at any point of an event, without waiting for STATUS;
+    // every packet must match one configuration set
+    task enable_mid_run();
+      int check;
+      bench_log::test("ports: R7 port enabled and disabled mid-run");
+      check = bench_log::begin_check("enable changes mid-run");
+      done  = 0;
+      fork
+        begin
+          env.traffic(36, 30, 6);
+          done = 1;
+        end
+        begin
+          bit [7:0] enable = 8'hFF;
+          while (!done) begin
+            #(1500.0 + 3000.0 * env.random.fraction());
+            enable = enable ^ ((env.random.chance(50)) ? 8'h40 : 8'h02);
+            if (env.random.chance(50)) env.write(REG_PORT_ENABLE, 32'(enable));
+            else env.link_write(REG_PORT_ENABLE, 32'(enable));
+            bench_log::note($sformatf("PORT_ENABLE 0x%02h written", enable));
+          end
+          env.write(REG_PORT_ENABLE, 32'hFF);
+        end
+      join
+      env.wait_config();
+      env.wait_idle();
+      bench_log::end_check("enable changes mid-run", check);
+    endtask
+
+    // ============================================================================
+    // Timeouts
+    // ============================================================================
+
+    task silent_port();
+      event_data events[$];
+      int        check;
+      bench_log::test("ports: R7 silent enabled port times out, the others do not");
+      check = bench_log::begin_check("silent port");
+      for (int i = 0; i < 5; i++) begin
+        event_data ev = everywhere(3);
+        ev.send_port[7] = 0;
+        events.push_back(ev);
+        env.send(ev);
+      end
+      env.wait_idle();
+      foreach (events[i]) env.expect_trailer(events[i].event_id, MISSING_BIT, MISSING_BIT, "silent port");
+      #(2500.0);
+      env.check_counters();
+      for (int i = 0; i < 3; i++) env.send(everywhere(2));
+      env.wait_idle();
+      bench_log::end_check("silent port", check);
+    endtask
+
+    // Ports with stored data do not time out while the output is suspended,
+    // and a late port does not count while the event buffer stalls the merge
+    task healthy_under_suspend();
+      event_data events[$];
+      int        check;
+      bench_log::test("ports: R7 healthy ports under a long tx_suspend do not time out");
+      check               = bench_log::begin_check("no timeout under suspend");
+      env.monitor.suspend = 1;
+      for (int i = 0; i < 6; i++) begin
+        event_data ev = everywhere(4);
+        events.push_back(ev);
+        env.send(ev);
+      end
+      #(8000.0);
+      for (int i = 0; i < 3; i++) begin
+        event_data ev = everywhere(4);
+        ev.send_port[3] = 0;
+        events.push_back(ev);
+        env.send(ev);
+      end
+      #(4000.0);
+      for (int i = 6; i < 9; i++) begin
+        events[i].send_port[3] = 1;
+        for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 3);
+        env.tdc.push_event(events[i]);
+      end
+      #(8000.0);
+      env.monitor.suspend = 0;
+      env.wait_idle();
+      foreach (events[i]) env.expect_trailer(events[i].event_id, MISSING_BIT, 32'h0, "port with data under suspend");
+      bench_log::end_check("no timeout under suspend", check);
+    endtask
+
+    // Port 2 loses one end-of-event word, port 5 skips an event
+    task mismatched_ports();
+      event_data first  = env.new_event();
+      event_data second = env.new_event();
+      event_data third  = env.new_event();
+      event_data fourth = env.new_event();
+      bit [20:0] base   = env.patterns.random_base();
+      int        check;
+      bench_log::test("ports: R7 mismatched ports, a lost end-of-event word and a port ahead by one");
+      check = bench_log::begin_check("mismatched ports");
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < 3; j++) begin
+          first.add_hit(k, 6'(j), base + 21'(j * 10 + k));
+          second.add_hit(k, 6'(j), base + 21'(2000 + j * 10 + k));
+          third.add_hit(k, 6'(j), base + 21'(j * 10 + k));
+          fourth.add_hit(k, 6'(j), base + 21'(j * 10 + k));
+        end
+      first.send_marker[2] = 0;
+      third.send_port[5]   = 0;
+      env.send(first);
+      env.send(second);
+      env.send(third);
+      env.send(fourth);
+      env.wait_idle();
+      env.expect_trailer(first.event_id, MISSING_BIT | 32'h03FF_0000, MISSING_BIT | (32'd21 << 16), "lost end-of-event word");
+      env.expect_trailer(second.event_id, MISSING_BIT | 32'h03FF_0000, 32'd27 << 16, "event after the lost end-of-event word");
+      env.expect_trailer(third.event_id, MISSING_BIT | 32'h03FF_0000, MISSING_BIT | (32'd21 << 16), "port ahead by one");
+      env.expect_trailer(fourth.event_id, MISSING_BIT | 32'h03FF_0000, 32'd24 << 16, "event after the port ahead");
+      bench_log::end_check("mismatched ports", check);
+    endtask
+
+    task data_after_timeout();
+      event_data late = everywhere(3);
+      event_data next = everywhere(3);
+      event_data part = new();
+      int        check;
+      bench_log::test("ports: data after a timeout is discarded, not merged into the next event");
+      check             = bench_log::begin_check("data after a timeout");
+      late.send_port[6] = 0;
+      env.send(late);
+      env.wait_packet(late.event_id);
+      env.expect_trailer(late.event_id, MISSING_BIT, MISSING_BIT, "timed-out port");
+      part.tag[6]  = late.tag[6];
+      part.hits[6] = late.hits[6];
+      for (int k = 0; k < 8; k++) part.send_port[k] = (k == 6);
+      env.tdc.push_event(part);
+      env.wait_tdc_idle();
+      env.send(next);
+      env.wait_idle();
+      env.expect_trailer(next.event_id, MISSING_BIT | 32'h03FF_0000, 32'd24 << 16, "event after late data");
+      bench_log::end_check("data after a timeout", check);
+    endtask
+
+    // With no enabled port decided there is no timeout, and a zero timeout
+    // never closes a port
+    task waiting_without_decision();
+      event_data quiet  = everywhere(2);
+      event_data silent = everywhere(2);
+      int        check;
+      bench_log::test("ports: records wait without a timeout when no port decided or EVENT_TIMEOUT is 0");
+      check = bench_log::begin_check("waiting records");
+      env.send_accept(quiet);
+      #(10000.0);
+      if (env.monitor.trailers.exists(quiet.event_id)) bench_log::error("a record without data on any port left");
+      env.tdc.push_event(quiet);
+      env.wait_packet(quiet.event_id);
+      env.expect_trailer(quiet.event_id, FLAG_BITS, 32'h0, "record that waited for every port");
+
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      silent.send_port[7] = 0;
+      env.send(silent);
+      #(15000.0);
+      if (env.monitor.trailers.exists(silent.event_id)) bench_log::error("a port closed by timeout with EVENT_TIMEOUT 0");
+      for (int k = 0; k < 8; k++) silent.send_port[k] = (k == 7);
+      env.tdc.push_event(silent);
+      env.wait_packet(silent.event_id);
+      env.expect_trailer(silent.event_id, FLAG_BITS, 32'h0, "late port with EVENT_TIMEOUT 0");
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      env.wait_idle();
+      bench_log::end_check("waiting records", check);
+    endtask
+
+    // ============================================================================
+    // Resets and configuration changes
+    // ============================================================================
+
+    task first_event_after_reset();
+      int check;
+      bench_log::test("ports: the first event after rst_core_n arrives whole");
+      check = bench_log::begin_check("first event after reset");
+      for (int round = 0; round < 2; round++) begin
+        event_data ev = everywhere(5);
+        env.wait_idle();
+        env.guarded_reset(RESET_CORE, 300.0);
+        env.wait_config(1);
+        env.send(ev, round ? ACCEPT_AFTER : ACCEPT_FIRST);
+        env.wait_packet(ev.event_id);
+        env.expect_trailer(ev.event_id, FLAG_BITS | 32'h03FF_0000, 32'd40 << 16, "first event after reset");
+      end
+      bench_log::end_check("first event after reset", check);
+    endtask
+
+    // Bursts rewrite the enables and offsets while events stream
+    task configuration_boundaries();
+      int check;
+      bench_log::test("ports: configuration changes at event boundaries, one configuration per packet");
+      check = bench_log::begin_check("one configuration per packet");
+      done  = 0;
+      fork
+        begin
+          env.traffic(30, 24, 6);
+          done = 1;
+        end
+        while (!done) begin
+          bit [31:0] burst[$];
+          #(2000.0 + 2000.0 * env.random.fraction());
+          burst.push_back(32'(env.random.next() | 32'h11));
+          for (int address = 1; address < 8; address++) burst.push_back(env.model.value(address[4:0]));
+          for (int k = 0; k < 8; k++) burst.push_back(env.random.next() & 32'h7FFF);
+          env.link_burst(REG_PORT_ENABLE, burst);
+        end
+      join
+      env.write(REG_PORT_ENABLE, 32'hFF);
+      env.wait_config();
+      env.wait_idle();
+      bench_log::end_check("one configuration per packet", check);
+    endtask
+
+    // A stored tag 128 behind the record is older and is discarded
+    task tag_distance();
+      event_data ev  = everywhere(2);
+      event_data old = new();
+      int        check;
+      bench_log::test("ports: a stored tag 128 behind the record is older");
+      check = bench_log::begin_check("tag distance 128");
+      old.tag[1] = ev.tag[1] - 8'd128;
+      old.add_hit(1, 6'h01, 21'h0);
+      for (int k = 0; k < 8; k++) old.send_port[k] = (k == 1);
+      env.tdc.push_event(old);
+      env.send(ev);
+      env.wait_idle();
+      env.expect_trailer(ev.event_id, FLAG_BITS | 32'h03FF_0000, 32'd16 << 16, "tag 128 behind");
+      bench_log::end_check("tag distance 128", check);
+    endtask
+  endclass
+
+endpackage

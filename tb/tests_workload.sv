@@ -1,0 +1,111 @@
+// ==============================================================================
+// tests_workload.sv  Sustained 64-hit workload and the event_cycles figure
+// ==============================================================================
+
+package test_workload_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import concentrator_model_pkg::*;
+  import bench_log_pkg::*;
+  import event_data_pkg::*;
+  import bench_env_pkg::*;
+
+  class test_workload;
+    bench_env env;
+    string    pattern_of[bit [15:0]];
+
+    localparam int HITS        = 64;
+    localparam int WINDOW      = 64;
+    localparam int WARMUP      = 16;
+    localparam int AHEAD       = 8;
+    localparam int MOST_EVENTS = 240;
+
+    function new(bench_env env);
+      this.env = env;
+    endfunction
+
+    // Single-port and two-port events rotate over the ports, so that no TDC
+    // port has to deliver two large events in a row
+    function event_data next_event(int index);
+      event_data ev    = env.new_event();
+      int        round = index / 4;
+      case (index % 4)
+        0:       env.patterns.uniform(ev, HITS, 1 << 16);
+        1:       env.patterns.runs_of_eight(ev, HITS);
+        2:       env.patterns.two_ports(ev, HITS, round % 8, (round + 3) % 8, 1 << 14);
+        default: env.patterns.one_port(ev, HITS, (round * 3) % 8);
+      endcase
+      pattern_of[ev.event_id] = ev.pattern;
+      return ev;
+    endfunction
+
+    // First window of WINDOW events after the warm-up with no orbit word
+    function int clean_window();
+      for (int i = WARMUP; i + WINDOW < env.monitor.header_times.size(); i++)
+        if (!env.monitor.orbit_between(env.monitor.header_times[i], env.monitor.header_times[i + WINDOW])) return i;
+      return -1;
+    endfunction
+
+    task run();
+      bit [31:0] offsets[$];
+      int        generated = 0;
+      int        first;
+      int        check;
+
+      bench_log::test("workload: R1 sustained 64-hit events, uniform, runs of eight, two ports and one port");
+      env.limit_ns = 500000.0;
+      env.startup();
+
+      // Longest orbit, so that a window fits between orbit words
+      env.write(REG_ORBIT_LENGTH, 32'hFFF);
+      for (int k = 0; k < 8; k++) offsets.push_back(32'(k * 32'h111));
+      env.link_burst(REG_PORT_OFFSET, offsets);
+      env.wait_config();
+
+      check = bench_log::begin_check("workload packets");
+      while (generated < MOST_EVENTS) begin
+        env.wait_records_below(AHEAD);
+        env.send(next_event(generated));
+        generated++;
+        if (generated % 8 == 0 && clean_window() >= 0) break;
+      end
+      env.final_checks();
+      bench_log::end_check("workload packets", check);
+
+      first = clean_window();
+      if (first < 0) begin
+        bench_log::error($sformatf("no window of %0d events without an orbit word in %0d events", WINDOW, generated));
+        return;
+      end
+      report(first);
+    endtask
+
+    // ============================================================================
+    // Figure
+    // ============================================================================
+
+    task report(int first);
+      real   spacing[string];
+      int    count[string];
+      real   cycles;
+      string text = "";
+      for (int i = first; i < first + WINDOW; i++) begin
+        string pattern = pattern_of[env.monitor.header_ids[i]];
+        real   gap     = (env.monitor.header_times[i + 1] - env.monitor.header_times[i]) / env.core_period_ns;
+        if (!spacing.exists(pattern)) begin
+          spacing[pattern] = 0.0;
+          count[pattern]   = 0;
+        end
+        spacing[pattern] += gap;
+        count[pattern]++;
+      end
+      foreach (spacing[pattern]) text = {text, $sformatf(" %s %0.2f", pattern, spacing[pattern] / count[pattern])};
+      bench_log::note($sformatf("clk_core cycles per event by pattern, events %0d to %0d:%s", first, first + WINDOW, text));
+      cycles = (env.monitor.header_times[first + WINDOW] - env.monitor.header_times[first]) / (WINDOW * env.core_period_ns);
+      $display("FIGURE event_cycles %0.2f", cycles);
+    endtask
+  endclass
+
+endpackage
