@@ -94,7 +94,7 @@ order in the packet is undefined.
 3.2 Capture and drops
 ---------------------
 
-Each port has a crossing buffer of 16 entries into clk_core followed by a
+Each port has a crossing buffer of 8 entries into clk_core followed by a
 256-word input buffer. A hit word that finds the crossing buffer full, or
 arrives while the hit path is held in reset by rst_core_n, is dropped and
 counted in DROP_COUNTk. An end-of-event word is not dropped for a full
@@ -400,9 +400,9 @@ The default thresholds assume that the trigger system stops accepts within
 2 clk_bc cycles of busy. The trigger threshold of 11 leaves 5 entries, for
 the 2 cycles of the busy path, the 2 cycles of reaction and one spare. The
 buffer threshold of 160 leaves 96 words per port. The crossing buffer holds
-16 of them and the capture registers 3. The busy path and the reaction last
+8 of them and the capture registers 3. The busy path and the reaction last
 at most 3 x 13.333 + 6 x 24.95 = 190 ns, or 8 words at one word per clk_bc
-cycle. That leaves 69 words for events already accepted.
+cycle. That leaves 77 words for events already accepted.
 
 9 Resets
 ========

@@ -12,7 +12,7 @@ package concentrator_model_pkg;
   // ============================================================================
 
   localparam int PORTS            = 8;
-  localparam int CROSSING_ENTRIES = 16;
+  localparam int CROSSING_ENTRIES = 8;
   localparam int INPUT_WORDS      = 256;
   localparam int EVENT_HITS       = 512;
   localparam int TRIGGER_ENTRIES  = 16;

@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module concentrator #(
-  parameter int PORT_FIFO_DEPTH = 16
+  parameter int PORT_FIFO_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_bc,

@@ -118,7 +118,7 @@ module event_buffer (
   // Descriptors
   // ----------------------------------------------------------------------------
 
-  // Laid out as the header fields above the trailer fields
+  // Bunch and event ID in 41:14, trailer flags and hit count in 13:0
   assign descriptor = {record[27:0], in_data[30], in_data[29], truncated, record[28], hit_count};
 
   always_ff @(posedge clk) begin

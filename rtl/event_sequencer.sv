@@ -97,21 +97,21 @@ module event_sequencer (
     // Leaf records
     // --------------------------------------------------------------------------
 
-    logic [2:0]  leaf_pointer [8];
-    logic [2:0]  available    [8];
+    logic [2:0]  leaf_pointer  [8];
+    logic [2:0]  available     [8];
     logic [1:0]  current_index [8];
     logic [1:0]  next_index    [8];
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            available[k]                = write_pointer - leaf_pointer[k];
-            current_index[k]            = leaf_pointer[k][1:0];
-            next_index[k]               = leaf_pointer[k][1:0] + 2'd1;
-            leaf_record_valid[k]        = available[k] != 3'd0;
-            leaf_next_valid[k]          = available[k] > 3'd1;
-            leaf_record_tag[8*k +: 8]   = table_record[current_index[k]][7:0];
-            leaf_next_tag[8*k +: 8]     = table_record[next_index[k]][7:0];
-            leaf_timer_run[k]           = leaf_record_valid[k] && table_started[current_index[k]] && !merge_stall;
+            available[k]              = write_pointer - leaf_pointer[k];
+            current_index[k]          = leaf_pointer[k][1:0];
+            next_index[k]             = leaf_pointer[k][1:0] + 2'd1;
+            leaf_record_valid[k]      = available[k] != 3'd0;
+            leaf_next_valid[k]        = available[k] > 3'd1;
+            leaf_record_tag[8*k +: 8] = table_record[current_index[k]][7:0];
+            leaf_next_tag[8*k +: 8]   = table_record[next_index[k]][7:0];
+            leaf_timer_run[k]         = leaf_record_valid[k] && table_started[current_index[k]] && !merge_stall;
         end
     end
 

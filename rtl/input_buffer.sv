@@ -13,7 +13,7 @@ module input_buffer #(
     output logic          fifo_read,
     input  logic [31:0]   fifo_data,
 
-    // Every buffer takes the shared leaf buses and uses its own slice.
+    // Every buffer takes the common leaf buses and uses its own slice.
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]    leaf_record_valid,
     input  logic [63:0]   leaf_record_tag,
@@ -368,6 +368,8 @@ module input_buffer #(
     // Level
     // --------------------------------------------------------------------------
 
+    // The level lags the pointers by one edge, so that edge is requested even
+    // when nothing else is left to do.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level       <= 9'd0;
@@ -387,6 +389,9 @@ module input_buffer #(
     assign decision_due = record_valid && head_present && !decision_valid;
 
     assign merge_request = read_pending || inject_pending || out_valid;
+
+    // The sequencer runs on the ungated clock and acts on every strobe from this
+    // buffer, so every strobe is also a clock request.
 
     assign clock_request = fifo_read
                         || read_issue

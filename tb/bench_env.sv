@@ -238,6 +238,12 @@ package bench_env_pkg;
       for (int address = REG_DROP_COUNT; address <= REG_OVERFLOW_COUNT; address++) host.read(address[4:0], value, 1);
     endtask
 
+    // DROP_COUNTk are counted in clk_bc, so they are settled also in traffic
+    task check_drop_counts();
+      bit [31:0] value;
+      for (int k = 0; k < PORTS; k++) host.read(REG_DROP_COUNT + k, value, 1);
+    endtask
+
     // ============================================================================
     // Events
     // ============================================================================

@@ -33,7 +33,9 @@ package test_overflow_pkg;
       env.limit_ns = 700000.0;
       env.startup();
       input_overflow();
+      input_boundary();
       crossing_full();
+      crossing_drops();
       trigger_busy();
       trigger_overflow();
       truncation();
@@ -76,11 +78,67 @@ package test_overflow_pkg;
       bench_log::end_check("input-buffer overflow", check);
     endtask
 
+    function event_data filled_event(int hits);
+      event_data ev   = env.new_event();
+      bit [20:0] base = env.patterns.random_base();
+      for (int k = 0; k < 8; k++) for (int i = 0; i < hits; i++) ev.add_hit(k, 6'(i), base + 21'(i));
+      return ev;
+    endfunction
+
+    task accept_regardless(event_data ev);
+      env.link.obey_busy = 0;
+      env.send_accept(ev);
+      env.wait_link_idle();
+      env.link.obey_busy = 1;
+      env.wait_packet(ev.event_id);
+    endtask
+
+    // Every port at the exact limits: 256 hits leave one dropped and the
+    // end-of-event word in the last free word, 255 hits fill the buffer
+    // without a drop, and hits into the full buffer are dropped. Both fills
+    // store 256 words, so the read pointer keeps its alignment between them.
+    task input_boundary();
+      event_data last_free = filled_event(256);
+      event_data exact     = filled_event(255);
+      event_data after     = env.new_event();
+      bit [31:0] before;
+      int        check;
+      bench_log::test("overflow: every input buffer filled to its exact limits");
+      check = bench_log::begin_check("input-buffer limits");
+      env.wait_idle();
+      #(2500.0);
+      env.read(REG_OVERFLOW_COUNT, before);
+      env.send(last_free, ACCEPT_NONE);
+      env.wait_tdc_idle();
+      #(1000.0);
+      env.expect_read(REG_OVERFLOW_COUNT, before + 32'd8, "OVERFLOW_COUNT after 256 hits per port");
+      accept_regardless(last_free);
+      env.expect_trailer(last_free.event_id, LOST_BIT | TRUNCATED_BIT | COUNT_FIELD, LOST_BIT | TRUNCATED_BIT | count_bits(512),
+                         "256 hits per port");
+      env.wait_idle();
+
+      env.send(exact, ACCEPT_NONE);
+      env.wait_tdc_idle();
+      for (int k = 0; k < 8; k++) for (int i = 0; i < 2; i++) env.tdc.push(k, env.tdc.hit_word({6'(i), 21'(i)}));
+      env.wait_tdc_idle();
+      #(1000.0);
+      env.expect_read(REG_OVERFLOW_COUNT, before + 32'd24, "OVERFLOW_COUNT after hits into full buffers");
+      accept_regardless(exact);
+      env.expect_trailer(exact.event_id, LOST_BIT | TRUNCATED_BIT | COUNT_FIELD, TRUNCATED_BIT | count_bits(512),
+                         "255 hits per port");
+      env.wait_idle();
+      env.send(after);
+      env.wait_packet(after.event_id);
+      env.expect_trailer(after.event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT, "event after hits into full buffers");
+      env.wait_idle();
+      bench_log::end_check("input-buffer limits", check);
+    endtask
+
     // ============================================================================
     // Crossing buffer
     // ============================================================================
 
-    // With clk_core stopped each crossing buffer takes 16 words. Port 1
+    // With clk_core stopped each crossing buffer takes 8 words. Port 1
     // loses 4 hits before its end-of-event word, port 2 fills exactly, and
     // port 4 has its second end-of-event word held and its third dropped.
     task crossing_full();
@@ -92,11 +150,11 @@ package test_overflow_pkg;
       for (int i = 0; i < 4; i++) events[i] = env.new_event();
       env.wait_idle();
       env.stop_core();
-      for (int i = 0; i < 20; i++) env.tdc.push(1, env.tdc.hit_word({6'(i), base + 21'(i)}));
-      for (int i = 0; i < 16; i++) env.tdc.push(2, env.tdc.hit_word({6'(i), base + 21'(i)}));
-      for (int i = 0; i < 10; i++) env.tdc.push(4, env.tdc.hit_word({6'(i), base + 21'(i)}));
+      for (int i = 0; i < 12; i++) env.tdc.push(1, env.tdc.hit_word({6'(i), base + 21'(i)}));
+      for (int i = 0; i < 8; i++) env.tdc.push(2, env.tdc.hit_word({6'(i), base + 21'(i)}));
+      for (int i = 0; i < 5; i++) env.tdc.push(4, env.tdc.hit_word({6'(i), base + 21'(i)}));
       env.tdc.push(4, env.tdc.marker_word(events[0].tag[4]));
-      for (int i = 0; i < 10; i++) env.tdc.push(4, env.tdc.hit_word({6'(i), base + 21'(i)}));
+      for (int i = 0; i < 5; i++) env.tdc.push(4, env.tdc.hit_word({6'(i), base + 21'(i)}));
       env.tdc.push(4, env.tdc.marker_word(events[1].tag[4]));
       for (int i = 0; i < 3; i++) env.tdc.push(4, env.tdc.hit_word({6'(i), base + 21'(i)}));
       env.tdc.push(4, env.tdc.marker_word(events[2].tag[4]));
@@ -117,14 +175,42 @@ package test_overflow_pkg;
       env.wait_tdc_idle();
       for (int i = 0; i < 4; i++) env.send_accept(events[i]);
       env.wait_packet(events[3].event_id);
-      env.expect_trailer(events[0].event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(42), "held end-of-event word");
-      env.expect_trailer(events[1].event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(7), "end-of-event word held behind a full buffer");
+      env.expect_trailer(events[0].event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(21), "held end-of-event word");
+      env.expect_trailer(events[1].event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(4), "end-of-event word held behind a full buffer");
       env.expect_trailer(events[2].event_id, MISSING_BIT | COUNT_FIELD, MISSING_BIT, "end-of-event word dropped while one is held");
       env.expect_trailer(events[3].event_id, LOST_BIT | MISSING_BIT, 32'h0, "event after the full crossing buffer");
       env.wait_idle();
       env.expect_read(REG_DROP_COUNT + 1, 32'd4, "DROP_COUNT1");
       env.expect_read(REG_DROP_COUNT + 2, 32'd0, "DROP_COUNT2");
       bench_log::end_check("end-of-event word at a full crossing buffer", check);
+    endtask
+
+    // With clk_core stopped port k gets 17 + k hits, of which k + 1 find the
+    // crossing buffer full, and its end-of-event word is held
+    task crossing_drops();
+      event_data ev   = env.new_event();
+      bit [20:0] base = env.patterns.random_base();
+      bit [31:0] before[8];
+      int        check;
+      bench_log::test("overflow: exact DROP_COUNTk of hits at a full crossing buffer on every port");
+      check = bench_log::begin_check("drop counts");
+      env.wait_idle();
+      for (int k = 0; k < 8; k++) env.read(REG_DROP_COUNT + k, before[k]);
+      env.stop_core();
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 17 + k; i++) env.tdc.push(k, env.tdc.hit_word({6'(i), base + 21'(i)}));
+        env.tdc.push(k, env.tdc.marker_word(ev.tag[k]));
+      end
+      env.wait_tdc_idle();
+      env.bc_cycles(20);
+      env.start_core();
+      #(1000.0);
+      for (int k = 0; k < 8; k++) env.expect_read(REG_DROP_COUNT + k, before[k] + 32'(k + 1), $sformatf("DROP_COUNT%0d", k));
+      env.send_accept(ev);
+      env.wait_packet(ev.event_id);
+      env.expect_trailer(ev.event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(128), "hits dropped at full crossing buffers");
+      env.wait_idle();
+      bench_log::end_check("drop counts", check);
     endtask
 
     // ============================================================================

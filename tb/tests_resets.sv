@@ -106,7 +106,7 @@ package test_resets_pkg;
         #0.5;
         lost = env.new_event();
         env.link.inject({4'h3, lost.bunch_id, lost.event_id});
-        env.tdc.inject(1, env.tdc.hit_word(27'h123));
+        for (int k = 0; k < PORTS; k++) env.tdc.inject(k, env.tdc.hit_word({6'(k), 21'h123}));
         fork
           begin
             bit [31:0] value;
@@ -141,6 +141,7 @@ package test_resets_pkg;
         env.wait_packet(first_after);
         env.expect_trailer(first_after, 32'h0400_0000, (kind == RESET_CORE) ? 32'h0400_0000 : 32'h0,
                            $sformatf("trigger-lost flag after %s", name));
+        env.check_drop_counts();
       end
       bench_log::end_check($sformatf("%s alone", name), check);
     endtask
