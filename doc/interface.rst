@@ -212,7 +212,10 @@ times leave in the port order 0, 4, 1, 5, 2, 6, 3, 7.
 Every packet is built with one set of PORT_ENABLE and PORT_OFFSETk values for
 all ports. A changed set takes effect from the first record that no port has
 started when the set reaches the clk_core domain. STATUS bit 1 is high while
-written values wait to be sent to clk_core. Once it reads 0 after a write,
+written values wait to be sent to clk_core, and while a set waits there
+because the ports have not all taken the previous one. A set written while
+records are already waiting can therefore keep STATUS bit 1 high until those
+records are built. Once it reads 0 after a write,
 every record whose trigger accept arrives later uses the new values, and a
 record that arrived earlier uses either the old or the new set. EVENT_TIMEOUT
 and BUFFER_THRESHOLD take effect as soon as they reach clk_core, even while

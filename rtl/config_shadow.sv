@@ -37,7 +37,12 @@ module config_shadow (
   logic                      request_synchronized;
   logic                      acknowledge_toggle;
   logic                      arrival;
+  logic                      take;
   logic                      apply;
+  logic                      park;
+  logic                      parking;
+  logic [1:0]                park_count;
+  logic                      waiting_synchronized;
   logic                      apply_waiting;
   logic                      waiting_valid;
   logic [7:0]                waiting_port_enable;
@@ -81,7 +86,15 @@ module config_shadow (
     end
   end
 
-  assign transfer_pending = pending | in_flight;
+  // A set parked in clk_core keeps STATUS bit 1 high until it is applied
+  synchronizer u_waiting_sync (
+    .clk   (clk_bc),
+    .rst_n (bc_rst_n),
+    .d     (waiting_valid),
+    .q     (waiting_synchronized)
+  );
+
+  assign transfer_pending = pending | in_flight | waiting_synchronized;
 
   // ----------------------------------------------------------------------------
   // Configuration transfer, clk_core side
@@ -97,9 +110,14 @@ module config_shadow (
   // Timeout and threshold are taken as soon as a transfer arrives. The
   // enables and offsets wait while an earlier set is being applied, so that
   // a port stuck on an old record can still be released by a new timeout.
+  // A set that is parked is acknowledged 4 cycles after waiting_valid rises,
+  // more than two clk_bc periods, so that clk_bc sees the waiting flag no
+  // later than the acknowledge and STATUS bit 1 never reads 0 in between.
   assign arrival       = request_synchronized ^ acknowledge_toggle;
+  assign take          = arrival & !parking;
   assign apply_waiting = waiting_valid & cfg_accept;
-  assign apply         = arrival & cfg_accept & !waiting_valid;
+  assign apply         = take & cfg_accept & !waiting_valid;
+  assign park          = take & !apply & !waiting_valid;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -107,6 +125,8 @@ module config_shadow (
       cfg_update           <= 1'b0;
       cfg_loaded           <= 1'b0;
       waiting_valid        <= 1'b0;
+      parking              <= 1'b0;
+      park_count           <= '0;
       cfg_port_enable      <= '0;
       cfg_port_offset      <= '0;
       cfg_event_timeout    <= '0;
@@ -114,10 +134,21 @@ module config_shadow (
     end else begin
       cfg_update <= apply | apply_waiting;
 
-      if (arrival) begin
-        acknowledge_toggle   <= request_synchronized;
+      if (take) begin
         cfg_event_timeout    <= held_snapshot[24:9];
         cfg_buffer_threshold <= held_snapshot[8:0];
+      end
+
+      if ((take & !park) | (parking & (park_count == 2'd3))) begin
+        acknowledge_toggle <= request_synchronized;
+      end
+
+      if (park) begin
+        parking    <= 1'b1;
+        park_count <= '0;
+      end else if (parking) begin
+        parking    <= (park_count != 2'd3);
+        park_count <= park_count + 2'd1;
       end
 
       if (apply) begin
@@ -130,7 +161,7 @@ module config_shadow (
         cfg_port_offset <= waiting_port_offset;
       end
 
-      if (arrival & !apply) begin
+      if (take & !apply) begin
         waiting_valid <= 1'b1;
       end else if (apply_waiting) begin
         waiting_valid <= 1'b0;
@@ -140,7 +171,7 @@ module config_shadow (
 
   // A newer arrival replaces a set that is still waiting
   always_ff @(posedge clk_core) begin
-    if (arrival & !apply) begin
+    if (take & !apply) begin
       waiting_port_enable <= held_snapshot[200:193];
       waiting_port_offset <= held_snapshot[192:25];
     end

@@ -33,12 +33,12 @@ package test_overflow_pkg;
       env.limit_ns = 700000.0;
       env.startup();
       input_overflow();
-      input_boundary();
       crossing_full();
-      crossing_drops();
       trigger_busy();
       trigger_overflow();
       truncation();
+      input_boundary();
+      crossing_drops();
       env.final_checks();
     endtask
 
@@ -101,17 +101,17 @@ package test_overflow_pkg;
       event_data last_free = filled_event(256);
       event_data exact     = filled_event(255);
       event_data after     = env.new_event();
-      bit [31:0] before;
+      bit [31:0] overflow;
       int        check;
       bench_log::test("overflow: every input buffer filled to its exact limits");
       check = bench_log::begin_check("input-buffer limits");
       env.wait_idle();
       #(2500.0);
-      env.read(REG_OVERFLOW_COUNT, before);
+      env.read(REG_OVERFLOW_COUNT, overflow);
       env.send(last_free, ACCEPT_NONE);
       env.wait_tdc_idle();
-      #(1000.0);
-      env.expect_read(REG_OVERFLOW_COUNT, before + 32'd8, "OVERFLOW_COUNT after 256 hits per port");
+      #(2500.0);
+      env.expect_read(REG_OVERFLOW_COUNT, overflow + 32'd8, "OVERFLOW_COUNT after 256 hits per port");
       accept_regardless(last_free);
       env.expect_trailer(last_free.event_id, LOST_BIT | TRUNCATED_BIT | COUNT_FIELD, LOST_BIT | TRUNCATED_BIT | count_bits(512),
                          "256 hits per port");
@@ -121,8 +121,8 @@ package test_overflow_pkg;
       env.wait_tdc_idle();
       for (int k = 0; k < 8; k++) for (int i = 0; i < 2; i++) env.tdc.push(k, env.tdc.hit_word({6'(i), 21'(i)}));
       env.wait_tdc_idle();
-      #(1000.0);
-      env.expect_read(REG_OVERFLOW_COUNT, before + 32'd24, "OVERFLOW_COUNT after hits into full buffers");
+      #(2500.0);
+      env.expect_read(REG_OVERFLOW_COUNT, overflow + 32'd24, "OVERFLOW_COUNT after hits into full buffers");
       accept_regardless(exact);
       env.expect_trailer(exact.event_id, LOST_BIT | TRUNCATED_BIT | COUNT_FIELD, TRUNCATED_BIT | count_bits(512),
                          "255 hits per port");
@@ -185,30 +185,31 @@ package test_overflow_pkg;
       bench_log::end_check("end-of-event word at a full crossing buffer", check);
     endtask
 
-    // With clk_core stopped port k gets 17 + k hits, of which k + 1 find the
-    // crossing buffer full, and its end-of-event word is held
+    // With clk_core stopped port k gets k + 1 hits more than its crossing
+    // buffer takes, and its end-of-event word is held
     task crossing_drops();
       event_data ev   = env.new_event();
       bit [20:0] base = env.patterns.random_base();
-      bit [31:0] before[8];
+      bit [31:0] dropped[8];
       int        check;
       bench_log::test("overflow: exact DROP_COUNTk of hits at a full crossing buffer on every port");
       check = bench_log::begin_check("drop counts");
       env.wait_idle();
-      for (int k = 0; k < 8; k++) env.read(REG_DROP_COUNT + k, before[k]);
+      for (int k = 0; k < 8; k++) env.read(REG_DROP_COUNT + k, dropped[k]);
       env.stop_core();
       for (int k = 0; k < 8; k++) begin
-        for (int i = 0; i < 17 + k; i++) env.tdc.push(k, env.tdc.hit_word({6'(i), base + 21'(i)}));
+        for (int i = 0; i < CROSSING_ENTRIES + k + 1; i++) env.tdc.push(k, env.tdc.hit_word({6'(i), base + 21'(i)}));
         env.tdc.push(k, env.tdc.marker_word(ev.tag[k]));
       end
       env.wait_tdc_idle();
       env.bc_cycles(20);
       env.start_core();
       #(1000.0);
-      for (int k = 0; k < 8; k++) env.expect_read(REG_DROP_COUNT + k, before[k] + 32'(k + 1), $sformatf("DROP_COUNT%0d", k));
+      for (int k = 0; k < 8; k++) env.expect_read(REG_DROP_COUNT + k, dropped[k] + 32'(k + 1), $sformatf("DROP_COUNT%0d", k));
       env.send_accept(ev);
       env.wait_packet(ev.event_id);
-      env.expect_trailer(ev.event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(128), "hits dropped at full crossing buffers");
+      env.expect_trailer(ev.event_id, LOST_BIT | MISSING_BIT | COUNT_FIELD, LOST_BIT | count_bits(8 * CROSSING_ENTRIES),
+                         "hits dropped at full crossing buffers");
       env.wait_idle();
       bench_log::end_check("drop counts", check);
     endtask

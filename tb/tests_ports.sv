@@ -41,6 +41,10 @@ package test_ports_pkg;
       mismatched_ports();
       data_after_timeout();
       waiting_without_decision();
+      ahead_in_queue();
+      enables_while_ports_apart();
+      set_waiting_for_ports();
+      accept_after_parked_offset();
       env.write(REG_EVENT_TIMEOUT, 32'h400);
       first_event_after_reset();
       configuration_boundaries();
@@ -286,6 +290,142 @@ package test_ports_pkg;
       env.wait_config();
       env.wait_idle();
       bench_log::end_check("waiting records", check);
+    endtask
+
+    // Port k skips event k + 1, and every event is stored before the
+    // accepts, so each port finds the newer event second in its list
+    task ahead_in_queue();
+      event_data events[10];
+      int        check;
+      bench_log::test("ports: every port ahead by one with the events stored before the accepts");
+      check = bench_log::begin_check("ports ahead in the queue");
+      env.wait_idle();
+      for (int i = 0; i < 10; i++) begin
+        events[i] = everywhere(2);
+        if (i > 0 && i < 9) events[i].send_port[i - 1] = 0;
+        env.send(events[i], ACCEPT_NONE);
+      end
+      env.wait_tdc_idle();
+      foreach (events[i]) env.send_accept(events[i]);
+      env.wait_idle();
+      foreach (events[i])
+        env.expect_trailer(events[i].event_id, MISSING_BIT | 32'h03FF_0000,
+                           (i > 0 && i < 9) ? (MISSING_BIT | (32'd14 << 16)) : (32'd16 << 16), "port ahead in the queue");
+      bench_log::end_check("ports ahead in the queue", check);
+    endtask
+
+    // ============================================================================
+    // Configuration epochs
+    // ============================================================================
+
+    // Ports 0 to 6 run three records ahead of port 7, which has no data and
+    // no timeout, when ports 0 and 7 are disabled. The three records were
+    // begun with both enabled, so each packet must still use one set.
+    task enables_while_ports_apart();
+      event_data events[3];
+      int        check;
+      bench_log::test("ports: enables change while port 7 is three records behind the others");
+      check = bench_log::begin_check("enables with ports apart");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      foreach (events[i]) begin
+        events[i] = everywhere(1);
+        events[i].send_port[7] = 0;
+        env.send(events[i]);
+      end
+      #(2000.0);
+      env.link_write(REG_PORT_ENABLE, 32'h7E);
+      env.wait_config();
+      foreach (events[i]) begin
+        for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 7);
+        env.tdc.push_event(events[i]);
+      end
+      env.wait_idle();
+      foreach (events[i]) env.expect_trailer(events[i].event_id, FLAG_BITS, 32'h0, "ports apart");
+      env.link_write(REG_PORT_ENABLE, 32'hFF);
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("enables with ports apart", check);
+    endtask
+
+    // Two records wait with no data, so no port can leave the first. An
+    // offset arriving then is taken from the second record; a second offset
+    // waits until every port holds the first, and the accept that follows
+    // STATUS reading 0 must use it. Three records a round move that accept
+    // through every entry of the record table.
+    task set_waiting_for_ports();
+      int check;
+      bench_log::test("ports: a second offset waits until every port holds the first");
+      check = bench_log::begin_check("offset waiting for the ports");
+      for (int round = 0; round < 4; round++) begin
+        event_data waiting[2];
+        event_data late;
+        env.wait_idle();
+        waiting[0] = everywhere(1);
+        waiting[1] = everywhere(20);
+        late       = everywhere(1);
+        foreach (waiting[i]) env.send_accept(waiting[i]);
+        env.wait_link_idle();
+        #(500.0);
+        env.link_write(REG_PORT_OFFSET, 32'h4000 | 32'(env.random.below(32'h4000)));
+        env.wait_config();
+        env.link_write(REG_PORT_OFFSET, 32'h8000 | 32'(env.random.below(32'h4000)));
+        foreach (waiting[i]) env.tdc.push_event(waiting[i]);
+        env.wait_config();
+        env.send_accept(late);
+        env.wait_link_idle();
+        env.tdc.push_event(late);
+        env.wait_idle();
+        env.expect_trailer(late.event_id, FLAG_BITS | 32'h03FF_0000, 32'd8 << 16, "accept after the second offset");
+      end
+      env.link_write(REG_PORT_OFFSET, 32'h0);
+      env.wait_config();
+      bench_log::end_check("offset waiting for the ports", check);
+    endtask
+
+    // Port 7 has no data and no timeout while ports 0 to 6 wait at the newest
+    // record. The first offset is taken at once and the second is parked
+    // until port 7 takes the first, so STATUS bit 1 must stay high meanwhile
+    // (5.4). The accept that follows STATUS reading 0 must use the second.
+    task accept_after_parked_offset();
+      event_data events[3];
+      bit [31:0] status;
+      int        check;
+      bench_log::test("ports: a set parked behind port 7 keeps STATUS bit 1 high, and the next accept uses it");
+      check = bench_log::begin_check("accept after a waiting offset");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      foreach (events[i]) begin
+        events[i] = everywhere(1);
+        events[i].send_port[7] = 0;
+      end
+      env.send(events[0]);
+      env.wait_tdc_idle();
+      #(1000.0);
+      env.link_write(REG_PORT_OFFSET, 32'h4000 | 32'(env.random.below(32'h4000)));
+      env.wait_config();
+      env.send(events[1]);
+      env.wait_tdc_idle();
+      #(1000.0);
+      env.link_write(REG_PORT_OFFSET, 32'h8000 | 32'(env.random.below(32'h4000)));
+      #(5000.0);
+      env.host.read(REG_STATUS, status, 0);
+      if (!status[1]) bench_log::error($sformatf("STATUS 0x%08h while a set is parked behind port 7", status));
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 7);
+        env.tdc.push_event(events[i]);
+      end
+      env.wait_config();
+      env.send(events[2]);
+      env.wait_tdc_idle();
+      #(1000.0);
+      for (int k = 0; k < 8; k++) events[2].send_port[k] = (k == 7);
+      env.tdc.push_event(events[2]);
+      env.wait_idle();
+      env.link_write(REG_PORT_OFFSET, 32'h0);
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("accept after a waiting offset", check);
     endtask
 
     // ============================================================================

@@ -35,6 +35,7 @@ package test_registers_pkg;
       offset_bursts();
       burst_past_end();
       read_during_write();
+      link_after_acknowledge();
       env.final_checks();
     endtask
 
@@ -251,6 +252,29 @@ package test_registers_pkg;
         env.read(REG_SCRATCH, seen);
       end
       bench_log::end_check("read during a write", check);
+    endtask
+
+    // A link write applied after reg_ack rose overwrites the port write, also
+    // while reg_req is still high or its fall has not yet reached clk_bc
+    task link_after_acknowledge();
+      int check;
+      bench_log::test("registers: link writes after reg_ack overwrite the port write");
+      check = bench_log::begin_check("link write after the acknowledge");
+      for (int step = 0; step < 12; step++) begin
+        bit [31:0] data = env.random.next();
+        fork
+          env.write(REG_SCRATCH, ~data);
+          begin
+            while (!env.host.in_access) #1.0;
+            while (!env.bus.reg_ack) #1.0;
+            #(real'(step) * BC_PERIOD_NS);
+            env.link.write(REG_SCRATCH, data);
+          end
+        join
+        env.wait_link_idle();
+        env.expect_read(REG_SCRATCH, data, "link write after reg_ack");
+      end
+      bench_log::end_check("link write after the acknowledge", check);
     endtask
   endclass
 

@@ -33,6 +33,7 @@ package test_suspend_pkg;
       resume_timing();
       long_fill();
       stored_without_record();
+      long_orbits();
       env.final_checks();
     endtask
 
@@ -160,6 +161,34 @@ package test_suspend_pkg;
       env.write(REG_BUFFER_THRESHOLD, 32'hA0);
       env.wait_config();
       bench_log::end_check("busy without a record", check);
+    endtask
+
+    // ============================================================================
+    // Orbit words
+    // ============================================================================
+
+    // An orbit past bunch 255 with no traffic and no suspend, so that every
+    // orbit word leaves at the exact period
+    task long_orbits();
+      localparam int LENGTH = 600;
+      real period = real'(LENGTH + 1) * BC_PERIOD_NS;
+      int  first;
+      int  count;
+      int  check;
+      bench_log::test("suspend: orbit words of a 601-cycle orbit at the exact interval");
+      check = bench_log::begin_check("long orbit");
+      env.wait_idle();
+      env.write(REG_ORBIT_LENGTH, 32'(LENGTH));
+      first = env.monitor.orbit_times.size();
+      #(4.5 * period);
+      count = env.monitor.orbit_times.size() - first;
+      if (count < 4) bench_log::error($sformatf("%0d orbit words in 4.5 orbits of %0d clk_bc cycles", count, LENGTH + 1));
+      for (int i = first + 1; i < env.monitor.orbit_times.size(); i++) begin
+        real gap = env.monitor.orbit_times[i] - env.monitor.orbit_times[i - 1];
+        if (gap > period + TX_PERIOD_NS / 2.0 || gap < period - TX_PERIOD_NS / 2.0)
+          bench_log::error($sformatf("orbit words %0.1f ns apart, expected %0.1f ns", gap, period));
+      end
+      bench_log::end_check("long orbit", check);
     endtask
   endclass
 
