@@ -1,0 +1,121 @@
+# ==============================================================================
+# Makefile  Build stages of the concentrator block
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+BUILD   = build/concentrator
+KIT     = build/kit
+RESULTS = $(BUILD)/results/sky130hd/concentrator/base
+REPORTS = $(BUILD)/reports/sky130hd/concentrator/base
+LOGS    = $(BUILD)/logs/sky130hd/concentrator/base
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/$(BUILD) \
+         FLOW_HOME=$(FLOW_HOME) \
+         NUM_CORES=$(NUM_CORES) \
+         RTL_FILES="$(abspath $(RTL_FILES))"
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all kit synth floorplan place check-floorplan picture ci cts route final signoff clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_VIEWS   = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef $(KIT)/$(macro)_TT_1p8V_25C.lib)
+
+$(KIT_VIEWS) &: flow/kit_views.tcl
+	tclsh flow/kit_views.tcl $(KIT)
+
+kit: $(KIT_VIEWS)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/crossings.tcl
+
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl $(KIT_VIEWS)
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	$(ORFS) clean_synth synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl
+
+# Every later stage reads the SDC that the floorplan step writes. OpenSTA's
+# write_sdc drops the inner pins of the crossing exceptions, so the source SDC
+# is put in its place.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+	$(ORFS) do-2_1_floorplan
+	cp constraints/flow.sdc $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/padding.tcl
+	$(ORFS) do-place
+
+TIMING_REPORTS = $(REPORTS)/3_timing_slow_func.rpt $(REPORTS)/3_timing_slow_shift.rpt
+
+$(REPORTS)/3_timing_slow_%.rpt: $(RESULTS)/3_place.odb flow/report_timing.tcl constraints/%.sdc constraints/crossings.tcl
+	MODE=$* RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/report_timing.tcl > $(LOGS)/3_timing_slow_$*.log 2>&1
+
+place: $(RESULTS)/3_place.odb $(TIMING_REPORTS)
+
+check-floorplan: $(RESULTS)/3_place.odb flow/check_floorplan.tcl flow/config.mk
+	DATABASE=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(OPENROAD) flow/check_floorplan.tcl
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+               $(abspath $(filter %.lef,$(KIT_VIEWS)))
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/layout_picture.py
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/3_place_def.log 2>&1
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(RESULTS)/3_place.def \
+	  -rd png_file=$@ -rd lef_files="$(PICTURE_LEFS)"
+
+picture: $(REPORTS)/3_place.png
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# Function checks on the RTL, the flow to a placed database, the floorplan
+# targets and the early sign-off of constraints and taps.
+ci:
+	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	signoff run signoff/concentrator.toml --early $(RESULTS)/3_place.odb --out build/signoff-early -j $(NUM_CORES)
+
+# ==============================================================================
+# Later stages
+# ==============================================================================
+
+cts route final signoff:
+	@echo "$@: this stage is not in the flow yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(KIT)
