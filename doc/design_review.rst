@@ -243,85 +243,164 @@ design are listed below.
        as unmatched (section 2.1).
      - ports, with a port slower than EVENT_TIMEOUT
 
-3 Open cases of the changed architecture
-========================================
+3 Review of the changed architecture
+====================================
 
 The leaf alignment, the event_sequencer and the configuration epochs change
-the architecture, and they need the same review. The cases below are open.
-Each must be worked through and then fixed, or given the reason for no fix,
-and covered by a test that is still to be named. The severities are first
-estimates.
+the architecture, so they were reviewed again in the same way, from the
+requirements and the changed plan alone. The cases found and the earlier open
+cases T1 to T7 are listed below with the fix now in the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 8 24 18
+   :widths: 5 37 8 32 18
 
    * - ID
-     - Case to be worked
+     - Failing case
      - Severity
      - Fix, or reason for none
      - Test or run
-   * - T1
-     - A stored event whose tag lies 128 from the record's tag is neither
-       older nor newer by the rule of the interface specification (section
-       5.1), so the leaf has no outcome for it. A port reaches this when it
-       falls 128 events behind, for example a TDC that stalls and then
-       releases old events.
-     - low
-     - open
-     - to be named
-   * - T2
-     - Stored events without a record can hold busy high with no way out. If
-       rst_core_n is released early in a 255-hit event of one port, more than
-       160 words of that event are stored, above the default
-       BUFFER_THRESHOLD. busy stays high, the trigger system holds its
-       accepts, and no record arrives that would discard the event.
+   * - C1
+     - A further end-of-event word that replaced a held one put the hits of
+       one event into the next event's packet, marked only by the lost-hits
+       flag.
      - high
-     - open
-     - to be named
-   * - T3
-     - With EVENT_TIMEOUT at 0 the leaf of a dead port waits on its record
-       indefinitely. A write of PORT_ENABLE that disables the port cannot
-       take effect, because the new set applies from the first record that
-       no leaf has begun and that leaf begins no further record. Only a
-       reset recovers.
+     - A further end-of-event word that arrives while one is held is dropped,
+       so the port closes that record as missing (interface specification,
+       section 3.2).
+     - overflow, crossing buffer full with an end-of-event word arriving
+   * - C2
+     - Stored data without a record (left by a reset, or of a lost accept)
+       held busy high for ever, since only a record discards it and busy held
+       the accepts. The same case was raised as T2.
+     - high
+     - The input-buffer term of busy counts only while a record waits
+       (interface specification, section 8).
+     - overflow and suspend, busy checks
+   * - C3
+     - The timeout never started when every other port had closed the record
+       as missing, so a dead port hung the tree.
      - medium
-     - open
-     - to be named
-   * - T4
-     - Up to 20 records can wait for a port (four in the record table and 16
-       in the trigger buffer), but its event list holds 16 events. Under a
-       long tx_suspend with small events, more than 16 events of accepted
-       triggers can be stored at one port. The writer then stalls on an
-       end-of-event word, and once the port FIFO fills, hits of accepted
-       events are dropped at capture.
+     - A record has started when an enabled port has decided on it, by its
+       data or by closing it as missing (interface specification, section
+       5.2).
+     - ports, silent port and timer start
+   * - C4
+     - EVENT_TIMEOUT and BUFFER_THRESHOLD waited behind a set that a dead
+       port never took, so a new timeout could not release it. The same case
+       was raised as T3.
      - medium
-     - open
-     - to be named
-   * - T5
-     - The timer of a port can reach EVENT_TIMEOUT in the cycle in which the
-       end-of-event word of that port is stored. The leaf must close the
-       record once, with its data or as timed out, and count one outcome. If
-       it does both, the stored hits follow the injected end-of-event word
-       and land in the next packet.
+     - Both are taken when a transfer arrives. Enables and offsets are parked
+       in clk_core, and STATUS bit 1 stays high while a set is parked
+       (interface specification, section 5.4).
+     - ports, a set parked behind a port
+   * - C5
+     - A trigger threshold of 12 left too few entries for the busy latency
+       and the reaction of the trigger system.
      - medium
-     - open
-     - to be named
-   * - T6
-     - A new set can arrive (cfg_update) in the cycle in which a leaf begins
-       the record that looked unbegun. If the apply record is chosen from the
-       state before that cycle, that leaf builds the record with the old set
-       and the others with the new one, against the rule that a packet uses
-       one set for all ports (interface specification, section 5.4).
+     - busy rises within 2 clk_bc cycles of the accept, and TRIGGER_THRESHOLD
+       resets to 11 (interface specification, section 8).
+     - overflow, R3 checks
+   * - C6
+     - Accepts and TDC words in the first clk_bc cycles of rst_core_n were
+       taken and then cleared without a count.
      - medium
-     - open
-     - to be named
-   * - T7
-     - A record for which no port ever stores an event waits until a later
-       event reaches some port, because no timer starts before a port has
-       begun the record. With all TDCs silent the trigger buffer fills and
-       busy holds the accepts, and the empty packet that the interface
-       specification gives for such a record (section 5.1) is not sent.
+     - No fix, because the clk_bc side sees the reset only through its
+       synchronizer (S3). The window is stated in the interface
+       specification, section 4.2.
+     - resets, accesses around each reset
+   * - C7
+     - rst_tx_n lost more packets than the specification said.
+     - medium
+     - The specification now says that every packet with a word in the output
+       buffer or the framer is lost, and that the packet at the output can
+       end without its trailer (section 9.1).
+     - resets, rst_tx_n alone
+   * - C8
+     - The output FIFO read side could move stale words while the write side
+       was cleared first and its own reset had not arrived.
+     - medium
+     - The read side registers the synchronized write pointer once more, so
+       that it is in reset before a cleared pointer reaches its logic.
+     - resets, R6 checks
+   * - C9
+     - The rate of 66 cycles per 64-hit event depended on when a bank is
+       released and on idle cycles at the leaves.
+     - medium
+     - A bank is released at the framer's last read of it, and a leaf decides
+       on its next event without an extra register stage.
+     - workload, event_cycles 66.01
+   * - C10
+     - The interface specification said that rst_core_n keeps the registers,
+       but the clk_core counters are cleared by it.
+     - medium
+     - Sections 7.1 and 9.1 say which reset clears which counter.
+     - resets
+   * - C11
+     - The buffer-threshold derivation left out words of the busy path and
+       the capture registers.
      - low
-     - open
-     - to be named
+     - Derivation corrected in the interface specification, section 8.
+     - none needed
+   * - C12
+     - The lost-hits flag was given by two different rules.
+     - low
+     - One rule: a hit dropped after the previous end-of-event word arrived,
+       whether that word was stored or dropped (section 3.2).
+     - overflow and resets, drop checks
+   * - C13
+     - The port behaviour under a foreign reset starts later than the pin.
+     - low
+     - The assertion latency of 3 edges is stated (section 9.1).
+     - reset_lengths
+   * - C14
+     - The bunch counter was cleared asynchronously on timed paths into
+       clk_tx, and a waiting orbit word could leave under rst_bc_n.
+     - low
+     - The bunch counter reset is asserted synchronously, and section 6.5
+       states that a waiting orbit word can still leave.
+     - resets, suspend (orbit words)
+   * - C15
+     - An orbit word inside the measurement window moves the throughput
+       figure by up to 0.015 cycles.
+     - low
+     - The workload measures over a window with no orbit word (section 6.3).
+     - workload
+   * - T1
+     - A stored event whose tag lies 128 from the record's tag had no
+       outcome.
+     - low
+     - A distance of 128 counts as older (section 5.1).
+     - ports
+   * - T4
+     - Up to 20 records can wait for a port while its event list holds 16
+       events.
+     - medium
+     - No fix. The leaf always works on its oldest stored event, so a full
+       event list only stalls the writer until the merge takes that event.
+       Loss of hits needs more than 16 stored events at one port, which the
+       trigger threshold of 11 keeps away under busy.
+     - overflow, event list full
+   * - T5
+     - The timer can expire in the cycle in which the port's own end-of-event
+       word is stored.
+     - medium
+     - The timeout is registered and the leaf takes one outcome, either the
+       data or the timeout. The late data is then older than the next record
+       and is discarded.
+     - ports, port slower than EVENT_TIMEOUT
+   * - T6
+     - A new set can arrive in the cycle in which a leaf begins the record
+       that looked unbegun.
+     - medium
+     - The sequencer holds the leaves for one cycle at an epoch switch, so
+       the apply record is chosen from a settled state.
+     - ports, configuration changes under traffic
+   * - T7
+     - A record for which no enabled port ever stores an event waits, and no
+       empty packet is sent.
+     - low
+     - No fix. Without data at any port there is no reference for a timeout.
+       Section 5.2 states that such a record waits. With every port disabled
+       each record gives an empty packet.
+     - ports, disabled ports

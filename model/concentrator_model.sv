@@ -441,11 +441,28 @@ package concentrator_model_pkg;
       return newest;
     endfunction
 
-    // STATUS bit 1 read as 0 confirms every set written before the request
+    // STATUS bit 1 read as 0 confirms every set written before the request.
+    // A record that no port has started when a set reaches clk_core takes
+    // that set (5.4), and none has started while no port holds a whole event.
     function void status_seen(bit [31:0] status, real t_req, real t_ack);
+      int confirmed = -1;
       if (status[1]) return;
-      foreach (sets[i])
-        if (sets[i].t_high < t_req && sets[i].t_confirmed > t_ack) sets[i].t_confirmed = t_ack;
+      foreach (sets[i]) begin
+        if (sets[i].t_high >= t_req) continue;
+        if (sets[i].t_confirmed > t_ack) sets[i].t_confirmed = t_ack;
+        confirmed = set_base + i;
+      end
+      if (confirmed < 0 || !records_unstarted()) return;
+      foreach (records[i]) if (records[i].set_floor < confirmed) records[i].set_floor = confirmed;
+    endfunction
+
+    // With every port disabled a record is built without data, so it counts
+    // as started
+    function bit records_unstarted();
+      for (int k = 0; k < PORTS; k++) if (live.events[k].size() > 0) return 0;
+      for (int index = (set_chosen > set_base) ? set_chosen : set_base; index <= newest_set(); index++)
+        if (set_at(index).enable == 8'h00) return 0;
+      return 1;
     endfunction
 
     // --------------------------------------------------------------------------

@@ -164,7 +164,11 @@ module event_sequencer (
     logic        hold;
     logic [7:0]  begin_record;
     logic [7:0]  begin_epoch;
+    logic [7:0]  reload;
     logic [3:0]  entry_valid;
+    logic [3:0]  entry_begun;
+    logic [7:0]  acted;
+    logic        epoch_next;
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
@@ -209,9 +213,28 @@ module event_sequencer (
             end
         end
         for (int k = 0; k < 8; k++) begin
-            if (begin_record[k] && begin_epoch[k] != applied_epoch[k]) begin
+            if (reload[k]) begin
+                applied_offset[k] <= cfg_port_offset[21*k +: 21];
+            end else if (begin_record[k] && begin_epoch[k] != applied_epoch[k]) begin
                 applied_offset[k] <= newest_offset[k];
             end
+        end
+    end
+
+    // A port that stands on a record without having sent a word for it has
+    // not begun it, so a set applied now reaches that record too. The port
+    // takes the new set at the apply edge, while every port is held.
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            reload[k] = apply && available[k] != 3'd0 && !entry_begun[current_index[k]];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acted <= 8'b0;
+        end else begin
+            acted <= (acted | leaf_start) & ~leaf_advance;
         end
     end
 
@@ -221,7 +244,10 @@ module event_sequencer (
             applied_enable <= 8'b0;
         end else begin
             for (int k = 0; k < 8; k++) begin
-                if (begin_record[k] && begin_epoch[k] != applied_epoch[k]) begin
+                if (reload[k]) begin
+                    applied_epoch[k]  <= epoch_next;
+                    applied_enable[k] <= cfg_port_enable[k];
+                end else if (begin_record[k] && begin_epoch[k] != applied_epoch[k]) begin
                     applied_epoch[k]  <= begin_epoch[k];
                     applied_enable[k] <= newest_enable[k];
                 end
@@ -242,8 +268,6 @@ module event_sequencer (
     // --------------------------------------------------------------------------
 
     logic [2:0] leaf_position [8];
-    logic [3:0] entry_begun;
-    logic       epoch_next;
 
     // The newest epoch flips only when every port holds it. When no port holds
     // it yet, a later set simply replaces its values.
@@ -257,7 +281,10 @@ module event_sequencer (
             entry_valid[i] = {1'b0, 2'(i) - retire_pointer[1:0]} < stored;
             entry_begun[i] = 1'b0;
             for (int k = 0; k < 8; k++) begin
-                if ({1'b0, 2'(i) - retire_pointer[1:0]} <= leaf_position[k]) begin
+                if ({1'b0, 2'(i) - retire_pointer[1:0]} < leaf_position[k]) begin
+                    entry_begun[i] = 1'b1;
+                end
+                if ({1'b0, 2'(i) - retire_pointer[1:0]} == leaf_position[k] && (acted[k] || leaf_start[k])) begin
                     entry_begun[i] = 1'b1;
                 end
             end

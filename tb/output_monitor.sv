@@ -41,6 +41,7 @@ package output_monitor_pkg;
     real                     header_times[$];
     bit [15:0]               header_ids[$];
     bit [31:0]               trailers[bit [15:0]];
+    packet                   packets[bit [15:0]];
     real                     last_packet_word;
 
     // Orbit words
@@ -257,7 +258,10 @@ package output_monitor_pkg;
         result   = model.next_packet(current, t_header, may_skip, !complete, expected);
         may_skip = 0;
       end
-      if (complete) trailers[current.words[0][15:0]] = current.words[$];
+      if (complete) begin
+        trailers[current.words[0][15:0]] = current.words[$];
+        packets[current.words[0][15:0]]  = current;
+      end
       if (result == RESULT_MATCH) return;
       if (result == RESULT_UNEXPECTED) bench_log::error($sformatf("packet of event 0x%04h has no record", current.words[0][15:0]));
       else bench_log::error(describe(current, expected, complete));

@@ -45,6 +45,8 @@ package test_ports_pkg;
       enables_while_ports_apart();
       set_waiting_for_ports();
       accept_after_parked_offset();
+      offsets_before_data();
+      offsets_after_start();
       env.write(REG_EVENT_TIMEOUT, 32'h400);
       first_event_after_reset();
       configuration_boundaries();
@@ -58,6 +60,31 @@ package test_ports_pkg;
       env.link_burst(REG_PORT_OFFSET, burst);
       env.wait_config();
     endtask
+
+    // Offsets 0x4000 to 0x7FFF
+    function void random_offsets(output bit [20:0] offsets[8]);
+      for (int k = 0; k < 8; k++) offsets[k] = 21'h4000 | 21'(env.random.below(32'h4000));
+    endfunction
+
+    // Each hit of the event's packet must carry the given offset of its port
+    function void expect_offsets(event_data ev, bit [20:0] offsets[8], string what);
+      packet seen;
+      if (!env.monitor.packets.exists(ev.event_id)) begin
+        bench_log::error($sformatf("%s: no packet of event 0x%04h", what, ev.event_id));
+        return;
+      end
+      seen = env.monitor.packets[ev.event_id];
+      for (int i = 1; i + 1 < seen.words.size(); i++) begin
+        bit [31:0] word  = seen.words[i];
+        int        port  = word[29:27];
+        bit        found = 0;
+        foreach (ev.hits[port][j])
+          if (ev.hits[port][j][26:21] == word[26:21] && ev.hits[port][j][20:0] + offsets[port] == word[20:0]) found = 1;
+        if (!found)
+          bench_log::error($sformatf("%s: event 0x%04h hit 0x%08h of port %0d does not carry offset 0x%06h",
+                                     what, ev.event_id, word, port, offsets[port]));
+      end
+    endfunction
 
     function event_data everywhere(int per_port);
       event_data ev = env.new_event();
@@ -348,11 +375,11 @@ package test_ports_pkg;
       bench_log::end_check("enables with ports apart", check);
     endtask
 
-    // Two records wait with no data, so no port can leave the first. An
-    // offset arriving then is taken from the second record; a second offset
-    // waits until every port holds the first, and the accept that follows
-    // STATUS reading 0 must use it. Three records a round move that accept
-    // through every entry of the record table.
+    // Two records wait with no data, so no port has started either, and an
+    // offset arriving then is taken by both (5.4). A second offset waits
+    // until every port holds the first, and the accept that follows STATUS
+    // reading 0 must use it. Three records a round move that accept through
+    // every entry of the record table.
     task set_waiting_for_ports();
       int check;
       bench_log::test("ports: a second offset waits until every port holds the first");
@@ -426,6 +453,76 @@ package test_ports_pkg;
       env.write(REG_EVENT_TIMEOUT, 32'd200);
       env.wait_config();
       bench_log::end_check("accept after a waiting offset", check);
+    endtask
+
+    // Three records wait with no data on any port, so no port has started
+    // them when the new offset reaches clk_core, and each must use it (5.4).
+    // One register is written, as a burst may arrive as two sets and park
+    // the second. Three records a round move them through every entry of
+    // the record table.
+    task offsets_before_data();
+      bit [20:0] offsets[8];
+      int        check;
+      bench_log::test("ports: records that no port has started take an offset written before their data");
+      check = bench_log::begin_check("offset before data");
+      for (int round = 0; round < 4; round++) begin
+        event_data waiting[3];
+        int        port = env.random.below(8);
+        env.wait_idle();
+        foreach (waiting[i]) begin
+          waiting[i] = everywhere(1);
+          env.send_accept(waiting[i]);
+        end
+        env.wait_link_idle();
+        #(500.0);
+        offsets       = '{default: 21'h0};
+        offsets[port] = 21'h4000 | 21'(env.random.below(32'h4000));
+        env.link_write(REG_PORT_OFFSET + 5'(port), 32'(offsets[port]));
+        env.wait_config();
+        foreach (waiting[i]) env.tdc.push_event(waiting[i]);
+        env.wait_idle();
+        foreach (waiting[i]) expect_offsets(waiting[i], offsets, $sformatf("record %0d of 3 waiting", i + 1));
+        env.link_write(REG_PORT_OFFSET + 5'(port), 32'h0);
+        env.wait_config();
+      end
+      bench_log::end_check("offset before data", check);
+    endtask
+
+    // Ports 0 to 6 merge two records that port 7 holds open with no timeout.
+    // Both have started, so new offsets must not reach them; the next
+    // record uses the new offsets.
+    task offsets_after_start();
+      bit [20:0] zero[8] = '{default: 21'h0};
+      bit [20:0] offsets[8];
+      event_data started[2];
+      event_data next;
+      int        check;
+      bench_log::test("ports: records that ports have started keep their offsets");
+      check = bench_log::begin_check("offsets after start");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      foreach (started[i]) begin
+        started[i] = everywhere(2);
+        started[i].send_port[7] = 0;
+        env.send(started[i]);
+      end
+      env.wait_tdc_idle();
+      #(2000.0);
+      random_offsets(offsets);
+      set_offsets(offsets);
+      foreach (started[i]) begin
+        for (int k = 0; k < 8; k++) started[i].send_port[k] = (k == 7);
+        env.tdc.push_event(started[i]);
+      end
+      next = everywhere(2);
+      env.send(next);
+      env.wait_idle();
+      foreach (started[i]) expect_offsets(started[i], zero, "started record");
+      expect_offsets(next, offsets, "record after the new offsets");
+      set_offsets(zero);
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("offsets after start", check);
     endtask
 
     // ============================================================================
