@@ -1,0 +1,42 @@
+.. ============================================================================
+.. runs.rst  Table of flow and sign-off runs
+.. ============================================================================
+
+Runs
+====
+
+Each run that decided something is listed below with the stage it reached.
+Setup and hold are the worst slack over all clocks at ss_100C_1v60 in func
+mode unless stated. Before the clock tree, clocks are ideal and parasitics
+are estimated from placement, so hold figures there say little. Area is
+standard cells, taps and macros over the core.
+
+===  =======  ===============  ============  =========  ==========  ========  =====  =====================
+Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DRC    Area, utilization
+===  =======  ===============  ============  =========  ==========  ========  =====  =====================
+01   c4834fe  synthesis        not timed     not timed  not timed   n/a       n/a    43,815 logic cells
+                                                                                     at depth 8
+02   0633026  detailed place   +2.311        0.000      +0.095      n/a       n/a    47.6% of 5.89 mm2
+===  =======  ===============  ============  =========  ==========  ========  =====  =====================
+
+Function runs on the RTL are listed below.
+
+=======  ===================================  =================================================
+Commit   Check                                Result
+=======  ===================================  =================================================
+c4834fe  bench, 8 runs                        7 pass, registers fails (orbit words with
+                                              ORBIT_LENGTH 0), fixed in c823653
+c823653  mutants, coverage                    20 of 30 and 17 of 20 caught, coverage passes
+0633026  mutants after added bench checks     26 of 30 and 20 of 20 (before the parked-set fix)
+4268c77  bench, 8 runs                        8 pass, event_cycles 66.01
+4268c77  mutants, coverage                    see the README for the latest result
+=======  ===================================  =================================================
+
+The mutants that survive every run so far are the enable of an input-buffer
+clock gate stuck at 1 (power only, no port shows it), the first stage of the
+clk_bc register-port reset synchronizer never reset (release one edge earlier,
+inside the three edges that the interface specification allows), the output
+valid of a time_offset never reset (its input is reset and clk_core runs
+during reset, so the first edge clears it) and the parking of a configuration
+set in config_shadow (its acknowledge delay is not visible in zero-delay
+simulation).
