@@ -133,6 +133,22 @@ proc run_checks {} {
     check macro/$label/halo [expr {$halo_width >= 10.0}] [format "%.1f um" $halo_width]
   }
 
+  # Macro overlaps
+  set placed [dict values $macros]
+  set overlaps {}
+  for {set i 0} {$i < [llength $placed]} {incr i} {
+    set one [[lindex $placed $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
+      set two [[lindex $placed $j] getBBox]
+      if {[$one xMin] < [$two xMax] && [$two xMin] < [$one xMax] &&
+          [$one yMin] < [$two yMax] && [$two yMin] < [$one yMax]} {
+        lappend overlaps "[[lindex $placed $i] getName] [[lindex $placed $j] getName]"
+      }
+    }
+  }
+  check macro/overlaps [expr {[llength $overlaps] == 0}] \
+    [expr {[llength $overlaps] ? [join $overlaps ", "] : "none among [llength $placed] macros"}]
+
   # ============================================================================
   # Keep-outs
   # ============================================================================
