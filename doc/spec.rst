@@ -150,14 +150,24 @@ merge unit (section 5.3).
 
 The planned size is 33,000 cells. The specification's cell limit of 66,000 is
 a ceiling at twice that size, because synthesis settings alone can move the
-count by about half. The count of each unit is taken from the first synthesis
-and recorded with that run.
+count by about half. The first synthesis of the full RTL counted the logic
+cells (buffers and ties aside) at each port FIFO depth that the requirements
+accept, as given below.
 
-PORT_FIFO_DEPTH is 16, the depth given in the interface specification
-(section 3.2). The parameter also accepts 8 and 32, the other depths that the
-project's requirements allow. A change of depth moves the buffer-threshold
-derivation of the interface specification (section 8) and does not affect
-throughput.
+===============  ===========  ==================
+PORT_FIFO_DEPTH  Logic cells  Cell area (um2)
+===============  ===========  ==================
+8                43,815       510,888
+16               51,122       591,860
+32               65,110       751,257
+===============  ===========  ==================
+
+PORT_FIFO_DEPTH is 8, the depth whose count lies nearest the planned size.
+The measured 43,815 cells exceed the planned 33,000 mainly because each
+input buffer holds an event list and a timeout, and the event_sequencer was
+added (about 17,000 cells together), and stay well inside the ceiling. The
+busy threshold derivation of the interface specification (section 8) uses
+this depth. The depth does not affect throughput.
 
 2 Event building
 ================
@@ -543,13 +553,20 @@ take are listed below.
      - clk_bc
      - rst_bc_n
      - none
-     - command_receiver, config_registers, bunch_counter, port_capture,
-       busy_monitor clk_bc side
+     - command_receiver, config_registers, port_capture, busy_monitor
+       clk_bc side
+   * - orbit
+     - clk_bc
+     - none
+     - rst_bc_n
+     - bunch_counter, whose registers feed clk_tx on timed paths and must
+       not be cleared between edges
    * - hit path, clk_bc side
      - clk_bc
      - rst_bc_n
      - rst_core_n
-     - write sides of the port FIFOs and the trigger FIFO
+     - write sides of the port FIFOs and the trigger FIFO, clk_bc side of
+       config_shadow
    * - hit path, clk_core side
      - clk_core
      - rst_core_n
@@ -572,11 +589,6 @@ take are listed below.
      - rst_tx_n
      - none
      - transmitter
-   * - shadow, clk_bc side
-     - clk_bc
-     - rst_bc_n
-     - rst_core_n
-     - clk_bc side of config_shadow
    * - register port, clk_bc side
      - clk_bc
      - rst_bc_n
@@ -683,11 +695,13 @@ core, 2980 x 1980 um                                     5.900       100%
 ten SRAM macros                                          2.095       35.5%
 standard cells and taps after scan, tree and repair      0.60        10.2%
 total                                                    2.69        45.7%
+placed block of run 02, before tree and repair           2.80        47.6%
 =======================================================  ==========  =========
 
-The standard-cell area is an expectation for the planned 33,000 cells. The
-outline is derived again at RTL freeze from the routed cell area, so that the
-final layout holds 45%.
+The standard-cell area of the first three rows is an expectation for the
+planned 33,000 cells. The first placement of the measured design (run 02)
+reached 47.6%, so the outline is derived again at RTL freeze from the routed
+cell area, so that the final layout holds 45%.
 
 9.2 Macros
 ----------
