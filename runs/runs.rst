@@ -29,7 +29,7 @@ c4834fe  bench, 8 runs                        7 pass, registers fails (orbit wor
 c823653  mutants, coverage                    20 of 30 and 17 of 20 caught, coverage passes
 0633026  mutants after added bench checks     26 of 30 and 20 of 20 (before the parked-set fix)
 4268c77  bench, 8 runs                        8 pass, event_cycles 66.01
-4268c77  mutants, coverage                    see the README for the latest result
+4268c77  mutants, coverage                    25 of 30 and 20 of 20, coverage passes
 =======  ===================================  =================================================
 
 The mutants that survive every run so far are the enable of an input-buffer
@@ -39,4 +39,7 @@ inside the three edges that the interface specification allows), the output
 valid of a time_offset never reset (its input is reset and clk_core runs
 during reset, so the first edge clears it) and the parking of a configuration
 set in config_shadow (its acknowledge delay is not visible in zero-delay
-simulation).
+simulation). The fifth, at 4268c77, is the epoch-table term of entry 0
+(entry_begun[0] stuck at 1 where the table epoch is chosen): the ports that
+stand on that record still take the new set, so the offsets come out right
+and only the epoch bookkeeping differs.

@@ -27,8 +27,8 @@ and the full sign-off run are the next stage. Figures below come from commit
 |---|---|---|---|
 | Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | bench, c823653 |
 | Function (bench, 8 runs) | every run passes | 8 of 8 pass, 12 s | bench, c823653 |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | coverage |
-| Mutants | 26 of 30, 14 of 20 control | see runs/runs.rst | mutants |
+| Coverage | 90% lines and branches | passes | coverage, 4268c77 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 (open) | mutants, 4268c77 |
 | Size | at most 99,000 logic cells (66,000 planned x 1.5) | 43,815 logic cells | runs/01-synthesis-depth.rst |
 | Macro area | at least 2,094,000 um2 | 2,094,777 um2 (ten macros) | floorplan |
 | Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | all clocks met (see runs/runs.rst) | placement |
