@@ -17,6 +17,7 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 01   c4834fe  synthesis        not timed     not timed  not timed   n/a       n/a    43,815 logic cells
                                                                                      at depth 8
 02   0633026  detailed place   +2.311        0.000      +0.095      n/a       n/a    47.6% of 5.89 mm2
+03   e1beb01  detailed place   +0.968        0.000      +0.089      n/a       n/a    47.7% of 5.89 mm2
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.

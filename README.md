@@ -20,8 +20,8 @@ banks in the south-east and the cut north-east corner beyond the clock reach.
 
 The design is **not signed off**. The RTL, the testbench and the flow through
 detailed placement are in place; clock trees, scan stitching, routing, GDS
-and the full sign-off run are the next stage. Figures below come from commit
-0633026 unless the run says otherwise.
+and the full sign-off run are the next stage. Figures below come from the
+RTL of commit 4268c77 (placement run 03) unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,9 +31,9 @@ and the full sign-off run are the next stage. Figures below come from commit
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 (open) | mutants, 4268c77 |
 | Size | at most 99,000 logic cells (66,000 planned x 1.5) | 43,815 logic cells | runs/01-synthesis-depth.rst |
 | Macro area | at least 2,094,000 um2 | 2,094,777 um2 (ten macros) | floorplan |
-| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | all clocks met (see runs/runs.rst) | placement |
-| Utilization, 1.5:1 core | 45% | 47.6% before clock tree and repair | placement |
-| Clock reach (trunk budget) | every clocked sink within 4.1 mm of its pin | 4,078 um | check_floorplan |
+| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | met in every clock, clk_core +0.968 ns | run 03 |
+| Utilization, 1.5:1 core | 45% | 47.7% before clock tree and repair | run 03 |
+| Clock reach (trunk budget) | every clocked sink within 4.1 mm of its pin | 4,087 um | run 03, check_floorplan |
 | Hold at ss, tt and ff, both modes | met | not yet measured (no clock tree) | open |
 | Insertion delay, skew | 3.5 ns, 0.6 ns per domain | not yet measured | open |
 | Hold-repair area | under 8% of cell area | not yet measured | open |
@@ -60,6 +60,9 @@ Open, each listed in signoff/pending where sign-off judges it:
   and LVS.
 - Utilization is 47.6% at placement against the 45% target, so the outline
   is derived again at RTL freeze from the routed cell area.
+- In shift mode the functional crossings keep a bound by pin with no hold
+  check, because SCE selects SCD. That exception rests on the case analysis
+  of scan_en; the scan shift simulation that will show it is not written yet.
 - Make decides by file dates, so a stage is also redone when an input is
   touched without a change of content.
 - The project's own scripts for scan shift, the four-state reset
