@@ -650,7 +650,10 @@ synchronizer, because the crossing check of sign-off fails such a chain.
 test_mode holds each synchronized reset inactive, and scan_en opens the clock
 gates through their test enable. The scan ports stand in the RTL with
 scan_out tied low and are listed as inserted ports in the sign-off
-configuration.
+configuration. In shift mode scan_in and scan_out have budgets of 10 ns each
+way against clk_scan, counted from the mean clock arrival like the
+functional ports. That leaves 50 - 10 - 1.5 = 38.5 ns inside the block for
+each, so the test equipment sets the limit and the block does not.
 
 8.2 Modes
 ---------

@@ -53,3 +53,13 @@ reason = "scan chains are stitched after placement; the ports stand in the RTL w
 
 [power]
 workload = "test=workload,seed=1"
+
+# ------------------------------------------------------------------------------
+# Scan port budgets, shift mode
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
