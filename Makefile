@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all kit synth floorplan place check-floorplan picture ci cts route final signoff clean
+.PHONY: all kit synth floorplan place check-floorplan picture fourstate ci cts route final signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -98,12 +98,20 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/layout_picture.py
 picture: $(REPORTS)/3_place.png
 
 # ==============================================================================
+# Project checks
+# ==============================================================================
+
+fourstate:
+	tests/fourstate/run.sh
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
 # Function checks on the RTL, the flow to a placed database, the floorplan
 # targets and the early sign-off of constraints and taps.
 ci:
+	tests/fourstate/run.sh
 	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check-floorplan

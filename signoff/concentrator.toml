@@ -63,3 +63,12 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------------------
+# Faults for the project's own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch   = "tests/faults/orbit_toggle_unreset.patch"
+command = "tests/fourstate/run.sh"
+says    = "FOURSTATE FAIL"
