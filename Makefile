@@ -22,10 +22,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all kit synth floorplan place check-floorplan picture fourstate ci cts route final signoff clean
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate ci cts route final signoff clean
 .DELETE_ON_ERROR:
 
 all: place
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the checksums of one stage's inputs and is rewritten only
+# when they move, so its date is the date of the last change of content.
+STAMPS = $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
 
 # ==============================================================================
 # Kit views
@@ -34,7 +48,9 @@ all: place
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_VIEWS   = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef $(KIT)/$(macro)_TT_1p8V_25C.lib)
 
-$(KIT_VIEWS) &: flow/kit_views.tcl
+$(eval $(call stamp,kit,flow/kit_views.tcl))
+
+$(KIT_VIEWS) &: $(STAMPS)/kit.sha1
 	tclsh flow/kit_views.tcl $(KIT)
 
 kit: $(KIT_VIEWS)
@@ -45,7 +61,9 @@ kit: $(KIT_VIEWS)
 
 SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/crossings.tcl
 
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl $(KIT_VIEWS)
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 $(KIT_VIEWS)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	$(ORFS) clean_synth synth
 
@@ -60,7 +78,9 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.
 # Every later stage reads the SDC that the floorplan step writes. OpenSTA's
 # write_sdc drops the inner pins of the crossing exceptions, so the source SDC
 # is put in its place.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES) flow/config.mk))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
 	$(ORFS) do-2_1_floorplan
 	cp constraints/flow.sdc $(RESULTS)/2_1_floorplan.sdc
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -71,7 +91,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 # ==============================================================================
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/padding.tcl
+$(eval $(call stamp,place,flow/padding.tcl flow/config.mk))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-place
 
 TIMING_REPORTS = $(REPORTS)/3_timing_slow_func.rpt $(REPORTS)/3_timing_slow_shift.rpt

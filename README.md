@@ -63,8 +63,6 @@ Open, each listed in signoff/pending where sign-off judges it:
 - In shift mode the functional crossings keep a bound by pin with no hold
   check, because SCE selects SCD. That exception rests on the case analysis
   of scan_en; the scan shift simulation that will show it is not written yet.
-- Make decides by file dates, so a stage is also redone when an input is
-  touched without a change of content.
 - The project's own scripts for scan shift, the four-state reset
   simulation, hold at tt, hold-repair area by cause, and insertion delay and
   skew are not written yet. Flat timing across a hierarchy does not apply,
