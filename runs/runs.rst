@@ -18,6 +18,9 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
                                                                                      at depth 8
 02   0633026  detailed place   +2.311        0.000      +0.095      n/a       n/a    47.6% of 5.89 mm2
 03   e1beb01  detailed place   +0.968        0.000      +0.089      n/a       n/a    47.7% of 5.89 mm2
+04   e1beb01  global route     not read      not read   -5.476      143       n/a    49% after tree and
+              (trial, failed)                           before                       hold repair
+                                                        repair
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.
