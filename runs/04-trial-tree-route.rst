@@ -19,14 +19,14 @@ TritonCTS built 24 clock nets (each input-buffer gate, the merge and framer
 gates, the four pins). Latency read afterwards at ss_100C_1v60 with
 parasitics estimated from placement:
 
-=========  ===============  =========  ===========
-Clock      Latency (ns)     Skew (ns)  Target
-=========  ===============  =========  ===========
-clk_core   5.06 to 7.58     2.52       3.5 / 0.6
-clk_bc     about 4.5 to 5.7 1.2        3.5 / 0.6
-clk_tx     3.01 to 3.66     0.65       3.5 / 0.6
-clk_cfg    1.42 to 1.63     0.21       3.5 / 0.6
-=========  ===============  =========  ===========
+=========  ==================  =========  ===========
+Clock      Latency (ns)        Skew (ns)  Target
+=========  ==================  =========  ===========
+clk_core   5.06 to 7.58        2.52       3.5 / 0.6
+clk_bc     about 4.5 to 5.7    1.2        3.5 / 0.6
+clk_tx     3.01 to 3.66        0.65       3.5 / 0.6
+clk_cfg    1.42 to 1.63        0.21       3.5 / 0.6
+=========  ==================  =========  ===========
 
 The stock tree misses the insertion and skew targets in clk_core and clk_bc
 by a wide margin, as the plan expected for a tree started at one corner of a
