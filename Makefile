@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate ci cts route final signoff clean
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area ci cts route final signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,7 +91,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 # ==============================================================================
 
-$(eval $(call stamp,place,flow/padding.tcl flow/config.mk))
+$(eval $(call stamp,place,flow/padding.tcl flow/scan_stitch.tcl flow/config.mk))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-place
@@ -126,17 +126,54 @@ picture: $(REPORTS)/3_place.png
 fourstate:
 	tests/fourstate/run.sh
 
+# Gate-level shift through every chain of the placed netlist
+scan-shift: $(RESULTS)/3_place.odb tests/scan/trace.tcl tests/scan/shift_tb.v tests/scan/run.sh
+	DATABASE=$(RESULTS)/3_place.odb OUT=$(BUILD)/scan $(OPENROAD) tests/scan/trace.tcl > $(LOGS)/scan_trace.log 2>&1
+	tests/scan/run.sh $(BUILD)/scan/stitched.v $(BUILD)/scan/chains.txt
+
+# ==============================================================================
+# Targets the project measures
+# ==============================================================================
+
+# Set on the final database; CHECK_DATABASE=... takes another one
+CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+SPEF_DIR       ?=
+CHECK_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+check-clocks: flow/check_clocks.tcl
+	@mkdir -p $(LOGS); status=0; for corner in $(CHECK_CORNERS); do \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$$corner.spef) \
+	    $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|check_)' $(LOGS)/check_clocks_$$corner.log; \
+	done; exit $$status
+
+check-hold: flow/check_hold_tt.tcl
+	@mkdir -p $(LOGS); status=0; for mode in func shift; do \
+	  DATABASE=$(CHECK_DATABASE) MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	    SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/tt_025C_1v80.spef) \
+	    $(OPENROAD) flow/check_hold_tt.tcl > $(LOGS)/check_hold_tt_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|check_)' $(LOGS)/check_hold_tt_$$mode.log; \
+	done; exit $$status
+
+check-hold-area: flow/hold_repair_area.tcl
+	@mkdir -p $(LOGS); DATABASE=$(CHECK_DATABASE) \
+	  $(OPENROAD) flow/hold_repair_area.tcl > $(LOGS)/hold_repair_area.log 2>&1; \
+	  status=$$?; grep -v -E '^(\[|OpenROAD|Features|This program|Components)' $(LOGS)/hold_repair_area.log; exit $$status
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
 
-# Function checks on the RTL, the flow to a placed database, the floorplan
-# targets and the early sign-off of constraints and taps.
+# Function checks on the RTL, the flow to a placed and stitched database, the
+# floorplan targets, the scan shift and the early sign-off of constraints and
+# taps.
 ci:
 	tests/fourstate/run.sh
 	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
 	signoff run signoff/concentrator.toml --early $(RESULTS)/3_place.odb --out build/signoff-early -j $(NUM_CORES)
 
 # ==============================================================================

@@ -130,6 +130,14 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  # A chain hop where the clock changes runs from a lockup latch to the next
+  # SCD, which SCE leaves unselected in this mode. It is bounded like a crossing.
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}
+
 # ==============================================================================
 # Clock domain crossings
 # ==============================================================================

@@ -650,7 +650,17 @@ synchronizer, because the crossing check of sign-off fails such a chain.
 test_mode holds each synchronized reset inactive, and scan_en opens the clock
 gates through their test enable. The scan ports stand in the RTL with
 scan_out tied low and are listed as inserted ports in the sign-off
-configuration. In shift mode scan_in and scan_out have budgets of 10 ns each
+configuration.
+
+The chains are stitched after global placement (flow/scan_stitch.tcl). The
+die is cut into eight south-to-north stripes, one chain each, and inside a
+stripe each clock domain gets its own serpentine, the largest first, so a
+chain changes clock at most three times. A serpentine that mixed the domains
+needed over 700 lockup latches, against 10 in this order, for about 1% more
+wire. Each synchronizer's first stage is stitched directly ahead of its own
+second stage, so no chain ends on a first stage and no lockup latch reads
+one. Every chain starts and ends on the west edge beside the scan pins, and
+the tie of each scan_out is replaced by a buffer. In shift mode scan_in and scan_out have budgets of 10 ns each
 way against clk_scan, counted from the mean clock arrival like the
 functional ports. That leaves 50 - 10 - 1.5 = 38.5 ns inside the block for
 each, so the test equipment sets the limit and the block does not.

@@ -73,8 +73,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement
 # ==============================================================================
 
-export PLACE_DENSITY        = 0.55
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PLACE_DENSITY         = 0.55
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
+
+# Chains are stitched by placement ahead of resizing, which then buffers
+# scan_en and the hops.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # buffer_ports takes the delay cell clkdlybuf4s15_1 unless a buffer is named.
 export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_2

@@ -72,3 +72,12 @@ output_ns = [0.0, 10.0]
 patch   = "tests/faults/orbit_toggle_unreset.patch"
 command = "tests/fourstate/run.sh"
 says    = "FOURSTATE FAIL"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"

@@ -1,0 +1,161 @@
+# ==============================================================================
+# check_clocks.tcl  Insertion delay, skew and slew of the functional trees
+# ==============================================================================
+
+# Run from the project root as:
+#   DATABASE=final.odb CORNER=tt_025C_1v80 [SPEF=tt.spef] openroad -exit this file
+# One corner a session, since with several corners loaded the figures mix.
+# Without SPEF the parasitics are estimated. Prints one line per clock and
+# exits non-zero when a limit is missed or when the check cannot run.
+
+set insertion_limit 3.5
+set skew_limit      0.6
+set clocks          {clk_core clk_bc clk_tx clk_cfg}
+
+set failures 0
+set passes   0
+
+proc check {name passed detail} {
+  global failures passes
+  if {$passed} {
+    incr passes
+    puts "PASS  $name  $detail"
+  } else {
+    incr failures
+    puts "FAIL  $name  $detail"
+  }
+}
+
+# Active-edge arrival at a clock pin in ns, less the time of the source edge.
+proc latency {pin side} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+  if {$path eq "NULL" || ![regexp {(\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} {
+    error "no propagated clock reaches [get_full_name $pin]"
+  }
+  set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+  return [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+}
+
+proc run_checks {} {
+  global insertion_limit skew_limit clocks
+  set corner $::env(CORNER)
+  set cells  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+  # ============================================================================
+  # Design, corner and constraints
+  # ============================================================================
+
+  suppress_message STA 1212
+  read_liberty $cells/sky130_fd_sc_hd__$corner.lib
+  foreach lib [lsort [glob build/kit/*.lib]] {
+    read_liberty $lib
+  }
+  read_db $::env(DATABASE)
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+  # Transition limits as the SDC sets them
+  set ::transition_limits {}
+  rename set_max_transition sdc_max_transition
+  proc ::set_max_transition {args} {
+    lappend ::transition_limits $args
+    sdc_max_transition {*}$args
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  rename set_max_transition {}
+  rename sdc_max_transition set_max_transition
+
+  # ============================================================================
+  # Parasitics
+  # ============================================================================
+
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set spef $::env(SPEF)
+    # A flat layout's SPEF may divide names with |, as its names hold slashes.
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+    set parasitics "extracted, from $spef"
+  } else {
+    # Guides read back from a database give no global route estimate (EST-0005).
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (setRC.tcl)"
+  }
+  puts "check_clocks  $corner, parasitics $parasitics"
+  # Arrivals exist once a full search has run.
+  sta::worst_slack_cmd max
+
+  # ============================================================================
+  # Insertion delay and skew
+  # ============================================================================
+
+  # Sinks are register and SRAM clock pins. Insertion is the latest late
+  # arrival, with derates; skew is the spread of the arrivals midway between
+  # early and late, as sign-off measures it.
+  foreach clock $clocks {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {![llength $sinks]} {
+      error "no register or SRAM clock pin in $clock"
+    }
+    set latest   ""
+    set earliest ""
+    set middles  {}
+    set srams    0
+    foreach pin $sinks {
+      set late   [latency $pin max]
+      set middle [expr {([latency $pin min] + $late) / 2}]
+      lappend middles $middle
+      if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $pin] }
+      if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} { incr srams }
+    }
+    set middles [lsort -real $middles]
+    set skew    [expr {[lindex $middles end] - [lindex $middles 0]}]
+    lassign $latest insertion pin
+    check $clock/insertion/$corner [expr {$insertion <= $insertion_limit}] \
+      [format "%.3f ns (limit %.1f) at %s, %d sinks of which %d SRAM pins" \
+         $insertion $insertion_limit [get_full_name $pin] [llength $sinks] $srams]
+    check $clock/skew/$corner [expr {$skew <= $skew_limit}] \
+      [format "%.3f ns (limit %.1f), arrivals %.3f to %.3f ns" \
+         $skew $skew_limit [lindex $middles 0] [lindex $middles end]]
+  }
+
+  # ============================================================================
+  # Clock slew
+  # ============================================================================
+
+  # A limit on the design or on clock paths binds the tree; -data_path does not.
+  set limit ""
+  foreach arguments $::transition_limits {
+    if {"-data_path" in $arguments} continue
+    set value [lindex [lsearch -inline -all -not -glob $arguments -*] 0]
+    if {$limit eq "" || $value < $limit} { set limit $value }
+  }
+  set tree  0
+  set worst {0 ""}
+  set over  0
+  foreach cell [get_cells *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {![sta::is_clock $pin]} continue
+      incr tree
+      set slew [get_property $pin slew_max]
+      if {$slew > [lindex $worst 0]} { set worst [list $slew $pin] }
+      if {$limit ne "" && $slew > $limit} { incr over }
+    }
+  }
+  lassign $worst slew pin
+  if {$limit eq ""} {
+    puts [format "INFO  clock_slew/$corner  %.3f ns at %s over %d tree pins; the SDC sets no limit" \
+            $slew [get_full_name $pin] $tree]
+  } else {
+    check clock_slew/$corner [expr {$over == 0}] \
+      [format "%.3f ns (SDC limit %.3f) at %s, %d of %d tree pins over" \
+         $slew $limit [get_full_name $pin] $over $tree]
+  }
+}
+
+if {[catch run_checks message]} {
+  puts "FAIL  check_clocks  could not run: $message"
+  exit 2
+}
+puts "$passes passed, $failures failed"
+exit [expr {$failures > 0 || $passes == 0}]
