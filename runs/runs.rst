@@ -21,6 +21,8 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 04   e1beb01  global route     not read      not read   -5.476      143       n/a    49% after tree and
               (trial, failed)                           before                       hold repair
                                                         repair
+05   c343a58 detailed place,  +0.947        0.000      +0.293      n/a       n/a    47.9% of 5.89 mm2
+              scan stitched
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.
