@@ -19,9 +19,10 @@ banks in the south-east and the cut north-east corner beyond the clock reach.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through
-detailed placement are in place; clock trees, scan stitching, routing, GDS
-and the full sign-off run are the next stage. Figures below come from the
-RTL of commit 4268c77 (placement run 03) unless the run says otherwise.
+detailed placement with stitched scan chains are in place; the planned clock
+trees, routing, GDS and the full sign-off run are the next stage. Figures
+below come from commit c343a58 (placement run 05) unless the run says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,11 +32,13 @@ RTL of commit 4268c77 (placement run 03) unless the run says otherwise.
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 (open) | mutants, 4268c77 |
 | Size | at most 99,000 logic cells (66,000 planned x 1.5) | 43,815 logic cells | runs/01-synthesis-depth.rst |
 | Macro area | at least 2,094,000 um2 | 2,094,777 um2 (ten macros) | floorplan |
-| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | met in every clock, clk_core +0.968 ns | run 03 |
-| Utilization, 1.5:1 core | 45% | 47.7% before clock tree and repair | run 03 |
-| Clock reach (trunk budget) | every clocked sink within 4.1 mm of its pin | 4,087 um | run 03, check_floorplan |
+| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | met in every clock, clk_core +0.947 ns | run 05 |
+| Utilization, 1.5:1 core | 45% | 47.9% before clock tree and repair | run 05 |
+| Clock reach (trunk budget) | every clocked sink within 4.1 mm of its pin | 4,081 um | run 05, check_floorplan |
+| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, 10 lockup latches, shift passes | run 05 |
+| Four-state reset (RTL) | no control output unknown | passes, 800 samples | make fourstate |
 | Hold at ss, tt and ff, both modes | met | not yet measured (no clock tree) | open |
-| Insertion delay, skew | 3.5 ns, 0.6 ns per domain | not yet measured | open |
+| Insertion delay, skew | 3.5 ns, 0.6 ns per domain | stock tree trial: clk_core 7.6 ns, 1.9 ns at ss | open, run 04 |
 | Hold-repair area | under 8% of cell area | not yet measured | open |
 | Static IR drop | 2% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet run | open |
@@ -45,15 +48,19 @@ RTL of commit 4268c77 (placement run 03) unless the run says otherwise.
 Closed: the interface and design specifications (doc/), the full RTL with
 every unit and macro, the reference model and self-checking testbench with
 the sustained-workload figure, coverage, the first synthesis with the port
-FIFO depth chosen by the size rule, constraints for both modes, and a placed
+FIFO depth chosen by the size rule, constraints for both modes, a placed
 database on the designed floorplan whose slow-corner setup slack is positive
-in every clock.
+in every clock, eight stitched scan chains with a passing gate-level shift,
+and the four-state reset check on the RTL.
 
 Open, each listed in signoff/pending where sign-off judges it:
 
-- Scan stitching (eight chains with lockup latches), the planned clock
-  trunks and tree, routing, antenna repair, fill and GDS. `make cts`,
-  `make route` and `make final` still stop with a message.
+- The planned clock trunks and tree, routing, antenna repair, fill and GDS.
+  `make cts`, `make route` and `make final` still stop with a message. A
+  trial with the stock tree (run 04) missed insertion and skew and left 143
+  global-route overflows at the row B read pins and in the channels.
+- Mutants: 25 of 30 caught against 26 needed; the five survivors are listed
+  in runs/runs.rst with the reason why no port shows them.
 - Everything that needs the final layout: gate-level simulation,
   equivalence, crossings on the final netlist, timing with extracted
   parasitics in both modes, clock insertion and skew, power, IR drop, DRC
@@ -62,11 +69,13 @@ Open, each listed in signoff/pending where sign-off judges it:
   is derived again at RTL freeze from the routed cell area.
 - In shift mode the functional crossings keep a bound by pin with no hold
   check, because SCE selects SCD. That exception rests on the case analysis
-  of scan_en; the scan shift simulation that will show it is not written yet.
-- The project's own scripts for scan shift, the four-state reset
-  simulation, hold at tt, hold-repair area by cause, and insertion delay and
-  skew are not written yet. Flat timing across a hierarchy does not apply,
-  since the block is flat.
+  of scan_en, which the gate-level shift simulation exercises.
+- The project's checks for insertion delay, skew and clock slew
+  (`make check-clocks`), hold at tt (`make check-hold`) and hold-repair area
+  by cause (`make check-hold-area`) are written and were tried on the trial
+  tree, but wait for the final database. The four-state check has run on the
+  RTL only. Flat timing across a hierarchy does not apply, since the block is
+  flat.
 
 ## Layout
 
@@ -90,10 +99,12 @@ sign-off verdict.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow to a placed database, the floorplan check and the early sign-off |
+| `make ci` | the test command: the four-state check, lock, design, bench, coverage and mutants, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make picture` | the layout picture of the placed database |
+| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist |
+| `make check-clocks`, `check-hold`, `check-hold-area` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause (CHECK_DATABASE=...) |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
 build/ is a link to a folder under /var/cache on the development machine and
