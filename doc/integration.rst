@@ -21,8 +21,9 @@ views carry the final outline.
 2 Views
 =======
 
-The chip's top level receives the views listed below. ``make handoff`` writes
-them under build/handoff/ from the final database of the block.
+The chip's top level receives the views listed below, written under
+build/handoff/ from the final database of the block. The make target that
+writes them comes with the routed flow, so no view has been delivered yet.
 
 =========  =====================================================================
 View       Content
