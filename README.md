@@ -107,6 +107,7 @@ sign-off verdict.
 | `make check-clocks`, `check-hold`, `check-hold-area` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause (CHECK_DATABASE=...) |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
+`make ci` took about 27 minutes on 8 threads from a fresh clone with HOME unset.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
