@@ -47,6 +47,7 @@ package test_ports_pkg;
       accept_after_parked_offset();
       offsets_before_data();
       offsets_after_start();
+      offset_with_port_behind();
       env.write(REG_EVENT_TIMEOUT, 32'h400);
       first_event_after_reset();
       configuration_boundaries();
@@ -523,6 +524,61 @@ package test_ports_pkg;
       env.write(REG_EVENT_TIMEOUT, 32'd200);
       env.wait_config();
       bench_log::end_check("offsets after start", check);
+    endtask
+
+    // The other ports merge a record that the late port holds open with no
+    // timeout, and then wait on the next record, which has no data yet. No
+    // port has started that record when the late port's offset reaches
+    // clk_core, so it must carry the new offset on every port, the late port
+    // included once it catches up. Three records a round move the waiting
+    // record through every entry of the record table.
+    task offset_with_port_behind();
+      bit [20:0] zero[8] = '{default: 21'h0};
+      int        check;
+      bench_log::test("ports: a record that the other ports wait on takes an offset written while one port is behind");
+      check = bench_log::begin_check("offset with a port behind");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      for (int round = 0; round < 4; round++) begin
+        bit [20:0] offsets[8] = zero;
+        int        late       = env.random.below(8);
+        event_data started;
+        event_data waiting;
+        event_data next;
+        env.wait_idle();
+        started = everywhere(2);
+        waiting = everywhere(2);
+        next    = everywhere(2);
+
+        // Late port one record behind
+        started.send_port[late] = 0;
+        env.send(started);
+        env.send_accept(waiting);
+        env.wait_link_idle();
+        env.wait_tdc_idle();
+        #(2000.0);
+
+        // Offset of the late port
+        offsets[late] = 21'h4000 | 21'(env.random.below(32'h4000));
+        env.link_write(REG_PORT_OFFSET + 5'(late), 32'(offsets[late]));
+        env.wait_config();
+
+        // Data of all three records
+        for (int k = 0; k < 8; k++) started.send_port[k] = (k == late);
+        env.tdc.push_event(started);
+        env.tdc.push_event(waiting);
+        env.send(next);
+        env.wait_idle();
+        expect_offsets(started, zero, "started record");
+        expect_offsets(waiting, offsets, "record the other ports wait on");
+        expect_offsets(next, offsets, "record after the new offset");
+
+        env.link_write(REG_PORT_OFFSET + 5'(late), 32'h0);
+        env.wait_config();
+      end
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("offset with a port behind", check);
     endtask
 
     // ============================================================================
