@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area ci cts route final signoff clean
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area ci cts grt route final signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,6 +40,17 @@ $(STAMPS)/$(1).sha1: FORCE
 endef
 
 FORCE:
+
+# Settings of the clock tree and later stages sit at the end of config.mk,
+# and only the part above them counts for synthesis, floorplan and placement.
+EARLY_CONFIG := $(shell sed '/^\# Clock tree$$/,$$d' flow/config.mk | head -n -2 | sha1sum | cut -c1-40)
+
+define early_stamp
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) | awk '$$$$2 == "flow/config.mk" { $$$$1 = "$(EARLY_CONFIG)" } { print $$$$1 "  " $$$$2 }' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 # ==============================================================================
 # Kit views
@@ -61,7 +72,7 @@ kit: $(KIT_VIEWS)
 
 SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/crossings.tcl
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl))
+$(eval $(call early_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 $(KIT_VIEWS)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
@@ -78,7 +89,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.
 # Every later stage reads the SDC that the floorplan step writes. OpenSTA's
 # write_sdc drops the inner pins of the crossing exceptions, so the source SDC
 # is put in its place.
-$(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES) flow/config.mk))
+$(eval $(call early_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES) flow/config.mk))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
 	$(ORFS) do-2_1_floorplan
@@ -91,7 +102,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 # ==============================================================================
 
-$(eval $(call stamp,place,flow/padding.tcl flow/scan_stitch.tcl flow/config.mk))
+$(eval $(call early_stamp,place,flow/padding.tcl flow/scan_stitch.tcl flow/config.mk))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-place
@@ -177,12 +188,65 @@ ci:
 	signoff run signoff/concentrator.toml --early $(RESULTS)/3_place.odb --out build/signoff-early -j $(NUM_CORES)
 
 # ==============================================================================
-# Later stages
+# Clock tree
 # ==============================================================================
 
-cts route final signoff:
-	@echo "$@: this stage is not in the flow yet"
-	@exit 1
+# Stages after the tree read an SDC that marks the tree as built and sources
+# the project's own, since OpenSTA's write_sdc drops the inner pins of the
+# crossing exceptions.
+define flow_sdc
+	printf '%s\n' 'set ::clock_tree_built 1' 'source $(CURDIR)/constraints/flow.sdc' > $(RESULTS)/$(1)
+endef
+
+CTS_SCRIPTS = flow/cts_pre.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/padding.tcl
+
+$(eval $(call stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES) flow/config.mk))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha1
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call flow_sdc,4_cts.sdc)
+
+cts: $(RESULTS)/4_cts.odb
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+$(eval $(call stamp,grt,flow/grt_pre.tcl flow/grt_post.tcl flow/padding.tcl flow/config.mk))
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
+	$(ORFS) do-5_1_grt
+	$(call flow_sdc,5_1_grt.sdc)
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# ==============================================================================
+# Fill, final report and GDS
+# ==============================================================================
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# From a clean checkout to GDS, then the sign-off and the project's own
+# scripts on the final database
+signoff: final
+	signoff run signoff/concentrator.toml --out build/signoff -j $(NUM_CORES)
+	tests/fourstate/run.sh
+	$(MAKE) check-clocks check-hold check-hold-area
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(KIT)

@@ -82,3 +82,31 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # buffer_ports takes the delay cell clkdlybuf4s15_1 unless a buffer is named.
 export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_2
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Planned trunks and taps come from cts_pre.tcl, which also sets CTS_ARGS to
+# the tap and gate nets. Timing is repaired in cts_post.tcl once the SDC has
+# been read again against the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_post.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap goes in with the fill after detailed routing, so that antenna diodes
+# still find free sites in the detailed route stage.
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
