@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area ci cts grt route final signoff clean
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -137,10 +137,18 @@ picture: $(REPORTS)/3_place.png
 fourstate:
 	tests/fourstate/run.sh
 
-# Gate-level shift through every chain of the placed netlist
-scan-shift: $(RESULTS)/3_place.odb tests/scan/trace.tcl tests/scan/shift_tb.v tests/scan/run.sh
-	DATABASE=$(RESULTS)/3_place.odb OUT=$(BUILD)/scan $(OPENROAD) tests/scan/trace.tcl > $(LOGS)/scan_trace.log 2>&1
-	tests/scan/run.sh $(BUILD)/scan/stitched.v $(BUILD)/scan/chains.txt
+# Gate-level shift through every chain of the placed netlist, or of another
+# database with SCAN_DATABASE=...
+SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+SCAN_OUT      ?= $(BUILD)/scan
+
+scan-shift: $(SCAN_DATABASE) tests/scan/trace.tcl tests/scan/shift_tb.v tests/scan/run.sh
+	DATABASE=$(SCAN_DATABASE) OUT=$(SCAN_OUT) $(OPENROAD) tests/scan/trace.tcl > $(LOGS)/scan_trace.log 2>&1
+	tests/scan/run.sh $(SCAN_OUT)/stitched.v $(SCAN_OUT)/chains.txt
+
+# Four-state reset check on the final netlist
+fourstate-final: $(RESULTS)/6_final.odb
+	tests/fourstate/run.sh $(RESULTS)/6_final.v
 
 # ==============================================================================
 # Targets the project measures
@@ -166,6 +174,11 @@ check-hold: flow/check_hold_tt.tcl
 	    $(OPENROAD) flow/check_hold_tt.tcl > $(LOGS)/check_hold_tt_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|check_)' $(LOGS)/check_hold_tt_$$mode.log; \
 	done; exit $$status
+
+check-utilization: flow/check_utilization.tcl
+	@mkdir -p $(LOGS); DATABASE=$(CHECK_DATABASE) \
+	  $(OPENROAD) flow/check_utilization.tcl > $(LOGS)/check_utilization.log 2>&1; \
+	  status=$$?; grep -E '^(INFO|PASS|FAIL)' $(LOGS)/check_utilization.log; exit $$status
 
 check-hold-area: flow/hold_repair_area.tcl
 	@mkdir -p $(LOGS); DATABASE=$(CHECK_DATABASE) \
@@ -246,7 +259,9 @@ final: $(RESULTS)/6_final.gds
 signoff: final
 	signoff run signoff/concentrator.toml --out build/signoff -j $(NUM_CORES)
 	tests/fourstate/run.sh
-	$(MAKE) check-clocks check-hold check-hold-area
+	$(MAKE) fourstate-final
+	$(MAKE) scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_OUT=$(BUILD)/scan-final
+	$(MAKE) check-clocks check-hold check-hold-area check-utilization
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(KIT)

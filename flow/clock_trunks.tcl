@@ -11,7 +11,6 @@
 
 set ::trunk_block  [ord::get_db_block]
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::gate_master  [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
 # Geometry (um)
 set ::trunk_spacing 1100.0

@@ -47,63 +47,78 @@ foreach entry $::sram_clock_pins {
 # Tap padding
 # ==============================================================================
 
-# Taps nearer the pin are early by the trunk delay that they are spared. Each
-# tap gets clkbuf_16 stages ahead of it until its registers' arrival midway between
-# earliest and latest at the slow corner is within half a stage of the latest tap of its clock.
+# Taps nearer the pin are early by the trunk delay that they are spared, and
+# gated trees differ in depth. Each register tap and each clock gate gets
+# clkbuf_16 stages ahead of it until the arrival at its registers, midway
+# between earliest and latest at the slow corner, is within half a stage of
+# the latest of its clock.
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
 set ::pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::pad_stage  0.30
+set ::pad_stage  0.21
 set ::pad_count  0
 
-proc tap_of {iterm} {
+# The register tap or the clock gate above a clock pin
+proc balance_point {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
-    if {[lsearch -exact $::tap_nets [$net getName]] >= 0} { return [$net getName] }
+    if {[lsearch -exact $::tap_nets [$net getName]] >= 0} { return [list tap [$net getName]] }
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} { set driver $candidate }
     }
     if {$driver eq ""} { return "" }
-    set iterm [[$driver getInst] findITerm [expr {[[$driver getInst] findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return [list gate [$inst getName]] }
+    set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} { return "" }
   }
   return ""
 }
 
-proc tap_latencies {} {
+# {clock {point midpoint}}, with the clock taken from the tap's name or from
+# the tap above the gate
+proc point_latencies {} {
   sta::worst_slack_cmd max
-  set block [ord::get_db_block]
-  set sums {}
+  set spans {}
   foreach pin [sta::all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set tap [tap_of [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
-    if {$tap eq ""} continue
+    set point [balance_point [sta::sta_to_db_pin $pin]]
+    if {$point eq ""} continue
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} continue
-    dict lappend sums $tap [expr {[$path arrival] * 1e9}]
+    dict lappend spans $point [expr {[$path arrival] * 1e9}]
   }
-  set means {}
-  dict for {tap values} $sums {
-    dict set means $tap [expr {[tcl::mathfunc::max {*}$values] / 2 + [tcl::mathfunc::min {*}$values] / 2}]
+  set points {}
+  dict for {point values} $spans {
+    lassign $point kind name
+    if {$kind eq "gate"} {
+      set above [balance_point [[[ord::get_db_block] findInst $name] findITerm CLK]]
+      set clock [lindex [split [lindex $above 1] _] 0]_[lindex [split [lindex $above 1] _] 1]
+    } else {
+      set clock [lindex [split $name _] 0]_[lindex [split $name _] 1]
+    }
+    dict set points $clock $point [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
   }
-  return $means
+  return $points
 }
 
-proc pad_tap {tap_net stages} {
+proc pad_point {point stages} {
   set block [ord::get_db_block]
-  foreach iterm [[$block findNet $tap_net] getITerms] {
-    if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+  lassign $point kind name
+  if {$kind eq "gate"} {
+    set inst  [$block findInst $name]
+    set input [$inst findITerm CLK]
+  } else {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    set input [$inst findITerm A]
   }
-  set input [$tap findITerm A]
   set net [$input getNet]
-  lassign [$tap getLocation] x y
+  lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set pad [odb::dbInst_create $block $::pad_master "[$tap getName]_pad_[incr ::pad_count]"]
+    set pad [odb::dbInst_create $block $::pad_master "clock_pad_[incr ::pad_count]"]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
@@ -115,19 +130,14 @@ proc pad_tap {tap_net stages} {
   $input connect $net
 }
 
-foreach round {1 2} {
+foreach round {1 2 3} {
   estimate_parasitics -placement
-  set means [tap_latencies]
-  foreach clock {clk_core clk_bc clk_tx clk_cfg} {
-    set latest 0.0
-    dict for {tap mean} $means {
-      if {[string match ${clock}_tap_* $tap]} { set latest [expr {max($latest, $mean)}] }
-    }
-    dict for {tap mean} $means {
-      if {![string match ${clock}_tap_* $tap]} continue
-      set stages [expr {int(floor(($latest - $mean) / $::pad_stage + 0.5))}]
-      puts [format "cts_post: round %d %-28s %.3f ns, latest %.3f, %d stages" $round $tap $mean $latest $stages]
-      if {$stages > 0} { pad_tap $tap $stages }
+  dict for {clock points} [point_latencies] {
+    set latest [tcl::mathfunc::max {*}[dict values $points]]
+    dict for {point midpoint} $points {
+      set stages [expr {int(floor(($latest - $midpoint) / $::pad_stage + 0.5))}]
+      puts [format "cts_post: round %d %-8s %-44s %.3f ns, latest %.3f, %d stages" $round $clock $point $midpoint $latest $stages]
+      if {$stages > 0} { pad_point $point $stages }
     }
   }
   global_connect

@@ -26,7 +26,7 @@ proc next_on_chain {net depth} {
       return [list [$iterm getInst] $net]
     }
   }
-  if {$depth >= 6} {
+  if {$depth >= 24} {
     return [list "" $net]
   }
   foreach iterm [$net getITerms] {
