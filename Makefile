@@ -41,14 +41,14 @@ endef
 
 FORCE:
 
-# Settings of the clock tree and later stages sit at the end of config.mk,
-# and only the part above them counts for synthesis, floorplan and placement.
-EARLY_CONFIG := $(shell sed '/^\# Clock tree$$/,$$d' flow/config.mk | head -n -2 | sha1sum | cut -c1-40)
+# Settings sit in config.mk by stage. A stage's stamp counts only the part
+# above the section of the next stage, so that later settings do not redo it.
+config_upto = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | head -n -2 | sha1sum | cut -c1-40)
 
-define early_stamp
+define stage_stamp
 $(STAMPS)/$(1).sha1: FORCE
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) | awk '$$$$2 == "flow/config.mk" { $$$$1 = "$(EARLY_CONFIG)" } { print $$$$1 "  " $$$$2 }' > $$@.new
+	@sha1sum $(2) | awk '$$$$2 == "flow/config.mk" { $$$$1 = "$(call config_upto,$(3))" } { print $$$$1 "  " $$$$2 }' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -72,7 +72,7 @@ kit: $(KIT_VIEWS)
 
 SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/crossings.tcl
 
-$(eval $(call early_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl))
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl,Clock tree))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 $(KIT_VIEWS)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
@@ -89,7 +89,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.
 # Every later stage reads the SDC that the floorplan step writes. OpenSTA's
 # write_sdc drops the inner pins of the crossing exceptions, so the source SDC
 # is put in its place.
-$(eval $(call early_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES) flow/config.mk))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES) flow/config.mk,Clock tree))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
 	$(ORFS) do-2_1_floorplan
@@ -102,7 +102,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 # ==============================================================================
 
-$(eval $(call early_stamp,place,flow/padding.tcl flow/scan_stitch.tcl flow/config.mk))
+$(eval $(call stage_stamp,place,flow/padding.tcl flow/scan_stitch.tcl flow/config.mk,Clock tree))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-place
@@ -213,7 +213,7 @@ endef
 
 CTS_SCRIPTS = flow/cts_pre.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/padding.tcl
 
-$(eval $(call stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES) flow/config.mk))
+$(eval $(call stage_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES) flow/config.mk,Routing))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha1
 	$(ORFS) do-4_1_cts do-4_cts

@@ -1,9 +1,20 @@
 # ==============================================================================
-# grt_post.tcl  Antenna repair after global route
+# grt_post.tcl  Timing and antenna repair after global route
 # ==============================================================================
+
+# The stock incremental steps reroute without -allow_congestion and stop on
+# the few overflows that the router leaves for detailed routing, so repair
+# runs here instead (SKIP_INCREMENTAL_REPAIR). repair_design is left to the
+# routed database, since after global route it took 39 minutes.
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # The SRAM views carry ANTENNAGATEAREA on their inputs (kit_views.tcl), so
 # nets into the macros are repaired too.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing

@@ -37,6 +37,13 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# The SRAM Liberty limits every input to a 0.04 ns transition, the top of its
+# own table, which no cell meets at the slow corner. The pins are held to the
+# SDC's 0.75 ns instead.
+[[timing.macro_pin]]
+name   = ["u_input_buffer_*.u_memory/u_macro/*", "u_event_buffer.u_bank_*/u_macro/*"]
+reason = "the SRAM Liberty's 0.04 ns input transition limit is the edge of its own table, and no driver meets it at ss"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
