@@ -225,10 +225,14 @@ cts: $(RESULTS)/4_cts.odb
 # Routing
 # ==============================================================================
 
-$(eval $(call stamp,grt,flow/grt_pre.tcl flow/grt_post.tcl flow/padding.tcl flow/config.mk))
+GRT_SCRIPTS = flow/global_route.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/padding.tcl
+
+$(eval $(call stamp,grt,$(GRT_SCRIPTS) flow/config.mk))
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
-	$(ORFS) do-5_1_grt
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 	$(call flow_sdc,5_1_grt.sdc)
 
 grt: $(RESULTS)/5_1_grt.odb

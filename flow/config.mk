@@ -100,11 +100,9 @@ export SETUP_SLACK_MARGIN     = 0.05
 # Routing
 # ==============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_post.tcl
+# Global route is the project's own stage (global_route.tcl), which sources
+# grt_pre.tcl and grt_post.tcl.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Decap goes in with the fill after detailed routing, so that antenna diodes

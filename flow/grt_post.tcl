@@ -2,10 +2,8 @@
 # grt_post.tcl  Timing and antenna repair after global route
 # ==============================================================================
 
-# The stock incremental steps reroute without -allow_congestion and stop on
-# the few overflows that the router leaves for detailed routing, so repair
-# runs here instead (SKIP_INCREMENTAL_REPAIR). repair_design is left to the
-# routed database, since after global route it took 39 minutes.
+# repair_design is left to the routed database, since after global route
+# it took 39 minutes.
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

@@ -21,8 +21,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 04   e1beb01  global route     not read      not read   -5.476      143       n/a    49% after tree and
               (trial, failed)                           before                       hold repair
                                                         repair
-05   c343a58 detailed place,  +0.947        0.000      +0.293      n/a       n/a    47.9% of 5.89 mm2
+05   c343a58  detailed place,  +0.947        0.000      +0.293      n/a       n/a    47.9% of 5.89 mm2
               scan stitched
+06   1690986  global route     +0.056        0.000      +0.050      197       n/a    not read
+              (failed)         after tree    after tree after tree
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.
@@ -36,16 +38,21 @@ c823653  mutants, coverage                    20 of 30 and 17 of 20 caught, cove
 0633026  mutants after added bench checks     26 of 30 and 20 of 20 (before the parked-set fix)
 4268c77  bench, 8 runs                        8 pass, event_cycles 66.01
 4268c77  mutants, coverage                    25 of 30 and 20 of 20, coverage passes
+19c85f0  bench, mutants, coverage             8 pass; 26 of 30 and 20 of 20; coverage passes
 =======  ===================================  =================================================
 
-The mutants that survive every run so far are the enable of an input-buffer
+The four mutants that survive at 19c85f0 are the enable of an input-buffer
 clock gate stuck at 1 (power only, no port shows it), the first stage of the
-clk_bc register-port reset synchronizer never reset (release one edge earlier,
-inside the three edges that the interface specification allows), the output
-valid of a time_offset never reset (its input is reset and clk_core runs
-during reset, so the first edge clears it) and the parking of a configuration
-set in config_shadow (its acknowledge delay is not visible in zero-delay
-simulation). The fifth, at 4268c77, is the epoch-table term of entry 0
-(entry_begun[0] stuck at 1 where the table epoch is chosen): the ports that
-stand on that record still take the new set, so the offsets come out right
-and only the epoch bookkeeping differs.
+clk_bc reset synchronizer of the register port never reset (the clk_bc half
+of the port then leaves reset one edge early, but any rst_bc_n pulse of the
+minimum length also holds the clk_cfg half in reset past that edge, so only a
+pulse shorter than one clk_cfg period would show it), the output valid of a
+time_offset never reset (it feeds the merge clock gate, so the first gated
+edge in any reset clears it while the hit queue is still in reset) and the
+parking of a configuration set in config_shadow (it moves the acknowledge by
+four clk_core cycles, which changes which allowed set a record accepted
+before STATUS bit 1 falls takes; the interface specification gives no exact
+transfer latency to test against). The epoch-table term of entry 0, which
+survived at 4268c77, is caught by the ports run since 19c85f0 ("a record
+that the other ports wait on takes an offset written while one port is
+behind").

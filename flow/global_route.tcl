@@ -1,0 +1,24 @@
+# ==============================================================================
+# global_route.tcl  Global route stage with repair and antennas
+# ==============================================================================
+
+# The stock stage reroutes incrementally after repair and power recovery
+# without -allow_congestion, and stops (GRT-0116) on the few overflows that
+# global route leaves for detailed routing. This stage allows them in every
+# call and runs the project's hooks around the route.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_DIR)/grt_pre.tcl
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/grt_post.tcl
+
+report_metrics 5 "global route"
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
