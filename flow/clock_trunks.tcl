@@ -102,6 +102,7 @@ proc trunk_comb {clock input pin_x lane_y taps} {
   set stage 0
   foreach branch $branches {
     lassign $branch branch_x members
+    set branch_x [passage_x $branch_x $lane_y [lindex $members end 1]]
     while {$branch_x - $x > $::trunk_spacing} {
       set x [expr {$x + $::trunk_spacing}]
       set net [trunk_buffer ${clock}_spine_[incr stage] $net $x $lane_y]
@@ -124,6 +125,39 @@ proc trunk_comb {clock input pin_x lane_y taps} {
     }
   }
   return $leaves
+}
+
+# The SRAMs block met1 to met4, so a branch runs north in the middle of the
+# nearest channel between the macros that it would cross.
+proc passage_x {x y_low y_high} {
+  set blocked {}
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[trunk_microns [$box yMax]] < $y_low || [trunk_microns [$box yMin]] > $y_high} continue
+    lappend blocked [list [trunk_microns [$box xMin]] [trunk_microns [$box xMax]]]
+  }
+  set blocked [lsort -real -index 0 $blocked]
+  set inside 0
+  foreach span $blocked {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set inside 1 }
+  }
+  if {!$inside} { return $x }
+  set core_left [trunk_microns [[$::trunk_block getCoreArea] xMin]]
+  set candidates {}
+  set previous $core_left
+  foreach span $blocked {
+    if {[lindex $span 0] > $previous} {
+      lappend candidates [expr {($previous + [lindex $span 0]) / 2}]
+    }
+    set previous [expr {max($previous, [lindex $span 1])}]
+  }
+  lappend candidates [expr {$previous + 30.0}]
+  set best [lindex $candidates 0]
+  foreach candidate $candidates {
+    if {abs($candidate - $x) < abs($best - $x)} { set best $candidate }
+  }
+  return $best
 }
 
 proc nearest_leaf {leaves x y} {
@@ -260,10 +294,22 @@ foreach gate $gates {
     dict lappend groups [lindex [nearest_leaf $register_leaves $x $y] 2] [list $iterm $x $y]
   }
 
-  # The largest group stays on the gate itself.
+  # The largest group stays on the gate itself, which moves among its
+  # registers.
   set largest ""
   dict for {key members} $groups {
     if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $key }
+  }
+  if {$largest ne ""} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member [dict get $groups $largest] {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set count [llength [dict get $groups $largest]]
+    $gate setLocation [trunk_dbu [expr {$sum_x / $count}]] [trunk_dbu [expr {$sum_y / $count}]]
+    $gate setPlacementStatus PLACED
   }
   set index 0
   dict for {key members} $groups {

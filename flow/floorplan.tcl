@@ -69,8 +69,10 @@ set core_bottom [microns [$core yMin]]
 set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 
-# Placement geometry (um)
-set channel      60.0
+# Placement geometry (um). Routes between the south band and the merge
+# channel cross row B only between its macros, and 60 um channels left global
+# route with vertical overflow all along row B.
+set channel     100.0
 set west_margin  60.0
 set north_band  180.0
 set merge_band  160.0
