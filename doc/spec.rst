@@ -720,7 +720,7 @@ cell area, so that the final layout holds 45%.
 ----------
 
 The macros are placed in three groups. Rows A and B each hold four input
-buffers, 4 x 479.78 + 3 x 60 = 2,099 um wide with 60 um channels. With the
+buffers, 4 x 479.78 + 3 x 100 = 2,219 um wide with 100 um channels. With the
 north band (about 180 um) and the central channel (about 160 um) the two rows
 take 180 + 2 x 397.50 + 160 = 1,135 um of the 1,980 um core height. About
 845 um remain for the south band, which holds the event banks (416.54 um) and
@@ -751,8 +751,12 @@ east   csb1 and the other addr1 bits
 
 No macro is placed flush with the core edge. Each face keeps at least 14 um
 for tap rows plus a routing channel, and the channels between the macros of a
-row are 60 um wide. Halos and soft blockages keep logic out of the channel
-mouths. The scripts find the macros by master name and instance path, not by
+row are 100 um wide. Every route between the south band and the central
+channel (ports 4 to 7, the configuration, the clock branches) crosses row B
+in the west margin or in one of these channels, since the SRAMs block met1 to
+met4. With 60 um channels, global route overflowed all along row B and moved
+nets round the rows at up to four times their length (run 08). Halos and soft
+blockages keep logic out of the channels. The scripts find the macros by master name and instance path, not by
 index, and the pin faces and orientations are checked from the LEF.
 
 9.3 Regions
@@ -781,7 +785,7 @@ north-east corner         no clocked cell (section 9.4)
 ========================  =====================================================================
 
 The TDC words of ports 4 to 7 reach their FIFOs in clk_bc, which has twice
-the clk_core period, through the 60 um channels between the macros of rows A
+the clk_core period, through the 100 um channels between the macros of rows A
 and B.
 
 9.4 Clock reach

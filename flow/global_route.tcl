@@ -15,9 +15,12 @@ source $::env(FLOW_DIR)/grt_pre.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_routed.odb
+
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3
 source $::env(FLOW_DIR)/grt_post.tcl
 
 report_metrics 5 "global route"
