@@ -660,8 +660,11 @@ needed over 700 lockup latches, against 10 in this order, for about 1% more
 wire. Each synchronizer's first stage is stitched directly ahead of its own
 second stage, so no chain ends on a first stage and no lockup latch reads
 one. Every chain starts and ends on the west edge beside the scan pins, and
-the tie of each scan_out is replaced by a buffer. In shift mode scan_in and scan_out have budgets of 10 ns each
-way against clk_scan, counted from the mean clock arrival like the
+the tie of each scan_out is replaced by an AND gate with scan_en, so that
+scan_out stays 0 in functional mode as the interface specification gives it.
+Run 09 drove scan_out from the chain ends through a buffer, which the bench
+rejects on the final netlist. In shift mode scan_in and scan_out have budgets
+of 10 ns each way against clk_scan, counted from the mean clock arrival like the
 functional ports. That leaves 50 - 10 - 1.5 = 38.5 ns inside the block for
 each, so the test equipment sets the limit and the block does not.
 

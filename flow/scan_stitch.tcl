@@ -4,13 +4,13 @@
 
 # Runs on a globally placed block. Registers are ordered along a serpentine
 # in eight stripes from south to north, one chain each. The detailed placement
-# that follows legalizes the lockup latches and the scan output buffers.
+# that follows legalizes the lockup latches and the scan output gates.
 
 set block         [ord::get_db_block]
 set chain_count   8
 set band_target   30.0
 set latch_master  [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set gate_master   [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
 
 # ------------------------------------------------------------------------------
 # Clock domains
@@ -249,11 +249,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$location eq ""} {
     set location [$previous getLocation]
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  # scan_out stays 0 in functional mode, as the RTL's tie gave it.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $port_net
 
   set first [lindex $chains $chain 0]
   puts [format "scan_stitch.tcl: chain %d, %d registers, %d domain changes, starts %s, ends %s" \

@@ -15,14 +15,14 @@ if {![info exists project]} {
 # Chains as stitched
 # ------------------------------------------------------------------------------
 
-# The next scan cell on a net, through the buffers that repair placed on the
-# hop. Returns the cell and the net that reaches it.
+# The next scan cell on a net, through the buffers and hold delay cells that
+# repair placed on the hop. Returns the cell and the net that reaches it.
 proc next_on_chain {net depth} {
   foreach iterm [$net getITerms] {
     set pin  [[$iterm getMTerm] getName]
     set name [[$iterm getInst] getName]
     if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* $name])
-        || ($pin eq "A" && [string match scan_out_buffer_* $name])} {
+        || ($pin eq "A" && [string match scan_out_gate_* $name])} {
       return [list [$iterm getInst] $net]
     }
   }
@@ -31,8 +31,8 @@ proc next_on_chain {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]
-        && ![string match scan_out_buffer_* [$inst getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
+        && ![string match scan_out_gate_* [$inst getName]]} {
       set found [next_on_chain [[$inst findITerm X] getNet] [expr {$depth + 1}]]
       if {[lindex $found 0] ne ""} {
         return $found
@@ -86,4 +86,7 @@ close $report
 if {[info exists ::env(WRITE_DB)]} {
   write_db $out/stitched.odb
 }
-write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $out/stitched.v
+# Physical cells only slow the simulation down.
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__fill_1
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8} $out/stitched.v
