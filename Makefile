@@ -122,13 +122,16 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
                $(abspath $(filter %.lef,$(KIT_VIEWS)))
 
-$(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/layout_picture.py
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" > $(BUILD)/write_def.tcl
-	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/3_place_def.log 2>&1
-	klayout -zz -r flow/layout_picture.py -rd def_file=$(RESULTS)/3_place.def \
+# PICTURE_STAGE=6_final gives the routed block
+PICTURE_STAGE ?= 3_place
+
+$(REPORTS)/$(PICTURE_STAGE).png: $(RESULTS)/$(PICTURE_STAGE).odb flow/layout_picture.py
+	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(RESULTS)/$(PICTURE_STAGE)_picture.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/$(PICTURE_STAGE)_def.log 2>&1
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(RESULTS)/$(PICTURE_STAGE)_picture.def \
 	  -rd png_file=$@ -rd lef_files="$(PICTURE_LEFS)"
 
-picture: $(REPORTS)/3_place.png
+picture: $(REPORTS)/$(PICTURE_STAGE).png
 
 # ==============================================================================
 # Project checks

@@ -46,7 +46,8 @@ interface specification is named.
      - The figure is given with two decimals over 64 events of mixed hit
        patterns. The goal allows only the resolution of the measurement, two
        clk_tx periods over 64 events, and is at most 66.03 (section 3.4).
-     - workload, and the goal bench_event_cycles in sign-off
+     - workload, and the goal bench_event_cycles in sign-off (66.01 in the
+       bench check of run 09's sign-off run)
    * - R3
      - busy does not see the trigger buffer. With small events and tx_suspend
        high for 20 us, or 64-hit events every 624 ns, the 16-entry trigger
@@ -120,7 +121,9 @@ interface specification is named.
      - In func, chain hops between domains are bounded like crossings. In
        shift, the functional crossings keep their exceptions by pin, with
        the reason that SCE selects SCD (section 8.2).
-     - sign-off timing in both modes, and the hold-repair split by cause
+     - sign-off timing in both modes, and the hold-repair split by cause.
+       Run 09: both modes timed at three corners; hold repair 468 buffers,
+       none at crossings or SRAM pins, 140 on scan chains
    * - R10
      - Clock insertion exceeds 3.5 ns at ss. With a trunk to the centroid of
        the sinks, the path from the pin to the gated framer near
@@ -132,7 +135,8 @@ interface specification is named.
        north-east corner free of clocked cells, and a trunk-delay check
        before routing (sections 5.4 and 9.4).
      - placement with the trunk-delay check, and sign-off with the insertion
-       and skew check at each corner
+       and skew check at each corner. Run 09 misses it: clk_core 6.37 ns and
+       clk_bc 5.24 ns at ss, clk_core 3.57 ns at tt, met at ff (runs/09)
    * - R11
      - The specification's limit of 66,000 cells gives a size bar of 99,000
        logic cells, three times the planned 33,000.
@@ -163,13 +167,15 @@ interface specification is named.
        each face, faces and orientations taken from the LEF, and the banks
        side by side in the south-east in MX (section 9.2).
      - placement, global route with no overflow, and the floorplan check in
-       CI
+       CI. Run 09: global route without overflow once the channels were
+       widened to 100 um (run 08 overflowed along row B)
    * - R14
      - report_design_area counts decap, so its utilization rises with the
        decap while the utilisation_pct of sign-off leaves it out.
      - low
      - Utilization is defined with fill and decap left out (section 9.1).
-     - utilization check
+     - utilization check (check_utilization.tcl): 48.9% on run 09 with
+       fill and decap left out
 
 2 Second review
 ===============

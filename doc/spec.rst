@@ -469,6 +469,43 @@ the orbit marker and the clk_tx registers that sample them then sit on
 leaves of matched delay, which limits the insertion mismatch on these timed
 paths at the fast corner.
 
+5.5 Trees as built
+------------------
+
+The trunks are built before clock tree synthesis (flow/clock_trunks.tcl).
+The sinks of each clock are divided by a grid of 700 x 500 um cells, and
+each cell gets a tap for its registers and one for its clock gates, a
+clkbuf_16 at the centroid of the sinks. A spine of clkbuf_16 runs east along
+a lane 30 um above the south edge of the core, with a repeater every
+1,100 um, and a branch runs north from it for each column of taps in the
+middle of the nearest channel between the macros. The spines of clk_bc and
+clk_tx share that lane to the east side. The tree builder runs below the
+register taps and the clock gates, and the taps that feed clock gates drive
+them directly. A clock gate whose registers spread over several cells is
+split into one copy for each group of at least 40 registers, each placed
+among its own registers. After the tree, each register tap and each clock
+gate is padded with clkbuf_16 stages until the arrival at its registers,
+midway between the earliest and the latest, lies within half a stage
+(0.21 ns at ss) of the latest of its clock. The SRAM clock pins are then
+hung on the leaf net of the register that drives the first address bit of
+their port.
+
+The planning figures of section 5.4 prove optimistic at the slow corner. A
+trunk stage of 1,100 um costs 0.5 to 0.7 ns, the pin buffer and a tap 0.4 to
+0.7 ns each, and the local tree with a clock gate 1.2 to 2.0 ns. The
+insertion and skew measured on run 09 with extracted parasitics are given
+below. The limits are met at ff in every clock, at tt in all but clk_core,
+and at ss only in clk_tx and clk_cfg.
+
+==========  ====================  ====================  ====================
+Clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
+==========  ====================  ====================  ====================
+clk_core    6.37 ns, 1.21 ns      3.57 ns, 0.70 ns      2.35 ns, 0.47 ns
+clk_bc      5.24 ns, 0.61 ns      2.96 ns, 0.34 ns      1.99 ns, 0.25 ns
+clk_tx      2.93 ns, 0.16 ns      1.64 ns, 0.07 ns      1.11 ns, 0.05 ns
+clk_cfg     1.93 ns, 0.07 ns      1.09 ns, 0.04 ns      0.74 ns, 0.03 ns
+==========  ====================  ====================  ====================
+
 6 Crossings
 ===========
 
@@ -718,6 +755,29 @@ The standard-cell area of the first three rows is an expectation for the
 planned 33,000 cells. The first placement of the measured design (run 02)
 reached 47.6%, so the outline is derived again at RTL freeze from the routed
 cell area, so that the final layout holds 45%.
+
+The outline at RTL freeze follows from the routed block of run 09. Its
+standard-cell area, with fill and decap left out, is listed below
+(flow/check_utilization.tcl on 6_final.odb).
+
+====================================  ===========  ==============
+Kind                                  Cells        Area (um2)
+====================================  ===========  ==============
+logic, scan flops and clock gates     45,600       626,664
+repair buffers and hold delay cells   7,568        50,649
+clock trunks, pads and tree           1,795        39,077
+antenna diodes                        6,221        15,567
+taps                                  44,291       55,417
+standard cells in all                              787,374
+ten SRAM macros                       10           2,094,777
+cells and macros                                   2,882,151
+====================================  ===========  ==============
+
+At 45% the core must hold 2,882,151 / 0.45 = 6,404,780 um2. A 1.5:1
+rectangle of that area has a height of (6,404,780 / 1.5)^0.5 = 2,066 um
+and a width of 3,100 um, so the core is 3,100 x 2,066 um and the die, with
+the same 10 um margin, 3,120 x 2,086 um. On the trial outline the same
+block fills 48.9% of the core.
 
 9.2 Macros
 ----------

@@ -25,6 +25,14 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               scan stitched
 06   1690986  global route     +0.056        0.000      +0.050      197       n/a    not read
               (failed)         after tree    after tree after tree
+07   30130d1  global route     +0.466        0.000      +0.050      110       n/a    not read
+              (failed)         after tree    after tree after tree
+08   b0a930c  global route     -24.296       -2117.1    not read    110       n/a    not read
+              (stopped)        after route,
+                               before repair
+09   77ad368  GDS, full        -3.550        -200.4     -0.004      0         0      48.9% of 5.89 mm2
+              sign-off         (ss, func,    (ss)       (ff, func)                     (fill and decap
+                               extracted)                                            left out)
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.

@@ -6,6 +6,10 @@ include = "signoff/concentrator.limits.toml"
 design  = "design.json"
 patience = 4
 
+# clk_tx is twice clk_bc and in phase with it at the pins, so the bunch
+# counter and orbit marker reach the transmitter on timed paths.
+related_clocks = [["clk_bc", "clk_tx"]]
+
 [files]
 synth = "build/concentrator/results/sky130hd/concentrator/base/1_2_yosys.v"
 odb   = "build/concentrator/results/sky130hd/concentrator/base/6_final.odb"
@@ -43,6 +47,34 @@ model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[timing.macro_pin]]
 name   = ["u_input_buffer_*.u_memory/u_macro/*", "u_event_buffer.u_bank_*/u_macro/*"]
 reason = "the SRAM Liberty's 0.04 ns input transition limit is the edge of its own table, and no driver meets it at ss"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_busy_monitor.core_busy", "u_config_shadow.acknowledge_toggle", "u_config_shadow.request_toggle",
+          "u_config_shadow.status_acknowledge", "u_config_shadow.status_toggle", "u_config_shadow.waiting_valid",
+          "u_output_fifo.read_gray", "u_output_fifo.write_binary[4]", "u_output_fifo.write_gray",
+          "u_port_fifo_*.read_binary", "u_port_fifo_*.read_gray", "u_port_fifo_*.write_gray",
+          "u_register_port.acknowledge_level", "u_register_port.request_level",
+          "u_trigger_fifo.read_binary[4]", "u_trigger_fifo.read_gray", "u_trigger_fifo.write_binary[4]",
+          "u_trigger_fifo.write_gray"]
+reason = "Gray pointers, their wrap bits, handshake toggles and levels, each into a two-register synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bc_n", "rst_core_n", "rst_tx_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset pin is asserted asynchronously and released through two registers of every clock that takes it (reset_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_output_fifo.held_memory", "u_trigger_fifo.held_memory", "u_port_fifo_*.held_memory",
+          "u_register_port.held_read_data", "u_register_port.port_address", "u_register_port.port_write",
+          "u_register_port.port_write_data", "u_config_shadow.held_status", "u_config_shadow.held_snapshot"]
+reason = "FIFO words and held transfer registers, read only once the synchronized pointer or toggle of their own transfer allows it"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -10,72 +10,81 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 512x32 event-bank SRAMs, in four clock domains (clk_core 75 MHz, clk_bc
 40.08 MHz, clk_tx 80.16 MHz, clk_cfg 10 MHz) and two modes (func, shift).
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed block (3000 x 2000 um): input buffers 0 to 3
-(row A) and 4 to 7 (row B), the merge channel between them, the two event
-banks in the south-east and the cut north-east corner beyond the clock reach.
+The picture shows the routed block of run 09 (3000 x 2000 um): input
+buffers 0 to 3 (row A) and 4 to 7 (row B) with 100 um channels between
+them, the merge channel between the rows, the two event banks in the
+south-east and the cut north-east corner beyond the clock reach.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-detailed placement with stitched scan chains are in place; the planned clock
-trees, routing, GDS and the full sign-off run are the next stage. Figures
-below come from commit c343a58 (placement run 05) unless the run says
-otherwise.
+The design is **not signed off**. Run 09 took the full-size block from RTL
+to GDS, and the complete sign-off ran on it in both modes at the three
+corners. RTL freeze is declared: the RTL is that of commit 4268c77, unchanged
+since, and the outline at 45% utilization is derived in doc/spec.rst
+(section 9.1). Figures below come from run 09 (commit 77ad368) and its
+sign-off run, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | bench, c823653 |
-| Function (bench, 8 runs) | every run passes | 8 of 8 pass, 12 s | bench, c823653 |
-| Coverage | 90% lines and branches | passes | coverage, 4268c77 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 (open) | mutants, 4268c77 |
-| Size | at most 99,000 logic cells (66,000 planned x 1.5) | 43,815 logic cells | runs/01-synthesis-depth.rst |
-| Macro area | at least 2,094,000 um2 | 2,094,777 um2 (ten macros) | floorplan |
-| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of each period | met in every clock, clk_core +0.947 ns | run 05 |
-| Utilization, 1.5:1 core | 45% | 47.9% before clock tree and repair | run 05 |
-| Clock reach (trunk budget) | every clocked sink within 4.1 mm of its pin | 4,081 um | run 05, check_floorplan |
-| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, 10 lockup latches, shift passes | run 05 |
-| Four-state reset (RTL) | no control output unknown | passes, 800 samples | make fourstate |
-| Hold at ss, tt and ff, both modes | met | not yet measured (no clock tree) | open |
-| Insertion delay, skew | 3.5 ns, 0.6 ns per domain | stock tree trial: clk_core 7.6 ns, 1.9 ns at ss | open, run 04 |
-| Hold-repair area | under 8% of cell area | not yet measured | open |
-| Static IR drop | 2% per rail | not yet measured | open |
-| DRC, LVS, antennas | clean | not yet run | open |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 09 sign-off, bench |
+| Function (bench, 8 runs, RTL) | every run passes | 8 of 8 pass | run 09 sign-off, bench |
+| Function (bench on netlists) | every run passes | synthesized netlist passes; final netlist fails every run on scan_out in functional mode (fixed in b1e7951, not yet rerun) | run 09 sign-off, gatesim |
+| Coverage | 90% lines and branches | passes | run 09 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 19c85f0, mutants |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 09 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 43,815 logic cells | runs/01-synthesis-depth.rst |
+| Setup, both modes, ss/tt/ff, extracted | met | func ss -3.550 ns (326 endpoints on the row B read paths), tt -0.394 ns (2); ff met; shift met | run 09 sign-off, slack |
+| Hold and removal, both modes | met | func ff -0.004 ns (1), removal ff -0.010 ns (8); shift -0.674 ns at ss on scan_in[4], output hold -1.881 ns at scan_out[0] | run 09 sign-off, slack |
+| Slew, capacitance | Liberty and SDC limits | 4,446 pins over 0.75 ns slew and 52 over capacitance at ss (repair_design after routing not yet run) | run 09 sign-off, electrical |
+| Insertion delay, skew | 3.5 ns, 0.6 ns per domain, every corner | ss: clk_core 6.37 / 1.21 ns, clk_bc 5.24 / 0.61 ns; tt: clk_core 3.57 / 0.70 ns; met at ff | run 09, make check-clocks |
+| Clock-pin slew at tt | at most 150 ps | 708 ps, 726 pins over | run 09 sign-off, clocks |
+| Hold at tt_025C_1v80, both modes | met | func -0.094 ns (26 endpoints), shift -0.940 ns at scan_out[0] | run 09, make check-hold |
+| Hold-repair area | under 8% of cell area | 0.59% (468 buffers; crossings 0, SRAM pins 0) | run 09, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 48.9% on the trial outline; outline at 45%: die 3,120 x 2,086 um | run 09, make check-utilization |
+| Global route | no overflow | no overflow | run 09 |
+| Router DRC, opens, shorts | none | none | run 09 sign-off, routing |
+| Antennas | none | 1 net (ratio 584, at most 400) | run 09 sign-off, antenna |
+| Crossings | every crossing listed and of its scheme | entries not written at run 09 (36,342 unlisted); added since | run 09 sign-off, crossings |
+| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, 9 lockup latches, shift on the final netlist passes | run 09, make scan-shift |
+| Four-state reset | no control output unknown | RTL passes; final netlist fails on scan_out[6:4] (same cause as gatesim) | run 09, make fourstate-final |
+| Power, static IR drop | 2% per rail | not measured: the workload fails on the final netlist | run 09 sign-off, power and ir |
+| DRC, LVS | clean | see runs/09-first-full-pass.rst | run 09 sign-off, drc and lvs |
 
 ## Closed and open
 
 Closed: the interface and design specifications (doc/), the full RTL with
 every unit and macro, the reference model and self-checking testbench with
-the sustained-workload figure, coverage, the first synthesis with the port
-FIFO depth chosen by the size rule, constraints for both modes, a placed
-database on the designed floorplan whose slow-corner setup slack is positive
-in every clock, eight stitched scan chains with a passing gate-level shift,
-and the four-state reset check on the RTL.
+the sustained-workload figure, coverage and mutants, the constraints of both
+modes, a flow from RTL to GDS with make stages for every step (planned clock
+trunks, the tree below the taps, SRAM clock pins on their register tree,
+repair at the slow and fast corners after the tree, the project's global
+route stage, antenna repair, fill and GDS), eight stitched scan chains whose
+shift passes on the final netlist, equivalence of the final netlist, router
+DRC, and the first complete sign-off run. RTL freeze is declared on the RTL
+of 4268c77.
 
-Open, each listed in signoff/pending where sign-off judges it:
+Open, each listed in signoff/pending with its figure:
 
-- The planned clock trunks and tree, routing, antenna repair, fill and GDS.
-  `make cts`, `make route` and `make final` still stop with a message. A
-  trial with the stock tree (run 04) missed insertion and skew and left 143
-  global-route overflows at the row B read pins and in the channels.
-- Mutants: 25 of 30 caught against 26 needed; the five survivors are listed
-  in runs/runs.rst with the reason why no port shows them.
-- Everything that needs the final layout: gate-level simulation,
-  equivalence, crossings on the final netlist, timing with extracted
-  parasitics in both modes, clock insertion and skew, power, IR drop, DRC
-  and LVS.
-- Utilization is 47.6% at placement against the 45% target, so the outline
-  is derived again at RTL freeze from the routed cell area.
-- In shift mode the functional crossings keep a bound by pin with no hold
-  check, because SCE selects SCD. That exception rests on the case analysis
-  of scan_en, which the gate-level shift simulation exercises.
-- The project's checks for insertion delay, skew and clock slew
-  (`make check-clocks`), hold at tt (`make check-hold`) and hold-repair area
-  by cause (`make check-hold-area`) are written and were tried on the trial
-  tree, but wait for the final database. The four-state check has run on the
-  RTL only. Flat timing across a hierarchy does not apply, since the block is
-  flat.
+- Gate-level simulation, the four-state check on the final netlist, power
+  and IR drop wait for a run with the scan outputs gated (b1e7951).
+- Setup at ss on the row B read paths: the read-data registers of the row B
+  input buffers were placed south of the macros, away from the read face.
+- Slew and capacitance: repair_design after routing, as an ECO stage
+  (flow/eco_repair.tcl is drafted and not yet run).
+- Clock insertion at ss and tt, skew at ss and tt in clk_core, and clock-pin
+  slew at tt. The trunk and local-tree delays at ss are above the plan's
+  figures (doc/spec.rst, section 5.5).
+- Hold in shift mode at the scan ports, and the small func hold and removal
+  misses at ff.
+- One antenna net, and 12 fill cells in a tap-less row stub beside input
+  buffer 3.
+- Crossings: the entries are written and not yet judged on a final netlist.
+- The outline derived at RTL freeze is not yet built; run 09 used the trial
+  die.
+
+The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout
 
@@ -85,7 +94,7 @@ Open, each listed in signoff/pending where sign-off judges it:
 | model/ | transaction-level reference model and SRAM simulation models |
 | tb/ | self-checking top-level testbench (runs listed in design.json) |
 | constraints/ | func.sdc, shift.sdc, the flow's copy and the crossing bounds |
-| flow/ | ORFS settings and the hooks for floorplan, pins, grid, taps and scan |
+| flow/ | ORFS settings, the hooks for floorplan, pins, grid, taps, scan, clock trunks and routing, the global route stage and the project's checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | design specification, interface specification, review record, integration notes |
 | runs/ | run table, run records and the layout picture |
@@ -102,9 +111,12 @@ sign-off verdict.
 | `make ci` | the test command: the four-state check, lock, design, bench, coverage and mutants, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
-| `make picture` | the layout picture of the placed database |
-| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist |
-| `make check-clocks`, `check-hold`, `check-hold-area` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause (CHECK_DATABASE=...) |
+| `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
+| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist (SCAN_DATABASE=... for another) |
+| `make cts`, `grt`, `route`, `final` | the stages after placement, each saved as a database; `final` writes 6_final.odb and 6_final.gds |
+| `make signoff` | rebuilds to GDS, runs the sign-off command and the project's scripts on the final database |
+| `make check-clocks`, `check-hold`, `check-hold-area`, `check-utilization` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause, utilization and the outline at 45% (CHECK_DATABASE=..., SPEF_DIR=...) |
+| `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
 `make ci` took about 27 minutes on 8 threads from a fresh clone with HOME unset.
