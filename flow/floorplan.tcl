@@ -173,6 +173,19 @@ foreach row [$block getRows] {
       set end [$area xMin]
     }
   }
+
+  # A stub between a macro's halo and the blockage gets no tap and no strap,
+  # so its fill would float. The row then ends at the macro.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set macro [$inst getBBox]
+    set left  [expr {[$macro xMin] - [dbu $halo]}]
+    set right [expr {[$macro xMax] + [dbu $halo]}]
+    if {[$macro yMin] - [dbu $halo] < [$box yMax] && [$macro yMax] + [dbu $halo] > [$box yMin]
+        && $right < $end && $end - $right < [dbu 40.0]} {
+      set end $left
+    }
+  }
   if {$end == [$box xMax]} continue
   set site  [$row getSite]
   set sites [expr {($end - [$box xMin]) / [$site getWidth]}]
