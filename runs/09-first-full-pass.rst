@@ -37,10 +37,17 @@ GDS about 75 minutes.
 Sign-off
 --------
 
-The sign-off run (build/signoff) passed lock, design, size, structure,
-bench, coverage, mutants, equiv, rtl, grid, corners, parasitics, routing,
-macros, sdc, exceptions and constrained, once the pending rows of those
-checks are taken out. The misses follow.
+The sign-off run (build/signoff, about 37 minutes, of which the kit's DRC deck
+took 33) passed lock, design, size, structure, bench, coverage, mutants,
+faults, equiv, rtl, grid, corners, parasitics, routing, macros, sdc,
+exceptions, constrained, drc and goals, once the pending rows of those
+checks are taken out. DRC is clean with the SRAMs as black boxes; density
+was not checked. The misses follow.
+
+- lvs: VDD in three pieces, the smallest the fill cells of a row stub
+  between input buffer 3's halo and the blocked north-east corner, which no
+  strap crosses. Rows end at the macro there since cf4da8f.
+- record: runs/signoff.csv had no row yet.
 
 - gatesim: every bench run passes on the synthesized netlist and fails on
   the final one, from all four starts, with "scan_out is 0x52 in functional

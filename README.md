@@ -50,7 +50,8 @@ sign-off run, unless the row names another run.
 | Scan chains | eight, equal within one register | 1,617 to 1,618 registers, 9 lockup latches, shift on the final netlist passes | run 09, make scan-shift |
 | Four-state reset | no control output unknown | RTL passes; final netlist fails on scan_out[6:4] (same cause as gatesim) | run 09, make fourstate-final |
 | Power, static IR drop | 2% per rail | not measured: the workload fails on the final netlist | run 09 sign-off, power and ir |
-| DRC, LVS | clean | see runs/09-first-full-pass.rst | run 09 sign-off, drc and lvs |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 09 sign-off, drc |
+| LVS | clean | one open: VDD in three pieces, the smallest the fill cells of a row stub beside input buffer 3 (rows end at the macro since cf4da8f) | run 09 sign-off, lvs |
 
 ## Closed and open
 
@@ -62,7 +63,7 @@ trunks, the tree below the taps, SRAM clock pins on their register tree,
 repair at the slow and fast corners after the tree, the project's global
 route stage, antenna repair, fill and GDS), eight stitched scan chains whose
 shift passes on the final netlist, equivalence of the final netlist, router
-DRC, and the first complete sign-off run. RTL freeze is declared on the RTL
+DRC, the kit's DRC deck, and the first complete sign-off run. RTL freeze is declared on the RTL
 of 4268c77.
 
 Open, each listed in signoff/pending with its figure:
@@ -79,7 +80,8 @@ Open, each listed in signoff/pending with its figure:
 - Hold in shift mode at the scan ports, and the small func hold and removal
   misses at ff.
 - One antenna net, and 12 fill cells in a tap-less row stub beside input
-  buffer 3.
+  buffer 3, which also split VDD in LVS (fixed in the floorplan since
+  cf4da8f, not yet rerun).
 - Crossings: the entries are written and not yet judged on a final netlist.
 - The outline derived at RTL freeze is not yet built; run 09 used the trial
   die.
