@@ -68,8 +68,10 @@ was not checked. The misses follow.
   database (run 06 took 39 minutes in it) and has not run.
 - clocks: clock-pin slew at tt 708 ps (at most 150, 726 pins); port skew of
   scan_out[0]'s register in shift, 3.28 ns at ss.
-- crossings: no [[crossing]] entry was written yet (36,342 unlisted), now
-  added to signoff/concentrator.toml from the drafts.
+- crossings: no [[crossing]] entry was written yet (36,342 unlisted). With
+  the entries then added to signoff/concentrator.toml (synchronizers,
+  resets, qualified FIFO words and held registers, clk_bc and clk_tx
+  related), a second sign-off run on the same database passes it.
 - antenna: one net (net17020 on met3, ratio 584 against 400).
 - placement: 12 fill cells beside input buffer 3 lie in a row stub with no
   tap, between the macro's halo and the blocked north-east corner.
@@ -82,6 +84,19 @@ Sign-off's extracted timing at the setup endpoint::
   u_input_buffer_6.u_memory/wire21751/X (sky130_fd_sc_hd__buf_6)                      7.309   20.372
   u_input_buffer_6.u_memory/read_data[16]$_DFFE_PP_/D                                         21.182
   slack (VIOLATED)                                                                            -3.550
+
+Worst paths of each mode, from the sign-off timing reports:
+
+=====  ===========  =====================================================================  ==========
+Mode   Check        Path                                                                   Slack (ns)
+=====  ===========  =====================================================================  ==========
+func   setup, ss    u_input_buffer_6.u_memory/u_macro dout1[16] to read_data[16]           -3.550
+func   hold, ff     u_hit_queue_1.entry[7][4] to u_input_buffer_5.credits[0] SCD           -0.004
+func   removal, ff  u_reset_bc/second_stage to u_config_registers.scratch[26] RESET_B      -0.010
+shift  setup, ss    u_port_fifo_4.held_memory[7][31] to u_input_buffer_4.list_start[1][0]  +2.988
+shift  hold, ss     u_register_port.pin_write_data[14] to scan_out[0] (output hold)        -1.881
+shift  hold, ss     scan_in[4] to u_input_buffer_4.list_start[1][43] SCD                   -0.674
+=====  ===========  =====================================================================  ==========
 
 Project's scripts
 -----------------

@@ -46,7 +46,7 @@ sign-off run, unless the row names another run.
 | Global route | no overflow | no overflow | run 09 |
 | Router DRC, opens, shorts | none | none | run 09 sign-off, routing |
 | Antennas | none | 1 net (ratio 584, at most 400) | run 09 sign-off, antenna |
-| Crossings | every crossing listed and of its scheme | entries not written at run 09 (36,342 unlisted); added since | run 09 sign-off, crossings |
+| Crossings | every crossing listed and of its scheme | passes with the entries added after the first sign-off run (synchronizers, resets, qualified data; clk_bc and clk_tx related) | run 09, second sign-off run |
 | Scan chains | eight, equal within one register | 1,617 to 1,618 registers, 9 lockup latches, shift on the final netlist passes | run 09, make scan-shift |
 | Four-state reset | no control output unknown | RTL passes; final netlist fails on scan_out[6:4] (same cause as gatesim) | run 09, make fourstate-final |
 | Power, static IR drop | 2% per rail | not measured: the workload fails on the final netlist | run 09 sign-off, power and ir |
@@ -82,7 +82,6 @@ Open, each listed in signoff/pending with its figure:
 - One antenna net, and 12 fill cells in a tap-less row stub beside input
   buffer 3, which also split VDD in LVS (fixed in the floorplan since
   cf4da8f, not yet rerun).
-- Crossings: the entries are written and not yet judged on a final netlist.
 - The outline derived at RTL freeze is not yet built; run 09 used the trial
   die.
 
