@@ -5,9 +5,10 @@
 # Run from the project root as:
 #   DATABASE=final.odb openroad -exit this file
 # A hold buffer is a cell that repair_timing -hold inserted: its name begins
-# with hold and its master is a dlygate or buf. Each is put under the endpoint
-# that it protects, found forward through the buffer chain. Exits non-zero
-# when the total reaches 8% of the standard-cell area or the check cannot run.
+# with hold and its master is a delay cell or a buffer, which later repair may
+# have resized. Each is put under the endpoint that it protects, found
+# forward through the buffer chain. Exits non-zero when the total reaches 8%
+# of the standard-cell area or the check cannot run.
 
 set area_limit 8.0
 set causes     {crossings "SRAM pins" "scan chains" other}
@@ -116,7 +117,7 @@ proc run_checks {} {
     set name [get_full_name $cell]
     if {![regexp {(^|/)hold[0-9]+$} $name]} continue
     set master [get_property $cell ref_name]
-    if {![regexp {__(dlygate|buf_)} $master]} {
+    if {![regexp {__(dlygate|dlymetal|buf_|clkbuf_)} $master]} {
       error "$name is a $master, not a hold buffer"
     }
     dict incr masters [string map {sky130_fd_sc_hd__ ""} $master]

@@ -33,6 +33,9 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 09   77ad368  GDS, full        -3.550        -200.4     -0.004      0         0      48.9% of 5.89 mm2
               sign-off         (ss, func,    (ss)       (ff, func)                     (fill and decap
                                extracted)                                            left out)
+10   cf4da8f  GDS, sign-off    -0.872        -2.894     -0.020      0         0      48.8% of 5.89 mm2
+              without drc,     (ss, func,    (ss)       (ff, func)                     (fill and decap
+              equiv, rtl       extracted)                                            left out)
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 Function runs on the RTL are listed below.
