@@ -126,9 +126,13 @@ set_false_path -hold -from $reset_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# The scan outputs are read only in shift mode. Here they get the same bound.
-set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The scan outputs are read only in shift mode. With scan_en at 0 each is a
+# constant 0 behind its AND gate, so only the flow, which leaves scan_en free,
+# gives them the same bound.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups] > 0} {

@@ -48,8 +48,9 @@ sdc, constrained and goals pass as well. The misses are listed below.
   scan_out[0]'s register in shift 3.35 ns at ss.
 - exceptions: the set_max_delay and set_false_path -hold to scan_out in
   func.sdc now match no path in sign-off's func mode, where scan_en is 0 and
-  the AND gate holds scan_out at 0. They are kept for the flow, which leaves
-  scan_en free, and must be guarded for it (not changed in this run).
+  the AND gate holds scan_out at 0. They are now set only in the flow,
+  which leaves scan_en free; sign-off's view of func mode is unchanged by
+  that, and the early sign-off on run 10's placement passes with it.
 
 Project's scripts
 -----------------
