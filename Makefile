@@ -263,12 +263,20 @@ final: $(RESULTS)/6_final.gds
 
 # From a clean checkout to GDS, then the sign-off and the project's own
 # scripts on the final database
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did. The project's timing scripts read sign-off's
+# extracted parasitics.
 signoff: final
-	signoff run signoff/concentrator.toml --out build/signoff -j $(NUM_CORES)
-	tests/fourstate/run.sh
-	$(MAKE) fourstate-final
-	$(MAKE) scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_OUT=$(BUILD)/scan-final
-	$(MAKE) check-clocks check-hold check-hold-area check-utilization
+	@status=0; \
+	signoff run signoff/concentrator.toml --out build/signoff -j $(NUM_CORES) || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	$(MAKE) fourstate-final || status=1; \
+	$(MAKE) scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_OUT=$(BUILD)/scan-final || status=1; \
+	$(MAKE) check-clocks SPEF_DIR=build/signoff/parasitics || status=1; \
+	$(MAKE) check-hold SPEF_DIR=build/signoff/parasitics || status=1; \
+	$(MAKE) check-hold-area || status=1; \
+	$(MAKE) check-utilization || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(KIT)
