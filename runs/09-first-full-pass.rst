@@ -140,4 +140,5 @@ Next
 b1e7951 gates scan_out. Still open: the row B read-data registers (place
 them at the read face), repair_design on the routed database as a scripted
 stage (flow/eco_repair.tcl is drafted), the clock insertion at ss and tt,
-the tap-less row stub, and the outline of RTL freeze.
+the tap-less row stub. RTL freeze is declared on the RTL of 4268c77 with
+the outline derived from this run's cell area (runs.rst).

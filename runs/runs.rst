@@ -38,6 +38,15 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               equiv, rtl       extracted)                                            left out)
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
+RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
+unchanged since. Those runs called for no RTL change: their misses lay in
+the scan stitching, the floorplan rows, the placement of the row B read
+registers and the clock tree. The routed standard-cell area at freeze is
+787,374 um2 (run 09), and the outline that 45% gives, a 3,100 x 2,066 um
+core in a 3,120 x 2,086 um die, is derived in the design specification
+(section 9.1). Later RTL changes need a reason from a report, a review or
+a failing test.
+
 Function runs on the RTL are listed below.
 
 =======  ===================================  =================================================
