@@ -111,3 +111,12 @@ max    = 66.03
 [[goal]]
 figure = "macro_area_um2"          # eight 256x32 and two 512x32 SRAMs
 min    = 2094000
+
+# Outline frozen at RTL freeze: the routed standard-cell area with the ten
+# macros at 45% utilization in a 1.5:1 core gives a 3,100 x 2,066 um core
+# and a 3,120 x 2,086 um die (6,508,320 um2); the window allows only the
+# snap of the outline to the site and manufacturing grids
+[[goal]]
+figure = "die_area_um2"
+min    = 6500000
+max    = 6520000
