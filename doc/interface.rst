@@ -229,6 +229,35 @@ time order are dropped, the truncated flag is set and TRUNCATED_COUNT is
 incremented. A single port can contribute at most 255 hits to one event
 (section 3.2).
 
+5.6 Configuration transfer
+--------------------------
+
+A write to PORT_ENABLE, PORT_OFFSETk, EVENT_TIMEOUT or BUFFER_THRESHOLD
+sends all of these registers to clk_core in one transfer. One transfer is in
+progress at a time. A write made during a transfer is sent by the next one,
+which starts when the first is complete and carries every value written
+before its start. The steps of a transfer are listed below, each counted in
+rising edges of the clock named from the step above.
+
+==================  ===========================================================
+Step                Edge
+==================  ===========================================================
+set taken           third clk_core edge after the start
+transfer complete   the edge that takes the set, or the fourth clk_core edge
+                    after it for a set that has to wait for the ports (section
+                    5.4) while no earlier set waits
+next start          third clk_bc edge after the completion
+==================  ===========================================================
+
+EVENT_TIMEOUT and BUFFER_THRESHOLD are used from the edge that takes the set.
+busy follows a new BUFFER_THRESHOLD on the third clk_bc edge after the
+clk_core edge that follows the taking edge. The 4 clk_core cycles of a
+waiting set are longer than two clk_bc periods, so that STATUS bit 1 already
+shows the waiting set when the transfer completes and does not fall in
+between. The counts hold where every synchronizer settles in its first stage,
+as it does in simulation. A later settling adds one edge of the receiving
+clock.
+
 6 Output
 ========
 

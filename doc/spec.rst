@@ -427,15 +427,44 @@ with its test enable driven by scan_en. The gates are listed below.
 Instance                   Clocks                           Enable
 =========================  ===============================  ==================================
 u_gate_input_buffer_<k>    input buffer k and its SRAM      clock_request of the buffer
-u_gate_merge               time_offset, hit_queue and       OR of the units' active outputs and
-                           merge_node instances             of the buffers' merge_request
+u_gate_merge               time_offset, hit_queue and       merge_enable, a clk_core register
+                           merge_node instances             loaded from the units' active
+                                                            outputs, the buffers'
+                                                            merge_request and the stall term
 u_gate_framer              framer and the bank read ports   clock_request of the framer
 =========================  ===============================  ==================================
 
-An enable is combinational and must be exact or conservative. A unit must
-not miss an edge that it needs, including the edges of its counters and of
-the timeout timer. The event_buffer and the event_sequencer run on the
-ungated clk_core.
+Every enable must be exact or conservative. A unit must not miss an edge
+that it needs, including the edges of its counters and of the timeout timer.
+The enables of the input-buffer and framer gates are combinational. The
+event_buffer and the event_sequencer run on the ungated clk_core.
+
+The layout flow splits the merge gate into copies among their registers
+across the die (section 5.5), and each copy checks its enable against its
+own early clock. The merge gate is therefore driven from merge_enable, a
+register on the ungated clk_core in the reset group of the hit path,
+clk_core side (section 7.1), cleared by reset. At each edge it is loaded
+with the OR of the active outputs of the time_offset, hit_queue and
+merge_node instances, the merge_request of the eight input buffers, and the
+stall term, which is merge_stall ANDed with the OR of the two bank_release
+bits. Each GATE pin is then driven by the register alone.
+
+The registered enable is conservative for the following reason. An active
+output is low only when no register of its unit would take a value that is
+used later. If some term was high in cycle t - 1, the gate is open at edge t.
+If none was, no merge register changed at edge t - 1, and an active output
+can rise in cycle t only through an input of the merge tree. The output valid
+of an input buffer is the read_pending or inject_pending of the cycle
+before, and both are part of merge_request. The ready of the event_buffer
+equals the inverse of the full flag of its write bank, so during a stall it
+rises only after an edge at which the framer releases that bank, which the
+stall term covers. The enable thus costs one edge after each burst of
+activity, at which no register takes a value that is used.
+
+A simulation assertion in the top level checks, at every clk_core edge after
+the first reset with scan_en low, that no active output is high while
+merge_enable is low. All eight bench runs pass it, and it fails when
+merge_request or the stall term is left out of the enable.
 
 5.4 Clock trees
 ---------------

@@ -70,6 +70,8 @@ module concentrator #(
   logic [7:0]   buffer_clk;
   logic [7:0]   buffer_clock_request;
   logic         merge_clk;
+  logic         merge_activity;
+  logic         merge_wake;
   logic         merge_enable;
   logic         framer_clk;
   logic         framer_clock_request;
@@ -1218,12 +1220,41 @@ module concentrator #(
   // ----------------------------------------------------------------------------
 
   // One gated clock serves the offsets, the hit queues and the merge nodes.
-  assign merge_enable = (|offset_active)
-                      | (|queue_active)
-                      | (|level_1_active)
-                      | (|level_2_active)
-                      | root_active
-                      | (|merge_request);
+  // The enable is a register, because the gate is split into copies across
+  // the die whose enable pins see an early clock. Any activity keeps the next
+  // edge open. A quiet tree can only be started by a buffer read request or by
+  // a bank release that lets the event_buffer take a waiting root word, and
+  // both are seen one cycle ahead.
+  assign merge_activity = (|offset_active)
+                        | (|queue_active)
+                        | (|level_1_active)
+                        | (|level_2_active)
+                        | root_active
+                        | (|merge_request);
+
+  assign merge_wake = merge_stall && (|bank_release);
+
+  always_ff @(posedge clk_core or negedge path_core_rst_n) begin
+    if (!path_core_rst_n) begin
+      merge_enable <= 1'b0;
+    end else begin
+      merge_enable <= merge_activity || merge_wake;
+    end
+  end
+
+  // Every merge unit with work must find the gate open. Registers start at
+  // random values in simulation, so the check waits for the first reset.
+  logic merge_check_armed;
+
+  initial merge_check_armed = 1'b0;
+
+  always @(negedge path_core_rst_n) merge_check_armed <= 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    if (merge_check_armed && path_core_rst_n && !scan_en && !merge_enable) begin
+      assert (!((|offset_active) || (|queue_active) || (|level_1_active) || (|level_2_active) || root_active));
+    end
+  end
 
   clock_gate u_gate_merge (
     .clk         (clk_core),

@@ -18,6 +18,9 @@ package test_ports_pkg;
   class test_ports;
     bench_env env;
     bit       done;
+    bit       watching;
+    real      busy_rise;
+    real      busy_fall;
 
     // Offsets within 0x100 of 0 modulo 2^21
     localparam bit [20:0] WRAP_OFFSETS[8] = '{21'h1FFFF0, 21'h000008, 21'h1FFFFF, 21'h000000,
@@ -45,6 +48,7 @@ package test_ports_pkg;
       enables_while_ports_apart();
       set_waiting_for_ports();
       accept_after_parked_offset();
+      transfer_after_waiting_set();
       offsets_before_data();
       offsets_after_start();
       offset_with_port_behind();
@@ -454,6 +458,95 @@ package test_ports_pkg;
       env.write(REG_EVENT_TIMEOUT, 32'd200);
       env.wait_config();
       bench_log::end_check("accept after a waiting offset", check);
+    endtask
+
+    // Port 7 holds the others one record ahead, so a set that reaches clk_core
+    // waits for it and completes its transfer 4 clk_core cycles late (5.6).
+    // Two thresholds written back to back bracket that completion. busy rises
+    // with the first and falls with the second, which starts 3 clk_bc edges
+    // after the completion. With the taking edges 6Tc + 2Tbc to 7Tc + 3Tbc
+    // apart, and each busy edge on the next clk_bc edge, the busy pulse lies
+    // between 6Tc + Tbc and 7Tc + 4Tbc.
+    task transfer_after_waiting_set();
+      real   shortest = 6.0 * env.core_period_ns + BC_PERIOD_NS;
+      real   longest  = 7.0 * env.core_period_ns + 4.0 * BC_PERIOD_NS;
+      string pulses = "";
+      int    check;
+      bench_log::test("ports: a set waiting for port 7 completes its transfer 4 clk_core cycles late");
+      check = bench_log::begin_check("transfer after a waiting set");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      for (int round = 0; round < 6; round++) begin
+        event_data events[2];
+        event_data backlog;
+        env.wait_idle();
+        foreach (events[i]) begin
+          events[i] = everywhere(1);
+          events[i].send_port[7] = 0;
+        end
+        backlog = env.new_event();
+        env.patterns.one_port(backlog, 100, 0);
+
+        // Ports 0 to 6 take a new offset with the second record
+        env.send(events[0]);
+        env.wait_tdc_idle();
+        #(1000.0);
+        env.link_write(REG_PORT_OFFSET + 1, 32'h4000 | 32'(env.random.below(32'h4000)));
+        env.wait_config();
+        env.send(events[1]);
+        for (int k = 0; k < 8; k++) backlog.send_port[k] = (k == 0);
+        env.tdc.push_event(backlog);
+        env.wait_tdc_idle();
+        #(1000.0 + 100.0 * env.random.fraction());
+
+        // Port 0 holds 101 words while the records wait
+        if (env.bus.busy) bench_log::error("busy high before the thresholds");
+        busy_rise = -1.0;
+        busy_fall = -1.0;
+        watching  = 1;
+        fork
+          watch_busy();
+        join_none
+        env.link.write(REG_BUFFER_THRESHOLD, 32'd16);
+        env.link.write(REG_BUFFER_THRESHOLD, 32'd400, 1);
+        env.wait_link_idle();
+        env.bc_cycles(40);
+        watching = 0;
+        env.bc_cycles(2);
+        if (busy_rise < 0.0 || busy_fall < 0.0)
+          bench_log::error($sformatf("busy rise at %0.1f ns and fall at %0.1f ns after two thresholds", busy_rise, busy_fall));
+        else begin
+          pulses = $sformatf("%s %0d", pulses, int'((busy_fall - busy_rise) / BC_PERIOD_NS));
+          if (busy_fall - busy_rise <= shortest || busy_fall - busy_rise >= longest)
+            bench_log::error($sformatf("busy high %0.1f ns between a threshold that waits and the next, expected %0.1f to %0.1f ns",
+                                       busy_fall - busy_rise, shortest, longest));
+        end
+
+        // Port 7 catches up and the waiting set is applied
+        for (int i = 0; i < 2; i++) begin
+          for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 7);
+          env.tdc.push_event(events[i]);
+        end
+        for (int k = 0; k < 8; k++) backlog.send_port[k] = (k != 0);
+        env.send(backlog);
+        env.wait_idle();
+        env.link_write(REG_BUFFER_THRESHOLD, 32'hA0);
+        env.link_write(REG_PORT_OFFSET + 1, 32'h0);
+        env.wait_config();
+      end
+      bench_log::note($sformatf("busy pulses after a waiting set, in clk_bc cycles:%s", pulses));
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("transfer after a waiting set", check);
+    endtask
+
+    task watch_busy();
+      while (watching) begin
+        @(posedge env.bus.clk_bc);
+        #1;
+        if (busy_rise < 0.0 && env.bus.busy) busy_rise = $realtime;
+        if (busy_rise >= 0.0 && busy_fall < 0.0 && !env.bus.busy) busy_fall = $realtime;
+      end
     endtask
 
     // Three records wait with no data on any port, so no port has started

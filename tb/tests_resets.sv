@@ -40,6 +40,7 @@ package test_resets_pkg;
       env.wait_idle();
       queued_under_suspend(RESET_BC);
       queued_under_suspend(RESET_CORE);
+      reset_while_merging();
       core_reset_keeps_configuration();
       env.final_checks();
     endtask
@@ -166,6 +167,40 @@ package test_resets_pkg;
       for (int i = 0; i < 4; i++) env.send(env.random_event(20));
       env.wait_idle();
       bench_log::end_check($sformatf("no stale word after %s", name), check);
+    endtask
+
+    // ============================================================================
+    // Reset while the merge tree streams
+    // ============================================================================
+
+    // A one-port event streams through its offset stage at one word per
+    // cycle when the reset falls. Nothing of it may reach a later packet
+    // (9.1), so the events after release must leave whole. Each round takes
+    // another port, as each port has its own offset stage.
+    task reset_while_merging();
+      int check;
+      bench_log::test("resets: rst_core_n and rst_bc_n at their minimum while one port streams an event");
+      check = bench_log::begin_check("no stale word after a reset in the merge");
+      for (int round = 0; round < 8; round++) begin
+        int        kind = (round % 2) ? RESET_BC : RESET_CORE;
+        event_data ev   = env.new_event();
+        env.patterns.one_port(ev, 200, round);
+        env.send(ev);
+        env.wait_tdc_idle();
+        #(300.0 + 1500.0 * env.random.fraction());
+        env.guarded_reset(kind, MIN_RESET_NS[kind]);
+        env.wait_config(1);
+        for (int i = 0; i < 2; i++) begin
+          event_data probe = env.new_event();
+          env.patterns.spread_over(probe, 8'hFF, 3, 2000);
+          env.send(probe);
+          env.wait_packet(probe.event_id);
+          env.expect_trailer(probe.event_id, 32'h3FFF_0000, 32'd24 << 16,
+                             $sformatf("event after %s in the merge", bench_env::reset_name(kind)));
+        end
+        env.wait_idle();
+      end
+      bench_log::end_check("no stale word after a reset in the merge", check);
     endtask
 
     // ============================================================================
