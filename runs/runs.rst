@@ -49,30 +49,51 @@ a failing test.
 
 Function runs on the RTL are listed below.
 
-=======  ===================================  =================================================
-Commit   Check                                Result
-=======  ===================================  =================================================
-c4834fe  bench, 8 runs                        7 pass, registers fails (orbit words with
-                                              ORBIT_LENGTH 0), fixed in c823653
-c823653  mutants, coverage                    20 of 30 and 17 of 20 caught, coverage passes
-0633026  mutants after added bench checks     26 of 30 and 20 of 20 (before the parked-set fix)
-4268c77  bench, 8 runs                        8 pass, event_cycles 66.01
-4268c77  mutants, coverage                    25 of 30 and 20 of 20, coverage passes
-19c85f0  bench, mutants, coverage             8 pass; 26 of 30 and 20 of 20; coverage passes
-=======  ===================================  =================================================
+========  ===================================  =================================================
+Commit    Check                                Result
+========  ===================================  =================================================
+c4834fe   bench, 8 runs                        7 pass, registers fails (orbit words with
+                                               ORBIT_LENGTH 0), fixed in c823653
+c823653   mutants, coverage                    20 of 30 and 17 of 20 caught, coverage passes
+0633026   mutants after added bench checks     26 of 30 and 20 of 20 (before the parked-set fix)
+4268c77   bench, 8 runs                        8 pass, event_cycles 66.01
+4268c77   mutants, coverage                    25 of 30 and 20 of 20, coverage passes
+19c85f0   bench, mutants, coverage             8 pass; 26 of 30 and 20 of 20; coverage passes
+1b2dc52   bench, mutants, coverage             8 pass, event_cycles 66.01; 28 of 30 and 20 of
+                                               20; coverage passes
+========  ===================================  =================================================
 
-The four mutants that survive at 19c85f0 are the enable of an input-buffer
-clock gate stuck at 1 (power only, no port shows it), the first stage of the
-clk_bc reset synchronizer of the register port never reset (the clk_bc half
-of the port then leaves reset one edge early, but any rst_bc_n pulse of the
-minimum length also holds the clk_cfg half in reset past that edge, so only a
-pulse shorter than one clk_cfg period would show it), the output valid of a
-time_offset never reset (it feeds the merge clock gate, so the first gated
-edge in any reset clears it while the hit queue is still in reset) and the
-parking of a configuration set in config_shadow (it moves the acknowledge by
-four clk_core cycles, which changes which allowed set a record accepted
-before STATUS bit 1 falls takes; the interface specification gives no exact
-transfer latency to test against). The epoch-table term of entry 0, which
-survived at 4268c77, is caught by the ports run since 19c85f0 ("a record
-that the other ports wait on takes an offset written while one port is
-behind").
+Commit 1b2dc52 adds the new tests and the transfer timing of the interface
+specification (section 5.6), with the merge clock-gate enable as a register
+(concentrator.sv). It catches two of the four survivors of 19c85f0. The
+parking of a configuration set in config_shadow moves the completion of the
+transfer by four clk_core cycles, which the ports run now measures as the
+busy pulse between two BUFFER_THRESHOLD writes while a set waits for port 7
+("a set waiting for port 7 completes its transfer 4 clk_core cycles late").
+On the RTL of 0053757 with this mutant, seeds 1 to 16 of the
+ports run give a pulse of 5 to 7 clk_bc cycles without the mutant and 3 to 5
+with it, and each seed catches it. The output valid of a time_offset that is
+never reset is caught by the resets run ("rst_core_n and rst_bc_n at their
+minimum while one port streams an event"). This depends on the registered
+enable, which is cleared by the reset and so keeps the stale valid until
+release. With the combinational enable of 19c85f0 the first gated edge in
+the reset clears it while the hit queue is still in reset, and the same test
+passes with the mutant. gatesim with the new tests passes on the netlists of
+run 10, which predate the registered enable.
+
+Two mutants survive at 1b2dc52, and no port shows them. The enable of an input-buffer
+clock gate stuck at 1 only adds clock edges. An enable must be exact or
+conservative (design specification, section 5.3), so no register and no
+port changes, and the gated clock itself cannot be watched because the
+testbench does not reach inside the block (it also runs on the netlists).
+With the first stage of the clk_bc reset synchronizer of the register port
+never reset, the clk_bc half of the port leaves reset one edge early. Any
+rst_bc_n pulse of the minimum length also holds the clk_cfg half in reset
+past that edge, so no request can reach the clk_bc half then, and only a
+pulse shorter than one clk_cfg period would show it.
+An intermediate RTL of the enable change moved the control draw and left
+none_taken stuck at 1 in cfg_accept of the event_sequencer uncaught. The
+draw of 1b2dc52 does not hold it, and no test was written for it. The
+epoch-table term of entry 0, which survived at 4268c77, is caught by the
+ports run since 19c85f0 ("a record that the other ports wait on takes an
+offset written while one port is behind").
