@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean views check-views
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,20 +118,24 @@ place: $(RESULTS)/3_place.odb $(TIMING_REPORTS)
 check-floorplan: $(RESULTS)/3_place.odb flow/check_floorplan.tcl flow/config.mk
 	DATABASE=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(OPENROAD) flow/check_floorplan.tcl
 
-PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-               $(abspath $(filter %.lef,$(KIT_VIEWS)))
+# Cells by clock domain with the clock drivers. PICTURE_STAGE=6_final gives
+# the routed block, PICTURE_DATABASE and PICTURE_PNG any other database.
+PICTURE_STAGE    ?= 3_place
+PICTURE_DATABASE ?= $(RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_PNG      ?= $(REPORTS)/$(PICTURE_STAGE).png
+PICTURE_RUN      ?= $(PICTURE_STAGE)
+PICTURE_COMMIT   ?= $(shell git describe --always --dirty 2>/dev/null)
+PICTURE_PYTHON    = $(or $(PYTHON_EXE),python3)
+PICTURE_TABLES    = $(basename $(PICTURE_PNG))
 
-# PICTURE_STAGE=6_final gives the routed block
-PICTURE_STAGE ?= 3_place
+$(PICTURE_PNG): $(PICTURE_DATABASE) flow/layout_domains.tcl flow/layout_picture.py
+	@mkdir -p $(dir $@) $(LOGS)
+	DATABASE=$< CELLS=$(PICTURE_TABLES)_cells.csv WIRES=$(PICTURE_TABLES)_clock_wires.csv \
+	  $(OPENROAD) flow/layout_domains.tcl > $(LOGS)/$(notdir $(PICTURE_TABLES))_domains.log 2>&1
+	$(PICTURE_PYTHON) flow/layout_picture.py $(PICTURE_TABLES)_cells.csv $(PICTURE_TABLES)_clock_wires.csv $@ \
+	  --run "$(PICTURE_RUN)" --commit "$(PICTURE_COMMIT)"
 
-$(REPORTS)/$(PICTURE_STAGE).png: $(RESULTS)/$(PICTURE_STAGE).odb flow/layout_picture.py
-	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(RESULTS)/$(PICTURE_STAGE)_picture.def" > $(BUILD)/write_def.tcl
-	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/$(PICTURE_STAGE)_def.log 2>&1
-	klayout -zz -r flow/layout_picture.py -rd def_file=$(RESULTS)/$(PICTURE_STAGE)_picture.def \
-	  -rd png_file=$@ -rd lef_files="$(PICTURE_LEFS)"
-
-picture: $(REPORTS)/$(PICTURE_STAGE).png
+picture: $(PICTURE_PNG)
 
 # ==============================================================================
 # Project checks
@@ -163,12 +167,12 @@ SPEF_DIR       ?=
 CHECK_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 check-clocks: flow/check_clocks.tcl
-	@mkdir -p $(LOGS); status=0; for corner in $(CHECK_CORNERS); do \
-	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	@mkdir -p $(LOGS); status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
 	    SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$$corner.spef) \
-	    $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO|check_)' $(LOGS)/check_clocks_$$corner.log; \
-	done; exit $$status
+	    $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|check_)' $(LOGS)/check_clocks_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 check-hold: flow/check_hold_tt.tcl
 	@mkdir -p $(LOGS); status=0; for mode in func shift; do \
@@ -214,12 +218,15 @@ define flow_sdc
 	printf '%s\n' 'set ::clock_tree_built 1' 'source $(CURDIR)/constraints/flow.sdc' > $(RESULTS)/$(1)
 endef
 
-CTS_SCRIPTS = flow/cts_pre.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/padding.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/padding.tcl
 
 $(eval $(call stage_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES) flow/config.mk,Routing))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha1
-	$(ORFS) do-4_1_cts do-4_cts
+	rm -f $(RESULTS)/4_1_cts.odb $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -f $(RESULTS)/4_1_cts.odb
+	$(ORFS) do-4_cts
 	$(call flow_sdc,4_cts.sdc)
 
 cts: $(RESULTS)/4_cts.odb
@@ -240,8 +247,20 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The routed database is kept as 5_2_drt.odb, and the ECO on it writes
+# 5_2_route.odb for fill, so that a change to the ECO redoes only the ECO.
+$(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(eval $(call stamp,eco,flow/eco_repair.tcl flow/padding.tcl))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
+	rm -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
@@ -262,13 +281,20 @@ final: $(RESULTS)/6_final.gds
 # ==============================================================================
 
 # From a clean checkout to GDS, then the sign-off and the project's own
-# scripts on the final database
+# scripts on the final database. The views are built first from sign-off's
+# own extraction, since the sign-off run compares them with the committed
+# ones.
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The project's timing scripts read sign-off's
 # extracted parasitics.
+SIGNOFF_ARGS ?= --record
+
 signoff: final
 	@status=0; \
-	signoff run signoff/concentrator.toml --out build/signoff -j $(NUM_CORES) || status=1; \
+	signoff run signoff/concentrator.toml --only parasitics --out build/signoff-spef -j $(NUM_CORES) || status=1; \
+	$(MAKE) views SPEF_DIR=build/signoff-spef/parasitics || status=1; \
+	signoff run signoff/concentrator.toml $(SIGNOFF_ARGS) --out build/signoff -j $(NUM_CORES) || status=1; \
+	$(MAKE) check-views || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	$(MAKE) fourstate-final || status=1; \
 	$(MAKE) scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_OUT=$(BUILD)/scan-final || status=1; \
@@ -280,3 +306,86 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(KIT)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# Views of the final block for the chip's top level, in build/views, with the
+# small ones copied to views/ for commit. VIEWS_SOURCE takes another results
+# folder and SPEF_DIR another extraction of the same layout. VIEWS_RUN names
+# the run in the port SDC.
+VIEWS_SOURCE   ?= $(RESULTS)
+VIEWS_SPEF_DIR  = $(or $(SPEF_DIR),build/signoff/parasitics)
+VIEWS_RUN      ?= the final layout
+VIEWS_OUT       = build/views
+VIEW_MODES      = func shift
+VIEW_CORNERS    = $(CHECK_CORNERS)
+VIEWS_OPENROAD  = openroad -no_init -threads 4 -exit
+VIEWS_PYTHON    = $(or $(PYTHON_EXE),python3)
+
+# Sign-off's SPEF divides names with | and leaves their slashes plain. The
+# hand-off copies divide with / and escape the slashes, as the netlist's
+# escaped names need.
+views:
+	@test -f $(VIEWS_SOURCE)/6_final.odb || { echo "views: $(VIEWS_SOURCE) holds no 6_final.odb"; exit 1; }
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)/logs views
+	echo $(abspath $(VIEWS_SOURCE)/6_final.odb) $(abspath $(VIEWS_SPEF_DIR)) > $(VIEWS_OUT)/source.txt
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_OUT)/concentrator.gds
+	for corner in $(VIEW_CORNERS); do \
+	  spef=$(VIEWS_SPEF_DIR)/$$corner.spef; \
+	  grep -q '^\*DIVIDER |$$' $$spef || { echo "views: $$spef is missing or not divided by |"; exit 1; }; \
+	  sed -e 's#^\*DIVIDER |$$#*DIVIDER /#' -e '/^\*NAME_MAP/,$$ s#/#\\/#g' $$spef \
+	    > $(VIEWS_OUT)/concentrator_$$corner.spef || exit 1; \
+	done
+	DATABASE=$(VIEWS_SOURCE)/6_final.odb OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_OUT)/logs/views.log 2>&1
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    DATABASE=$(VIEWS_SOURCE)/6_final.odb MODE=$$mode CORNER=$$corner \
+	      SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) \
+	      $(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_OUT)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  tclsh flow/views_sdc_merge.tcl $$mode $(VIEWS_OUT)/sdc "$(VIEW_CORNERS)" "$(VIEWS_RUN)" \
+	    $(VIEWS_OUT)/$$mode.sdc || exit 1; \
+	done
+	sed -i '1i # Generated by make views (flow/views.tcl) from the final layout' $(VIEWS_OUT)/concentrator.lef
+	sed -i 's#^\(  comment  *: \)"";#\1"Generated by make views (flow/views_timing.tcl)";#' $(VIEWS_OUT)/concentrator_*.lib
+	cp $(VIEWS_OUT)/concentrator.lef $(VIEWS_OUT)/concentrator_*.lib \
+	  $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(mode).sdc) views/
+
+# Pins of the LEF against the netlist and the GDS, each Liberty model against
+# flat timing of the database at its mode and corner, and each SDC on the
+# netlist and, as port SDC, on the layout. Every check runs, and the target
+# fails if any did.
+check-views:
+	@mkdir -p $(VIEWS_OUT)/check; status=0; \
+	read database spefs < $(VIEWS_OUT)/source.txt || exit 1; \
+	$(VIEWS_PYTHON) flow/check_views_pins.py $(VIEWS_OUT)/concentrator.lef $(VIEWS_OUT)/concentrator.v \
+	  $(VIEWS_OUT)/concentrator.gds > $(VIEWS_OUT)/check/pins.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO)' $(VIEWS_OUT)/check/pins.log || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    table=$(VIEWS_OUT)/check/$${mode}_$$corner; \
+	    rm -f $$table.flat.tsv $$table.model.tsv; \
+	    SIDE=flat DATABASE=$$database SPEF=$$spefs/$$corner.spef MODE=$$mode CORNER=$$corner \
+	      OUT=$$table.flat.tsv FLOW_HOME=$(FLOW_HOME) \
+	      $(VIEWS_OPENROAD) flow/check_views_timing.tcl > $$table.flat.log 2>&1; \
+	    SIDE=model VIEWS=$(VIEWS_OUT) MODE=$$mode CORNER=$$corner OUT=$$table.model.tsv \
+	      FLOW_HOME=$(FLOW_HOME) $(VIEWS_OPENROAD) flow/check_views_timing.tcl > $$table.model.log 2>&1; \
+	    grep -h '^FAIL' $$table.flat.log $$table.model.log; \
+	    python3 flow/check_views_timing.py $$table.flat.tsv $$table.model.tsv $$mode/$$corner \
+	      > $$table.log || status=1; \
+	    grep '^FAIL' $$table.log; tail -1 $$table.log; \
+	    SDC=$(VIEWS_OUT)/$$mode.sdc DATABASE=$$database CORNER=$$corner SPEF=$$spefs/$$corner.spef \
+	      SLACKS=$(VIEWS_OUT)/sdc/$${mode}_$$corner.slacks FLOW_HOME=$(FLOW_HOME) \
+	      $(VIEWS_OPENROAD) flow/check_views_sdc.tcl > $$table.sdc.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|INFO)' $$table.sdc.log; \
+	  done; \
+	  for sdc in constraints/$$mode.sdc $(VIEWS_OUT)/$$mode.sdc; do \
+	    log=$(VIEWS_OUT)/check/sdc_$${mode}_$$(basename $$(dirname $$sdc)).log; \
+	    SDC=$$sdc NETLIST=$(VIEWS_OUT)/concentrator.v SPEF=$(VIEWS_OUT)/concentrator_tt_025C_1v80.spef \
+	      FLOW_HOME=$(FLOW_HOME) $(VIEWS_OPENROAD) flow/check_views_sdc.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|INFO)' $$log; \
+	  done; \
+	done; exit $$status

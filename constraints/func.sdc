@@ -61,6 +61,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # the cells' own 1.5 ns, holds those pins and every other net instead.
 set_max_transition 0.75 [current_design]
 
+# Clock pins must see at most 150 ps at tt_025C_1v80. The clock buffers'
+# output slew at the slow corner is about 1.5 times that at tt, so the clock
+# paths are held to 0.22 ns here, where the flow and sign-off time them.
+set_max_transition -clock_path 0.220 [all_clocks]
+
 # ==============================================================================
 # North edge, TDC ports (clk_bc)
 # ==============================================================================

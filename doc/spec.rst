@@ -471,27 +471,78 @@ merge_request or the stall term is left out of the enable.
 
 The insertion delay of each functional tree must be at most 3.5 ns and its
 skew at most 0.6 ns at every corner, over all register and SRAM clock pins of
-the domain. These limits let the chip match the block to the TDC macros and
-the serializer, which sit on the same chip trees. The clock pins lie within
-150 um of the south-west corner of a die about 3 mm wide. Each tree therefore
-gets planned, branched trunks of sky130_fd_sc_hd__clkbuf_16 at a fixed spacing
-on met4, from its pin along the west margin, the central channel and the south
-band, and the tree builder runs only below the trunk taps.
+the domain, and the slew at every register clock pin must be at most 150 ps
+at tt_025C_1v80. These limits let the chip match the block to the TDC macros
+and the serializer, which sit on the same chip trees. The clock pins lie
+within 150 um of the south-west corner, and the farthest clocked sink lies
+4.1 mm (Manhattan) from its pin (section 9.4). With the 5% late derate,
+3.5 ns leaves 3.33 ns of nominal delay at ss_100C_1v60.
 
-The reach of a trunk follows from two planning figures of the slow corner. A
-buffered trunk costs about 0.5 ns per mm, and the local tree with its clock
-gate about 1.3 ns. With the 5% late derate applied, the 3.5 ns budget leaves
-3.5 / 1.05 = 3.33 ns of nominal delay. Less the 1.3 ns of the local tree,
-2.03 ns remain for the trunk, which reaches 2.03 / 0.5 = 4.07 mm. Each
-clocked sink must therefore lie within 4.1 mm (Manhattan) of its clock pin
-(section 9.4). The trunk delay is checked on the placed database before
-routing.
+The output slew of a clock buffer at ss_100C_1v60 is about 1.5 times that at
+tt_025C_1v80, so both SDCs hold every clock path to 0.22 ns
+(set_max_transition -clock_path). This binds every pin of the tree, the
+trunks included, and so sets the load of each driver. OpenSTA, in the flow
+and in sign-off, gives each of several paralleled buffers on one net the
+whole load of that net, so paralleling does not lower a stage's delay or
+slew as timed. Each driver of the distribution is therefore one strong
+stage, a clkinv_16, behind a clkinv_8 (or a clkinv_4 where many drivers hang
+on one net) that restores the polarity. The kit's figures at ss_100C_1v60,
+for an input slew of 0.15 to 0.2 ns, are given below.
+
+==============  =========  =======================  =======================
+Cell            Input (pF) Delay, slew at 0.10 pF   Delay, slew at 0.20 pF
+==============  =========  =======================  =======================
+clkbuf_16       0.0075     0.35 ns, 0.18 ns         0.46 ns, 0.32 ns
+clkinv_16       0.0383     0.17 ns, 0.12 ns         0.23 ns, 0.21 ns
+clkinv_8        0.0204     0.24 ns, 0.19 ns         0.35 ns, 0.34 ns
+clkinv_4        0.0103     0.33 ns, 0.31 ns         0.53 ns, 0.60 ns
+sdlclkp_4       0.0040     0.65 ns, 0.47 ns         0.96 ns, 0.91 ns
+==============  =========  =======================  =======================
+
+A clkinv_16 reaches 0.22 ns into about 0.2 pF, which is 800 um of met3 or
+met4 at the 0.19 fF/um of the sign-off extraction with a free track on each
+side, with up to four inputs hung on it. A pair then costs about 0.40 ns a
+stage, or 0.5 ns per mm, and the wire adds under 0.02 ns at 0.232 ohm/um.
+The extraction rules hold one width per layer, so a wider trunk wire is not
+seen by sign-off. Spacing is, and the trunk nets get twice the minimum
+spacing on met3 and met4.
+
+A sdlclkp_4 reaches 0.22 ns into only 0.04 pF, so a clock gate drives at most
+two leaves within 60 um, and a gate whose registers spread wider is copied.
+A clkbuf_16 leaf reaches 150 ps at tt_025C_1v80 into about 0.13 pF, so a leaf
+takes at most 16 registers within 80 um of half perimeter.
+
+The budget of the farthest sink at ss_100C_1v60 is given below, in nominal
+delay, for a sink at the north edge 4.1 mm from its pin. The distance is
+covered by the spine and the branch, and the fan-out from one pin to about
+900 leaves by the levels below them, each held to 0.2 pF.
+
+==  ====================================  ===========  ==========  ========
+#   Element                               Reach (um)   Delay (ns)  Sum (ns)
+==  ====================================  ===========  ==========  ========
+1   pin drive, buf_4 of the SDC           0            0.10        0.10
+2   pin driver and two spine repeaters    2,400        1.25        1.35
+3   channel driver                        0            0.30        1.65
+4   branch driver and two repeaters       2,000        1.25        2.90
+5   rib, up to four nodes                 650          0.40        3.30
+6   node, up to eight taps or gates       250          0.40        3.70
+7   clock gate into two leaves            60           0.45        4.15
+8   leaf, up to 16 registers              80           0.30        4.45
+==  ====================================  ===========  ==========  ========
+
+At the slew limit the farthest sink therefore takes about 4.4 ns at ss, and
+the 3.5 ns limit is met at tt and ff but not at ss. Without the distance
+(rows 2 and 4 for a sink beside the pin) the fixed levels take about 2.5 ns,
+so the 3.33 ns would hold only for sinks within about 1.6 mm of the pins.
+The binding element is the driver load that the slew limit allows, which
+caps each stage at about 800 um and each level at a fan-out of four to
+eight. This miss stands as an open item with its figures (section 11).
 
 The tree builder would put the SRAM clock pins on a separate macro tree deep
 in the clock network, and a late macro clock would make the SRAM inputs need
-hold repair. The SRAM clock pins are therefore taken off the tree before
-clock tree synthesis and hung on the register tree of their interface
-registers afterwards.
+hold repair. The SRAM clock pins are therefore leaves of the planned
+distribution, each with a leaf of its own beside the pin, under the tap or
+gate of their own clock.
 
 clk_bc and clk_tx share one trunk route to the east side. The bunch counter,
 the orbit marker and the clk_tx registers that sample them then sit on
@@ -501,39 +552,37 @@ paths at the fast corner.
 5.5 Trees as built
 ------------------
 
-The trunks are built before clock tree synthesis (flow/clock_trunks.tcl).
-The sinks of each clock are divided by a grid of 700 x 500 um cells, and
-each cell gets a tap for its registers and one for its clock gates, a
-clkbuf_16 at the centroid of the sinks. A spine of clkbuf_16 runs east along
-a lane 30 um above the south edge of the core, with a repeater every
-1,100 um, and a branch runs north from it for each column of taps in the
-middle of the nearest channel between the macros. The spines of clk_bc and
-clk_tx share that lane to the east side. The tree builder runs below the
-register taps and the clock gates, and the taps that feed clock gates drive
-them directly. A clock gate whose registers spread over several cells is
-split into one copy for each group of at least 40 registers, each placed
-among its own registers. After the tree, each register tap and each clock
-gate is padded with clkbuf_16 stages until the arrival at its registers,
-midway between the earliest and the latest, lies within half a stage
-(0.21 ns at ss) of the latest of its clock. The SRAM clock pins are then
-hung on the leaf net of the register that drives the first address bit of
-their port.
+The whole distribution is built by the project's clock tree stage
+(flow/clock_tree.tcl with clock_trunks.tcl and cts_post.tcl), and the tree
+builder does not run. The levels of each clock, from the sinks up, are
+listed below.
 
-The planning figures of section 5.4 prove optimistic at the slow corner. A
-trunk stage of 1,100 um costs 0.5 to 0.7 ns, the pin buffer and a tap 0.4 to
-0.7 ns each, and the local tree with a clock gate 1.2 to 2.0 ns. The
-insertion and skew measured on run 09 with extracted parasitics are given
-below. The limits are met at ff in every clock, at tt in all but clk_core,
-and at ss only in clk_tx and clk_cfg.
+=========  ===========================================================  ==============================
+Level      Grouping                                                     Driver
+=========  ===========================================================  ==============================
+leaf       up to 16 registers within 80 um, or one SRAM clock pin       clkbuf_16
+tap        up to six leaves of ungated registers within 250 um          clkinv_4 and clkinv_16
+gate copy  up to two leaves of one gate's registers within 60 um        sdlclkp_4 (the gate itself)
+node       up to eight taps and gate copies within 250 um               clkinv_4 and clkinv_16
+rib        up to four nodes of one band within 650 um of the channel    clkinv_4 and clkinv_16
+branch     up to four ribs, north in the channel from the south lane    clkinv_8 and clkinv_16, every
+                                                                        800 um
+channel    all branches of one channel                                  clkinv_8 and clkinv_16
+spine      east along a lane 30 um above the core's south edge          clkinv_8 and clkinv_16, every
+                                                                        800 um
+=========  ===========================================================  ==============================
 
-==========  ====================  ====================  ====================
-Clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
-==========  ====================  ====================  ====================
-clk_core    6.37 ns, 1.21 ns      3.57 ns, 0.70 ns      2.35 ns, 0.47 ns
-clk_bc      5.24 ns, 0.61 ns      2.96 ns, 0.34 ns      1.99 ns, 0.25 ns
-clk_tx      2.93 ns, 0.16 ns      1.64 ns, 0.07 ns      1.11 ns, 0.05 ns
-clk_cfg     1.93 ns, 0.07 ns      1.09 ns, 0.04 ns      0.74 ns, 0.03 ns
-==========  ====================  ====================  ====================
+Node rows follow the bands between the macro rows. Every tap and gate copy
+stands at the centroid of its leaves, and every leaf at the centroid of its
+registers. Gate copies share the enable and test enable of their gate, and
+the enable nets are buffered once the copies are placed. The spines of
+clk_bc and clk_tx share the south lane to the east side.
+
+After the tree, each tap and each gate copy is padded with clkbuf_16 stages
+ahead of it until the arrival at its registers, midway between the earliest
+and the latest, lies within half a stage (0.22 ns at ss) of the latest of
+its clock, taken once from the unpadded tree. clk_tx is padded to the latest
+of clk_bc as well, since it samples the bunch counter and the orbit marker.
 
 6 Crossings
 ===========
@@ -765,8 +814,9 @@ this:
 9.1 Die and utilization
 -----------------------
 
-The trial die is 3000 x 2000 um (1.5:1, long side east-west), with the core
-10 um inside it. Utilization is counted as sign-off's utilisation_pct counts
+The block was first laid out on a trial die of 3000 x 2000 um (1.5:1, long
+side east-west), with the core 10 um inside it, and is built on the outline
+frozen at RTL freeze, derived below, from run 11 on. Utilization is counted as sign-off's utilisation_pct counts
 it, which is standard cells, taps and macros over the core area, with fill
 and decap left out. The areas behind the 45% target are given below.
 
@@ -805,18 +855,23 @@ cells and macros                                   2,882,151
 At 45% the core must hold 2,882,151 / 0.45 = 6,404,780 um2. A 1.5:1
 rectangle of that area has a height of (6,404,780 / 1.5)^0.5 = 2,066 um
 and a width of 3,100 um, so the core is 3,100 x 2,066 um and the die, with
-the same 10 um margin, 3,120 x 2,086 um. On the trial outline the same
-block fills 48.9% of the core.
+the same 10 um margin, 3,120 x 2,086 um (6,508,320 um2). On the trial
+outline the same block fills 48.9% of the core.
 
 9.2 Macros
 ----------
 
 The macros are placed in three groups. Rows A and B each hold four input
-buffers, 4 x 479.78 + 3 x 100 = 2,219 um wide with 100 um channels. With the
-north band (about 180 um) and the central channel (about 160 um) the two rows
-take 180 + 2 x 397.50 + 160 = 1,135 um of the 1,980 um core height. About
-845 um remain for the south band, which holds the event banks (416.54 um) and
-the framer below them. The placement of each macro is given below.
+buffers, 4 x 479.78 + 3 x 110 = 2,249 um wide with 110 um channels, from
+60 um inside the core's west edge. With the north band (about 180 um) and
+the central channel (about 200 um) the two rows take 180 + 2 x 397.50 + 200
+= 1,175 um of the 2,066 um core height. About 890 um remain for the south
+band, which holds the event banks (416.54 um) and the framer below them. The
+frozen outline is 120 um wider and 86 um taller than the trial die. The
+extra height went to the central channel, which holds the merge tree and
+most of the clock gate copies, and to the south band, the densest band of
+the trial placement, and the extra width to the channels, which carry the
+clock branches beside the port buses, and to the east side. The placement of each macro is given below.
 
 ==============================  ===============  ===========  ========================  ========================
 Instances                       Place            Orientation  Write face                Read face
@@ -843,7 +898,7 @@ east   csb1 and the other addr1 bits
 
 No macro is placed flush with the core edge. Each face keeps at least 14 um
 for tap rows plus a routing channel, and the channels between the macros of a
-row are 100 um wide. Every route between the south band and the central
+row are 110 um wide. Every route between the south band and the central
 channel (ports 4 to 7, the configuration, the clock branches) crosses row B
 in the west margin or in one of these channels, since the SRAMs block met1 to
 met4. With 60 um channels, global route overflowed all along row B and moved
@@ -864,7 +919,7 @@ Region                    Contents
 north band, about 180 um  port_capture of all eight ports beside their pins, port FIFOs 0 to 3
 row A                     input buffers 0 to 3
 central channel,          time offsets, hit queues and merge tree. Level-1 node j sits between
-about 160 um              ports j and j + 4, which face each other across the channel. The root
+about 200 um              ports j and j + 4, which face each other across the channel. The root
                           is at the east end.
 row B                     input buffers 4 to 7
 south band, west and      port FIFOs 4 to 7 with their buffer writers under row B, registers,
@@ -877,22 +932,26 @@ north-east corner         no clocked cell (section 9.4)
 ========================  =====================================================================
 
 The TDC words of ports 4 to 7 reach their FIFOs in clk_bc, which has twice
-the clk_core period, through the 100 um channels between the macros of rows A
+the clk_core period, through the 110 um channels between the macros of rows A
 and B.
 
 9.4 Clock reach
 ---------------
 
-Each clocked sink must lie within 4.1 mm (Manhattan) of its clock pin
-(section 5.4). In die coordinates with the origin at the south-west corner, a
-sink at (x, y) of a clock whose pin lies at x = p on the south edge meets this
-when x + y is at most 4,100 um + p. The floorplan keeps the corner beyond the
-line x + y = 4,100 um free of registers and SRAM clock pins, which meets the
-rule for all four pins. The line meets the north core edge (y = 1,990 um) at
-x = 2,110 um and the east core edge (x = 2,990 um) at y = 1,110 um, and the
-corner covers about 0.39 mm2. The capture registers of port 3 in the north
-band and the link registers on the east edge are the clocked cells nearest
-to this line.
+Each clocked sink must lie within 4.1 mm (Manhattan) of its clock pin. The
+reach came from the planning figures that section 5.4 replaces, and at the
+slow corner it is longer than the 3.5 ns limit allows (section 5.4). It is
+kept, since the rows of input buffers fix where most sinks lie, and the
+corner beyond it holds no unit that the data flow needs. In die coordinates
+with the origin at the south-west corner, a sink at (x, y) of a clock whose
+pin lies at x = p on the south edge meets the rule when x + y is at most
+4,100 um + p. The floorplan keeps the corner beyond the line x + y =
+4,100 um + p of the westmost clock pin free of registers, and no SRAM clock
+pin lies beyond it. The line meets the north core edge (y = 2,076 um) at
+about x = 2,060 um and the east core edge (x = 3,110 um) at about
+y = 1,030 um, and the corner covers about 0.56 mm2. The capture registers of
+ports 3 and 7 in the north band and the link registers on the east edge are
+the clocked cells nearest to this line.
 
 10 Power
 ========

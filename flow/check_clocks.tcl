@@ -3,13 +3,15 @@
 # ==============================================================================
 
 # Run from the project root as:
-#   DATABASE=final.odb CORNER=tt_025C_1v80 [SPEF=tt.spef] openroad -exit this file
+#   DATABASE=final.odb CORNER=tt_025C_1v80 MODE=func [SPEF=tt.spef] openroad -exit this file
 # One corner a session, since with several corners loaded the figures mix.
-# Without SPEF the parasitics are estimated. Prints one line per clock and
-# exits non-zero when a limit is missed or when the check cannot run.
+# Without SPEF the parasitics are estimated. Insertion and skew are judged
+# in func, slew in both modes. Prints one line per check and exits non-zero
+# when a limit is missed or when the check cannot run.
 
 set insertion_limit 3.5
 set skew_limit      0.6
+set tt_slew_limit   0.150
 set clocks          {clk_core clk_bc clk_tx clk_cfg}
 
 set failures 0
@@ -37,8 +39,12 @@ proc latency {pin side} {
 }
 
 proc run_checks {} {
-  global insertion_limit skew_limit clocks
+  global insertion_limit skew_limit tt_slew_limit clocks
   set corner $::env(CORNER)
+  set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+  if {$mode ni {func shift}} {
+    error "unknown mode $mode"
+  }
   set cells  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
   # ============================================================================
@@ -61,7 +67,7 @@ proc run_checks {} {
     sdc_max_transition {*}$args
   }
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   rename set_max_transition {}
   rename sdc_max_transition set_max_transition
 
@@ -71,17 +77,17 @@ proc run_checks {} {
 
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set spef $::env(SPEF)
-    # A flat layout's SPEF may divide names with |, as its names hold slashes.
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    # The reader takes the divider from the SPEF header. Setting the STA
+    # divider to it beforehand leaves nets whose names hold an escaped slash
+    # without parasitics.
     read_spef $spef
-    sta::set_path_divider /
     set parasitics "extracted, from $spef"
   } else {
     # Guides read back from a database give no global route estimate (EST-0005).
     estimate_parasitics -placement
     set parasitics "estimated from placement (setRC.tcl)"
   }
-  puts "check_clocks  $corner, parasitics $parasitics"
+  puts "check_clocks  $mode $corner, parasitics $parasitics"
   # Arrivals exist once a full search has run.
   sta::worst_slack_cmd max
 
@@ -92,7 +98,7 @@ proc run_checks {} {
   # Sinks are register and SRAM clock pins. Insertion is the latest late
   # arrival, with derates; skew is the spread of the arrivals midway between
   # early and late, as sign-off measures it.
-  foreach clock $clocks {
+  foreach clock [expr {$mode eq "func" ? $clocks : {}}] {
     set sinks [all_registers -clock $clock -clock_pins]
     if {![llength $sinks]} {
       error "no register or SRAM clock pin in $clock"
@@ -123,12 +129,17 @@ proc run_checks {} {
   # Clock slew
   # ============================================================================
 
-  # A limit on the design or on clock paths binds the tree; -data_path does not.
+  # A limit on the design or on clock paths binds the tree; -data_path does
+  # not. Every pin of the tree counts: buffers, gates and clock pins. At tt
+  # the clock pins' own limit of 150 ps applies as well.
   set limit ""
   foreach arguments $::transition_limits {
     if {"-data_path" in $arguments} continue
     set value [lindex [lsearch -inline -all -not -glob $arguments -*] 0]
     if {$limit eq "" || $value < $limit} { set limit $value }
+  }
+  if {$corner eq "tt_025C_1v80" && ($limit eq "" || $tt_slew_limit < $limit)} {
+    set limit $tt_slew_limit
   }
   set tree  0
   set worst {0 ""}
@@ -144,11 +155,11 @@ proc run_checks {} {
   }
   lassign $worst slew pin
   if {$limit eq ""} {
-    puts [format "INFO  clock_slew/$corner  %.3f ns at %s over %d tree pins; the SDC sets no limit" \
-            $slew [get_full_name $pin] $tree]
+    check clock_slew/$mode/$corner 0 \
+      [format "%.3f ns at %s over %d tree pins; the SDC sets no limit" $slew [get_full_name $pin] $tree]
   } else {
-    check clock_slew/$corner [expr {$over == 0}] \
-      [format "%.3f ns (SDC limit %.3f) at %s, %d of %d tree pins over" \
+    check clock_slew/$mode/$corner [expr {$over == 0 && $tree > 0}] \
+      [format "%.3f ns (limit %.3f) at %s, %d of %d tree pins over" \
          $slew $limit [get_full_name $pin] $over $tree]
   }
 }

@@ -50,6 +50,10 @@ proc run_checks {} {
   check outline/aspect [expr {abs($aspect - 1.5) <= 0.01 && $width > $height}] \
     [format "%.0f x %.0f um, %.3f:1, long side east-west" $width $height $aspect]
 
+  # The outline frozen at RTL freeze is 3,120 x 2,086 um.
+  check outline/frozen [expr {abs($width - 3120.0) < 0.01 && abs($height - 2086.0) < 0.01}] \
+    [format "%.2f x %.2f um, %.0f um2" $width $height [expr {$width * $height}]]
+
   # The core snaps to the site (0.46 um) and row (2.72 um) grid.
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
   set insets [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
@@ -190,8 +194,9 @@ proc run_checks {} {
       [format "%.1f um channel to %s, soft blockage %s" [um [expr {$x2 - $x1}]] $east [expr {$covered ? "present" : "missing"}]]
   }
 
-  # Every clocked cell lies within 4.1 mm (Manhattan) of the westmost clock
-  # pin; the hard blockage in the north-east corner keeps them there.
+  # Every clocked cell and SRAM clock pin lies within 4.1 mm (Manhattan) of
+  # the westmost clock pin; the hard blockage in the north-east corner keeps
+  # the cells there.
   set pin_x {}
   foreach port {clk_core clk_bc clk_tx clk_cfg} {
     set bterm [$block findBTerm $port]
@@ -212,11 +217,22 @@ proc run_checks {} {
     }
     if {!$is_clocked} continue
     incr clocked
-    set box [$inst getBBox]
-    set reach [expr {abs([um [$box xMax]] - $origin_x) + [um [$box yMax]]}]
-    if {$reach > $farthest} {
-      set farthest $reach
-      set far_name [$inst getName]
+
+    # A macro is judged by its clock pins, a cell by its outline.
+    set boxes [list [$inst getBBox]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set boxes {}
+      foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { lappend boxes [$iterm getBBox] }
+      }
+    }
+    foreach box $boxes {
+      set reach [expr {abs([um [$box xMax]] - $origin_x) + [um [$box yMax]]}]
+      if {$reach > $farthest} {
+        set farthest $reach
+        set far_name [$inst getName]
+      }
     }
   }
   check keepout/clock_reach [expr {$hard > 0 && $farthest <= 4100.0}] \

@@ -55,10 +55,10 @@ proc run_checks {} {
 
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set spef $::env(SPEF)
-    # A flat layout's SPEF may divide names with |, as its names hold slashes.
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    # The reader takes the divider from the SPEF header. Setting the STA
+    # divider to it beforehand leaves nets whose names hold an escaped slash
+    # without parasitics.
     read_spef $spef
-    sta::set_path_divider /
     set parasitics "extracted, from $spef"
   } else {
     # Guides read back from a database give no global route estimate (EST-0005).

@@ -1,23 +1,29 @@
 # ==============================================================================
-# clock_trunks.tcl  Planned clock trunks ahead of the tree builder
+# clock_trunks.tcl  Planned clock distribution down to the leaves
 # ==============================================================================
-
-# Each clock gets a trunk of clkbuf_16 from its pin on the south edge to one
-# tap in each cell of a grid over its sinks. The tree builder then runs below
-# the register taps and the clock gates only. A tap that feeds clock gates
-# drives them unbuffered, which spares the gated trees a level. SRAM clock
-# pins are taken off the tree here and hung on the leaf net of their
-# interface registers once the tree is built (cts_post.tcl).
 
 set ::trunk_block  [ord::get_db_block]
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::first_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set ::light_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+set ::drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
-# Geometry (um)
-set ::trunk_spacing 1100.0
-set ::leaf_width    700.0
-set ::leaf_height   500.0
-set south_lane       30.0
-set min_clone_sinks  40
+# Geometry (um) and sizes
+set ::stage_length    800.0
+set ::node_limit      8
+set ::node_span       250.0
+set ::node_height     500.0
+set ::rib_limit       4
+set ::branch_limit    4
+set ::rib_span        450.0
+set ::rib_reach       650.0
+set ::leaf_sinks      16
+set ::leaf_span       80.0
+set ::tap_leaves      6
+set ::tap_span        250.0
+set ::gate_leaves     2
+set ::gate_span       60.0
+set south_lane        30.0
 
 proc trunk_dbu {value} {
   return [expr {round($value * [$::trunk_block getDbUnitsPerMicron])}]
@@ -35,7 +41,7 @@ proc trunk_net {name} {
 
 proc trunk_buffer {name input x y} {
   set inst [odb::dbInst_create $::trunk_block $::trunk_master $name]
-  $inst setLocation [trunk_dbu [expr {$x - 0.5 * [trunk_microns [$::trunk_master getWidth]]}]] [trunk_dbu $y]
+  $inst setLocation [trunk_dbu $x] [trunk_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [trunk_net ${name}_out]
@@ -44,87 +50,110 @@ proc trunk_buffer {name input x y} {
   return $output
 }
 
-# Taps at the centroids of the registers in each cell of a grid over the
-# clock's sinks, as {x y net cell}.
-proc trunk_taps {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set x_min [tcl::mathfunc::min {*}$xs]
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set columns [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$xs] - $x_min) / $::leaf_width)))}]
-  set rows    [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$ys] - $y_min) / $::leaf_height)))}]
-  set cells {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set column [expr {min($columns - 1, int(($x - $x_min) / $::leaf_width))}]
-    set row    [expr {min($rows - 1, int(($y - $y_min) / $::leaf_height))}]
-    set kind   [expr {[is_clock_gate [$iterm getInst]] ? "gates" : "registers"}]
-    dict lappend cells [list $column $row $kind] $sink
-  }
-  set taps {}
-  dict for {cell members} $cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 1]}]
-      set sum_y [expr {$sum_y + [lindex $member 2]}]
-    }
-    lappend taps [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $cell $members]
-  }
-  return $taps
+# A driver of the distribution is a clkinv_8 into a clkinv_16 beside it.
+# OpenSTA gives paralleled buffers each the whole load, so one strong stage
+# is the only way to a lower output slew, and the pair keeps the polarity.
+# Drivers that hang on a shared net in numbers start with a clkinv_4, which
+# halves their load on that net.
+proc trunk_driver {name input x y {first_master ""}} {
+  if {$first_master eq ""} { set first_master $::first_master }
+  set first [odb::dbInst_create $::trunk_block $first_master ${name}_pre]
+  $first setLocation [trunk_dbu $x] [trunk_dbu $y]
+  $first setPlacementStatus PLACED
+  [$first findITerm A] connect $input
+  set inner [trunk_net ${name}_pre_out]
+  [$first findITerm Y] connect $inner
+  set drive [odb::dbInst_create $::trunk_block $::drive_master $name]
+  $drive setLocation [trunk_dbu [expr {$x + [trunk_microns [$first_master getWidth]]}]] [trunk_dbu $y]
+  $drive setPlacementStatus PLACED
+  [$drive findITerm A] connect $inner
+  set output [trunk_net ${name}_out]
+  [$drive findITerm Y] connect $output
+  lappend ::trunk_buffers $first $drive
+  return $output
 }
 
-# A comb: the spine runs east along the south lane and a branch runs north in
-# each tap column, so that every tap is reached over about its Manhattan
-# distance from the pin. Taps nearer the pin are padded to the latest one
-# once the tree is built (cts_post.tcl).
-proc trunk_comb {clock input pin_x lane_y taps} {
-  set columns {}
-  foreach tap $taps {
-    dict lappend columns [lindex $tap 2 0] $tap
-  }
-  set branches {}
-  dict for {column members} $columns {
-    set sum_x 0.0
-    foreach member $members { set sum_x [expr {$sum_x + [lindex $member 0]}] }
-    lappend branches [list [expr {$sum_x / [llength $members]}] [lsort -real -index 1 $members]]
-  }
-  set branches [lsort -real -index 0 $branches]
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[is_sram [$iterm getInst]]} { set box [$iterm getBBox] }
+  return [list [trunk_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [trunk_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
-  # Spine
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Splits {payload x y} items into compact groups of at most limit items and
+# at most span um of half perimeter, by cutting the longer side at the count
+# that keeps the groups even.
+proc bisect {items limit span} {
+  set count [llength $items]
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} { return [list $items] }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {max(2, int(ceil(double($count) / $limit)))}]
+  set first  [expr {int(ceil($groups / 2.0))}]
+  set split  [expr {max(1, min($count - 1, int(round(double($count) * $first / $groups))))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $limit $span] \
+                 [bisect [lrange $sorted $split end] $limit $span]]
+}
+
+# Leaf buffers over groups of sinks, as {net x y}. Each SRAM clock pin gets
+# a leaf of its own beside the pin.
+proc leaf_buffers {prefix sinks} {
+  set registers {}
+  set groups {}
+  foreach sink $sinks {
+    if {[is_sram [[lindex $sink 0] getInst]]} {
+      lappend groups [list $sink]
+    } else {
+      lappend registers $sink
+    }
+  }
+  if {[llength $registers]} {
+    set groups [concat $groups [bisect $registers $::leaf_sinks $::leaf_span]]
+  }
   set leaves {}
-  set net $input
-  set x $pin_x
-  set stage 0
-  foreach branch $branches {
-    lassign $branch branch_x members
-    set branch_x [passage_x $branch_x $lane_y [lindex $members end 1]]
-    while {$branch_x - $x > $::trunk_spacing} {
-      set x [expr {$x + $::trunk_spacing}]
-      set net [trunk_buffer ${clock}_spine_[incr stage] $net $x $lane_y]
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set input [trunk_net ${prefix}_leaf_[incr ::leaf_count]_in]
+    set output [trunk_buffer clock_leaf_$::leaf_count $input $x $y]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
     }
-    set column [lindex $members 0 2 0]
-    set branch_net [trunk_buffer ${clock}_branch_${column}_0 $net $branch_x $lane_y]
-
-    # Branch
-    set y $lane_y
-    set level 0
-    foreach tap $members {
-      lassign $tap tap_x tap_y cell sinks
-      while {$tap_y - $y > $::trunk_spacing} {
-        set y [expr {$y + $::trunk_spacing}]
-        set branch_net [trunk_buffer ${clock}_branch_${column}_[incr level] $branch_net $branch_x $y]
-      }
-      set tap_net [trunk_buffer ${clock}_tap_[join $cell _] $branch_net $tap_x $tap_y]
-      lappend leaves [list $tap_x $tap_y $tap_net $sinks [lindex $cell 2]]
-      lappend ::tap_nets [$tap_net getName]
-    }
+    lappend leaves [list $input $x $y]
   }
   return $leaves
+}
+
+# The leaf inputs of one group join on one net, which is then driven from
+# that net's name.
+proc join_leaves {group net} {
+  foreach leaf $group {
+    set old [lindex $leaf 0]
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $old
+  }
 }
 
 # The SRAMs block met1 to met4, so a branch runs north in the middle of the
@@ -160,24 +189,59 @@ proc passage_x {x y_low y_high} {
   return $best
 }
 
-proc nearest_leaf {leaves x y} {
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+# Nodes of one band in groups whose span, counted from the branch, stays
+# within the rib's reach
+proc rib_groups {items branch_x {limit ""}} {
+  if {$limit eq ""} { set limit $::rib_limit }
+  set groups {}
+  foreach group [bisect $items $limit $::rib_span] {
+    set xs [list $branch_x]
+    set ys {}
+    foreach item $group {
+      lappend xs [lindex $item 1]
+      lappend ys [lindex $item 2]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $::rib_reach && [llength $group] > 1} {
+      set groups [concat $groups [rib_groups $group $branch_x [expr {[llength $group] - 1}]]]
+    } else {
+      lappend groups $group
     }
   }
-  return $best
+  return $groups
 }
 
-proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [trunk_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [trunk_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+# Node rows follow the bands between the macro rows. Each boundary lies in
+# the middle of a macro row, and a band taller than one node is split evenly.
+proc node_rows {} {
+  set spans {}
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend spans [list [trunk_microns [$box yMin]] [trunk_microns [$box yMax]]]
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set core [$::trunk_block getCoreArea]
+  set edges [list [trunk_microns [$core yMin]]]
+  foreach span $merged {
+    lappend edges [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+  }
+  lappend edges [trunk_microns [$core yMax]]
+  set rows {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set parts [expr {max(1, int(ceil(($high - $low) / $::node_height)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend rows [expr {$low + ($high - $low) * ($part + 1) / $parts}]
+    }
+  }
+  return $rows
 }
 
 proc is_sram {inst} {
@@ -188,6 +252,13 @@ proc is_clock_gate {inst} {
   return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
 }
 
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
 # Removes buffers left without loads, from the leaves up.
 proc trunk_prune {} {
   set pruned 1
@@ -195,10 +266,15 @@ proc trunk_prune {} {
     set pruned 0
     set kept {}
     foreach inst $::trunk_buffers {
-      set output [[$inst findITerm X] getNet]
-      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      set output [[output_iterm $inst] getNet]
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+      }
+      if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+        [output_iterm $inst] disconnect
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        if {[llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
         incr pruned
       } else {
         lappend kept $inst
@@ -209,152 +285,218 @@ proc trunk_prune {} {
 }
 
 # ==============================================================================
-# SRAM clock pins
+# Leaves, taps and clock gates
 # ==============================================================================
 
-set ::sram_clock_pins {}
-foreach inst [$::trunk_block getInsts] {
-  if {![is_sram $inst]} continue
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "clock_trunks: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
-
-# ==============================================================================
-# Trunks and taps
-# ==============================================================================
-
+# Every register sits on a clkbuf_16 leaf of at most 16 sinks within 80 um
+# of half perimeter, which keeps its load near 0.1 pF and its slew at tt
+# within 150 ps. A tap drives up to six leaves,
+# and a clock gate up to two within 60 um, which keeps the gate's output
+# slew within 0.22 ns at the slow corner.
 set ::trunk_buffers {}
-set ::clock_leaves {}
 set ::tap_nets {}
-set tree_nets {}
+set ::leaf_count 0
+set ::tap_count 0
+set drivers {}
+set ::clock_gate_copies 0
 foreach clock {clk_core clk_bc clk_tx clk_cfg} {
   set root [[$::trunk_block findBTerm $clock] getNet]
-  set sinks {}
+  set registers {}
+  set gates {}
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [iterm_location $iterm] x y
-    lappend sinks [list $iterm $x $y]
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates [$iterm getInst]
+      continue
+    }
+    lappend registers [list $iterm {*}[iterm_location $iterm]]
   }
 
-  # The run from the pin follows the south lane.
-  set pin_box [[lindex [[$::trunk_block findBTerm $clock] getBPins] 0] getBBox]
-  set pin_x [trunk_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  # Register taps
+  set clock_drivers {}
+  if {[llength $registers]} {
+    foreach group [bisect [leaf_buffers $clock $registers] $::tap_leaves $::tap_span] {
+      lassign [centroid $group] x y
+      set input [trunk_net ${clock}_tap_[incr ::tap_count]_in]
+      set output [trunk_driver ${clock}_tap_$::tap_count $input $x $y $::light_master]
+      join_leaves $group $output
+      lappend ::tap_nets [$output getName]
+      lappend clock_drivers [list $input $x $y]
+    }
+  }
+
+  # A gate is copied for each group of three leaves and placed among them.
+  # The copies share the enable and the test enable.
+  foreach gate $gates {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend sinks [list $iterm {*}[iterm_location $iterm]]
+    }
+    set index 0
+    foreach group [bisect [leaf_buffers [$gate getName] $sinks] $::gate_leaves $::gate_span] {
+      lassign [centroid $group] x y
+      if {$index == 0} {
+        set copy $gate
+        [$gate findITerm GCLK] disconnect
+      } else {
+        set copy [odb::dbInst_create $::trunk_block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach pin {GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        incr ::clock_gate_copies
+      }
+      incr index
+      set output [trunk_net "[$copy getName]_gclk"]
+      [$copy findITerm GCLK] connect $output
+      join_leaves $group $output
+      $copy setLocation [trunk_dbu $x] [trunk_dbu $y]
+      $copy setPlacementStatus PLACED
+      set input [trunk_net "[$copy getName]_clk"]
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect $input
+      lappend clock_drivers [list $input $x $y]
+    }
+  }
+  dict set drivers $clock $clock_drivers
+  puts "clock_trunks: $clock [llength $registers] registers and [llength $gates] gates on [llength $clock_drivers] taps and gate copies"
+}
+puts "clock_trunks: $::leaf_count leaves, $::tap_count taps, $::clock_gate_copies gate copies added"
+
+# ==============================================================================
+# Nodes, branches and spines
+# ==============================================================================
+
+# Each node drives up to eight taps and gates within 250 um of half
+# perimeter from their centroid, and node rows follow the bands between the
+# macro rows. A rib driver feeds up to four nodes of one band that lie
+# within 650 um of the channel where their branch runs north from the south
+# lane. Each branch carries up to four ribs, and the branches of one channel
+# start together from one driver on the spine, which runs east along the
+# lane from the pin. Spines and branches are repeated every 800 um. This
+# keeps each driver's load near 0.2 pF and its far-end slew within 0.22 ns
+# at the slow corner, where OpenSTA gives paralleled drivers no credit.
+set rows [node_rows]
+set ::trunk_nets {}
+foreach clock {clk_core clk_bc clk_tx clk_cfg} {
+  set clock_drivers [dict get $drivers $clock]
+  if {![llength $clock_drivers]} continue
+  set cells {}
+  set index 0
+  foreach group [bisect $clock_drivers $::node_limit $::node_span] {
+    lassign [centroid $group] x y
+    set row 0
+    while {$row < [llength $rows] - 1 && $y > [lindex $rows $row]} { incr row }
+    dict set cells [list [incr index] $row] $group
+  }
+
+  # Nodes whose channels form a run with gaps under 300 um share a branch,
+  # in the channel that clears the macros below the northmost of them.
   set lane_y [expr {[trunk_microns [[$::trunk_block getCoreArea] yMin]] + $south_lane}]
-  set net [trunk_buffer ${clock}_trunk_pin $root $pin_x $lane_y]
-  set leaves [trunk_comb $clock $net $pin_x $lane_y [trunk_taps $sinks]]
-
-  # Sinks to their taps
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y leaf_net members
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    if {[lindex $leaf 4] eq "registers"} { lappend tree_nets [$leaf_net getName] }
-  }
-  dict set ::clock_leaves $clock $leaves
-  puts "clock_trunks: $clock [llength $sinks] sinks on [llength $leaves] taps"
-}
-
-# ==============================================================================
-# Clock gates
-# ==============================================================================
-
-# A gate whose registers spread over several taps is split into one gate per
-# tap, each placed among its own registers, so that no gated tree spans the
-# die. The copies share the enable and the test enable.
-set gates {}
-foreach inst [$::trunk_block getInsts] {
-  if {[is_clock_gate $inst]} { lappend gates $inst }
-}
-set ::clock_gate_copies 0
-foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
-  set register_leaves {}
-  set gate_leaves {}
-  dict for {clock clock_leaves} $::clock_leaves {
-    foreach leaf $clock_leaves {
-      if {[lindex $leaf 2] eq [[$gate findITerm CLK] getNet]} { set leaves $clock_leaves }
-    }
-  }
-  foreach leaf $leaves {
-    if {[lindex $leaf 4] eq "gates"} { lappend gate_leaves $leaf } else { lappend register_leaves $leaf }
+  set nodes {}
+  dict for {cell members} $cells {
+    lassign [centroid $members] x y
+    lappend nodes [list $cell $x $y $members [passage_x $x $lane_y $y]]
   }
   set groups {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [iterm_location $iterm] x y
-    dict lappend groups [lindex [nearest_leaf $register_leaves $x $y] 2] [list $iterm $x $y]
+  foreach node [lsort -real -index 4 $nodes] {
+    if {[llength $groups] && [lindex $node 4] - [lindex $groups end end 4] < 300.0} {
+      lset groups end [concat [lindex $groups end] [list $node]]
+    } else {
+      lappend groups [list $node]
+    }
+  }
+  set branches {}
+  foreach group $groups {
+    set top [lindex [lsort -real -index 2 $group] end]
+    set sum_x 0.0
+    foreach node $group { set sum_x [expr {$sum_x + [lindex $node 4]}] }
+    set passage [passage_x [expr {$sum_x / [llength $group]}] $lane_y [lindex $top 2]]
+    lappend branches [list $passage [lindex $top 2] [lsort -real -index 2 $group]]
   }
 
-  # The largest group stays on the gate itself, which moves among its
-  # registers.
-  set largest ""
-  dict for {key members} $groups {
-    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $key }
+  set pin_box [[lindex [[$::trunk_block findBTerm $clock] getBPins] 0] getBBox]
+  set pin_x  [trunk_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set root   [[$::trunk_block findBTerm $clock] getNet]
+  set spine  [trunk_driver ${clock}_trunk_pin $root $pin_x $lane_y]
+  lappend ::trunk_nets $spine
+  set x $pin_x
+  set stage 0
+  set rib_index 0
+  set branch_count 0
+  foreach branch [lsort -real -index 0 $branches] {
+    lassign $branch branch_x top nodes
+    while {$branch_x - $x > $::stage_length} {
+      set x [expr {$x + $::stage_length}]
+      set spine [trunk_driver ${clock}_spine_[incr stage] $spine $x $lane_y]
+      lappend ::trunk_nets $spine
+    }
+    set column [expr {int($branch_x)}]
+
+    set bands {}
+    foreach node $nodes {
+      dict lappend bands [lindex $node 0 1] $node
+    }
+    set ribs {}
+    foreach row [lsort -integer [dict keys $bands]] {
+      set items {}
+      foreach node [dict get $bands $row] { lappend items [list $node [lindex $node 1] [lindex $node 2]] }
+      foreach group [rib_groups $items $branch_x] {
+        lassign [centroid $group] rib_x rib_y
+        set members {}
+        foreach item $group { lappend members [lindex $item 0] }
+        lappend ribs [list $rib_y $row $members]
+      }
+    }
+
+    # Each run of up to four ribs gets a branch of its own, so that a far rib
+    # is reached over its distance alone. The branches of one channel start
+    # together from one driver on the spine.
+    set ribs [lsort -real -index 0 $ribs]
+    set passage_net [trunk_driver ${clock}_passage_$column $spine $branch_x $lane_y]
+    lappend ::trunk_nets $passage_net
+    for {set first 0} {$first < [llength $ribs]} {incr first $::branch_limit} {
+      set level 0
+      set branch_name ${clock}_branch_${column}_[incr branch_count]
+      set branch_net [trunk_driver ${branch_name}_0 $passage_net $branch_x $lane_y $::light_master]
+      lappend ::trunk_nets $branch_net
+      set y $lane_y
+      foreach rib [lrange $ribs $first [expr {$first + $::branch_limit - 1}]] {
+        lassign $rib rib_y row rib_nodes
+        while {$rib_y - $y > $::stage_length} {
+          set y [expr {$y + $::stage_length}]
+          set branch_net [trunk_driver ${branch_name}_[incr level] $branch_net $branch_x $y]
+          lappend ::trunk_nets $branch_net
+        }
+        set rib_net [trunk_driver ${clock}_rib_${column}_[incr rib_index] $branch_net $branch_x $rib_y $::light_master]
+        lappend ::trunk_nets $rib_net
+        foreach node $rib_nodes {
+          lassign $node cell node_x node_y members
+          set node_net [trunk_driver ${clock}_node_[join $cell _] $rib_net $node_x $node_y $::light_master]
+          foreach member $members {
+            set input [lindex $member 0]
+            foreach iterm [$input getITerms] {
+              $iterm disconnect
+              $iterm connect $node_net
+            }
+            odb::dbNet_destroy $input
+          }
+        }
+      }
+    }
   }
-  if {$largest ne ""} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member [dict get $groups $largest] {
-      set sum_x [expr {$sum_x + [lindex $member 1]}]
-      set sum_y [expr {$sum_y + [lindex $member 2]}]
-    }
-    set count [llength [dict get $groups $largest]]
-    $gate setLocation [trunk_dbu [expr {$sum_x / $count}]] [trunk_dbu [expr {$sum_y / $count}]]
-    $gate setPlacementStatus PLACED
-  }
-  set index 0
-  dict for {key members} $groups {
-    if {[llength $members] < $min_clone_sinks || $key eq $largest} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 1]}]
-      set sum_y [expr {$sum_y + [lindex $member 2]}]
-    }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-    set name "[$gate getName]_copy_[incr index]"
-    set copy [odb::dbInst_create $::trunk_block [$gate getMaster] $name]
-    foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm CLK] connect [lindex [nearest_leaf $gate_leaves $centre_x $centre_y] 2]
-    set copy_net [trunk_net ${name}_gclk]
-    [$copy findITerm GCLK] connect $copy_net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [trunk_dbu $centre_x] [trunk_dbu $centre_y]
-    $copy setPlacementStatus PLACED
-    lappend tree_nets [$copy_net getName]
-    incr ::clock_gate_copies
-  }
-  lappend tree_nets [$gated getName]
+  puts "clock_trunks: $clock [dict size $cells] nodes on [llength $branches] branches"
 }
-puts "clock_trunks: [llength $gates] clock gates, $::clock_gate_copies copies added"
+
+# ==============================================================================
+# Placement
+# ==============================================================================
 
 trunk_prune
 global_connect
 detailed_placement
 foreach inst $::trunk_buffers {
+  if {[string match *_leaf_* [$inst getName]] || [string match *_tap_* [$inst getName]]} continue
   $inst setPlacementStatus FIRM
 }
-puts "clock_trunks: [llength $::trunk_buffers] trunk buffers, [llength $tree_nets] nets for the tree builder"
-
-# ==============================================================================
-# Tree builder below the taps
-# ==============================================================================
-
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -repair_clock_nets \
-                       -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
+puts "clock_trunks: [llength $::trunk_buffers] clock buffers"

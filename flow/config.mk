@@ -23,9 +23,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT_VIEWS)/$(macro).le
 export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
-# The SRAMs have a typical view only, which stands in at both corners.
-export CORNERS        = slow fast
+# The SRAMs have a typical view only, which stands in at every corner. Hold
+# is signed off at ss and ff and checked at tt as well, so timing repair
+# sees all three.
+export CORNERS        = slow typ fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # Enable flops would become sedfxtp or sedfxbp under scan, and the twins with
@@ -58,8 +61,9 @@ export ADDER_MAP_FILE :=
 # Floorplan
 # ==============================================================================
 
-export DIE_AREA            = 0 0 3000 2000
-export CORE_AREA           = 10 10 2990 1990
+# The outline frozen at RTL freeze (design specification, section 9.1)
+export DIE_AREA            = 0 0 3120 2086
+export CORE_AREA           = 10 10 3110 2076
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
@@ -74,6 +78,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 # ==============================================================================
 
 export PLACE_DENSITY         = 0.55
+
+# Routed nets run longer than placement estimates them where they detour
+# round the macros, and run 10 left 3,660 slew and 35 capacitance misses at
+# ss. Repair keeps a margin for the detours.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
 
 # Chains are stitched by placement ahead of resizing, which then buffers
@@ -87,11 +97,9 @@ export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_2
 # Clock tree
 # ==============================================================================
 
-# Planned trunks and taps come from cts_pre.tcl, which also sets CTS_ARGS to
-# the tap and gate nets. Timing is repaired in cts_post.tcl once the SDC has
-# been read again against the built tree.
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+# The clock tree stage is the project's own (clock_tree.tcl): the planned
+# distribution from clock_trunks.tcl, then the SRAM clock pins, padding and
+# repair of cts_post.tcl. The tree builder does not run.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05

@@ -1,46 +1,12 @@
 # ==============================================================================
-# cts_post.tcl  SRAM clocks, constraints and repair after the tree
+# cts_post.tcl  Padding, constraints and repair after the tree
 # ==============================================================================
 
-# ==============================================================================
-# SRAM clock pins
-# ==============================================================================
-
-# Each SRAM clock pin goes on the leaf net of the register that drives the
-# port's first address bit, so that the macro is clocked with its interface
-# registers and its inputs need no hold repair against a late macro clock.
-proc interface_clock_net {iterm} {
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} { return [$clock_pin getNet] }
-    set iterm ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set iterm $candidate; break }
-    }
-    if {$iterm eq ""} { return "" }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
-}
-
-set block [ord::get_db_block]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin old_net
-  set inst [$block findInst $inst_name]
-  set address [$inst findITerm [string map {clk addr} $pin]\[0\]]
-  set net [interface_clock_net $address]
-  if {$net eq ""} {
-    error "cts_post.tcl: no interface register found for $inst_name/$pin"
-  }
-  [$inst findITerm $pin] connect $net
-  puts "cts_post: $inst_name/$pin on [$net getName]"
 }
 
 # ==============================================================================
@@ -55,12 +21,12 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
 set ::pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::pad_stage  0.21
+set ::pad_stage  0.22
 set ::pad_count  0
 
 # The register tap or the clock gate above a clock pin
 proc balance_point {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
     if {[lsearch -exact $::tap_nets [$net getName]] >= 0} { return [list tap [$net getName]] }
@@ -77,8 +43,23 @@ proc balance_point {iterm} {
   return ""
 }
 
+# The clock pin that a tree pin hangs from
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm CLK] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
 # {clock {point midpoint}}, with the clock taken from the tap's name or from
-# the tap above the gate
+# the pin above the gate
 proc point_latencies {} {
   sta::worst_slack_cmd max
   set spans {}
@@ -93,8 +74,7 @@ proc point_latencies {} {
   dict for {point values} $spans {
     lassign $point kind name
     if {$kind eq "gate"} {
-      set above [balance_point [[[ord::get_db_block] findInst $name] findITerm CLK]]
-      set clock [lindex [split [lindex $above 1] _] 0]_[lindex [split [lindex $above 1] _] 1]
+      set clock [clock_port [[[ord::get_db_block] findInst $name] findITerm CLK]]
     } else {
       set clock [lindex [split $name _] 0]_[lindex [split $name _] 1]
     }
@@ -106,16 +86,27 @@ proc point_latencies {} {
 proc pad_point {point stages} {
   set block [ord::get_db_block]
   lassign $point kind name
+  set inputs {}
   if {$kind eq "gate"} {
-    set inst  [$block findInst $name]
-    set input [$inst findITerm CLK]
+    set inst [$block findInst $name]
+    lappend inputs [$inst findITerm CLK]
   } else {
     foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        lappend inputs [$inst findITerm A]
+      }
     }
-    set input [$inst findITerm A]
+
+    # A tap is an inverter pair, and its pads go ahead of the first
+    # inverter, where the clock has its own polarity.
+    set first [net_driver [[lindex $inputs 0] getNet]]
+    if {[llength $inputs] == 1 && $first ne "" && [string match *_pre [$first getName]]} {
+      set inst $first
+      set inputs [list [$first findITerm A]]
+    }
   }
-  set net [$input getNet]
+  set net [[lindex $inputs 0] getNet]
   lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
     set pad [odb::dbInst_create $block $::pad_master "clock_pad_[incr ::pad_count]"]
@@ -126,18 +117,43 @@ proc pad_point {point stages} {
     $net setSigType CLOCK
     [$pad findITerm X] connect $net
   }
-  $input disconnect
-  $input connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
 }
 
+# The target of each clock is fixed in the first round. Later rounds add
+# stages only where a point still lies more than half a stage below it, so
+# that an overshoot does not raise every other point in turn.
+set targets {}
 foreach round {1 2 3} {
   estimate_parasitics -placement
-  dict for {clock points} [point_latencies] {
-    set latest [tcl::mathfunc::max {*}[dict values $points]]
+  set latencies [point_latencies]
+  if {$round == 1} {
+    dict for {clock points} $latencies {
+      set latest ""
+      dict for {point midpoint} $points {
+        if {$latest eq "" || $midpoint > [lindex $latest 1]} { set latest [list $point $midpoint] }
+      }
+      dict set targets $clock [lindex $latest 1]
+      puts [format "cts_post: %-8s latest %-44s %.3f ns over %d points" $clock [lindex $latest 0] [lindex $latest 1] [dict size $points]]
+    }
+
+    # clk_tx samples the bunch counter and the orbit marker of clk_bc, so its
+    # leaves are padded to the latest of clk_bc as well.
+    if {[dict exists $targets clk_tx] && [dict exists $targets clk_bc]} {
+      dict set targets clk_tx [expr {max([dict get $targets clk_tx], [dict get $targets clk_bc])}]
+    }
+  }
+  dict for {clock points} $latencies {
+    set latest [dict get $targets $clock]
     dict for {point midpoint} $points {
       set stages [expr {int(floor(($latest - $midpoint) / $::pad_stage + 0.5))}]
-      puts [format "cts_post: round %d %-8s %-44s %.3f ns, latest %.3f, %d stages" $round $clock $point $midpoint $latest $stages]
-      if {$stages > 0} { pad_point $point $stages }
+      if {$stages > 0} {
+        puts [format "cts_post: round %d %-8s %-44s %.3f ns, target %.3f, %d stages" $round $clock $point $midpoint $latest $stages]
+        pad_point $point $stages
+      }
     }
   }
   global_connect

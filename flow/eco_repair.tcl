@@ -2,15 +2,26 @@
 # eco_repair.tcl  Slew, load and timing repair on the routed database
 # ==============================================================================
 
+utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_2_drt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/padding.tcl
 
-# Extracted parasitics of the sign-off run, one file a corner
-foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
-}
+# ==============================================================================
+# Extracted parasitics
+# ==============================================================================
+
+# The same rules as the final report. The one extraction stands in at every
+# corner, with the corner's cell libraries.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_drt.spef
+read_spef $::env(RESULTS_DIR)/5_2_drt.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
 # ==============================================================================
 # Repair
@@ -22,11 +33,43 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set connections {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+
+# Cells that the repair left alone stay where they are. Tie cells keep
+# their padding only if they may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are routed again.
@@ -41,20 +84,50 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+
+# So are the wires of every net whose pins changed, new nets included.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $changed $name]} continue
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco_repair: [dict size $changed] nets to route again"
+puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
 
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The incremental route can leave straight-line wires between the pins of
+# the nets that it reroutes, which detailed routing refuses (DRT-1010).
+set stray 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stray
+  }
+}
+puts "eco_repair: $stray wires removed after the incremental route"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[repair_antennas -ratio_margin 30]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # ==============================================================================
-# Fill and supplies
+# Result
 # ==============================================================================
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_4_eco_after.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

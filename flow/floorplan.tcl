@@ -71,11 +71,12 @@ set core_top    [microns [$core yMax]]
 
 # Placement geometry (um). Routes between the south band and the merge
 # channel cross row B only between its macros, and 60 um channels left global
-# route with vertical overflow all along row B.
-set channel     100.0
+# route with vertical overflow all along row B. The clock branches share
+# these channels with the port 4 to 7 buses.
+set channel     110.0
 set west_margin  60.0
 set north_band  180.0
-set merge_band  160.0
+set merge_band  200.0
 set east_margin  40.0
 set south_band  150.0
 set halo         10.0

@@ -2,8 +2,9 @@
 # grt_post.tcl  Timing and antenna repair after global route
 # ==============================================================================
 
-# repair_design is left to the routed database, since after global route
-# it took 39 minutes.
+# repair_design is left to the ECO on the routed database (eco_repair.tcl).
+# With global-route parasitics it took 39 minutes here, and with extracted
+# ones on the routed database 10 seconds.
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

@@ -120,3 +120,19 @@ says    = "FOURSTATE FAIL"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/concentrator.lef"
+built     = "build/views/concentrator.lef"
+
+[[rebuilt]]
+committed = "views/concentrator_*.lib"
+built     = "build/views/concentrator_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
