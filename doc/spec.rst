@@ -489,15 +489,15 @@ stage, a clkinv_16, behind a clkinv_8 (or a clkinv_4 where many drivers hang
 on one net) that restores the polarity. The kit's figures at ss_100C_1v60,
 for an input slew of 0.15 to 0.2 ns, are given below.
 
-==============  =========  =======================  =======================
-Cell            Input (pF) Delay, slew at 0.10 pF   Delay, slew at 0.20 pF
-==============  =========  =======================  =======================
-clkbuf_16       0.0075     0.35 ns, 0.18 ns         0.46 ns, 0.32 ns
-clkinv_16       0.0383     0.17 ns, 0.12 ns         0.23 ns, 0.21 ns
-clkinv_8        0.0204     0.24 ns, 0.19 ns         0.35 ns, 0.34 ns
-clkinv_4        0.0103     0.33 ns, 0.31 ns         0.53 ns, 0.60 ns
-sdlclkp_4       0.0040     0.65 ns, 0.47 ns         0.96 ns, 0.91 ns
-==============  =========  =======================  =======================
+==============  ==========  =======================  =======================
+Cell            Input (pF)  Delay, slew at 0.10 pF   Delay, slew at 0.20 pF
+==============  ==========  =======================  =======================
+clkbuf_16       0.0075      0.35 ns, 0.18 ns         0.46 ns, 0.32 ns
+clkinv_16       0.0383      0.17 ns, 0.12 ns         0.23 ns, 0.21 ns
+clkinv_8        0.0204      0.24 ns, 0.19 ns         0.35 ns, 0.34 ns
+clkinv_4        0.0103      0.33 ns, 0.31 ns         0.53 ns, 0.60 ns
+sdlclkp_4       0.0040      0.65 ns, 0.47 ns         0.96 ns, 0.91 ns
+==============  ==========  =======================  =======================
 
 A clkinv_16 reaches 0.22 ns into about 0.2 pF, which is 800 um of met3 or
 met4 at the 0.19 fF/um of the sign-off extraction with a free track on each
@@ -513,30 +513,34 @@ A clkbuf_16 leaf reaches 150 ps at tt_025C_1v80 into about 0.13 pF, so a leaf
 takes at most 16 registers within 80 um of half perimeter.
 
 The budget of the farthest sink at ss_100C_1v60 is given below, in nominal
-delay, for a sink at the north edge 4.1 mm from its pin. The distance is
-covered by the spine and the branch, and the fan-out from one pin to about
-900 leaves by the levels below them, each held to 0.2 pF.
+delay, for a sink at the north edge about 4 mm from its pin. The stage
+figures are those of the built tree at ss (run 11, estimated parasitics).
+The distance is covered by the spine and the branch, and the fan-out from
+one pin to about 1,750 leaves by the levels below them, each held to
+0.2 pF.
 
-==  ====================================  ===========  ==========  ========
-#   Element                               Reach (um)   Delay (ns)  Sum (ns)
-==  ====================================  ===========  ==========  ========
-1   pin drive, buf_4 of the SDC           0            0.10        0.10
-2   pin driver and two spine repeaters    2,400        1.25        1.35
-3   channel driver                        0            0.30        1.65
-4   branch driver and two repeaters       2,000        1.25        2.90
-5   rib, up to four nodes                 650          0.40        3.30
-6   node, up to eight taps or gates       250          0.40        3.70
-7   clock gate into two leaves            60           0.45        4.15
-8   leaf, up to 16 registers              80           0.30        4.45
-==  ====================================  ===========  ==========  ========
+==  ==========================================  ===========  ==========  ========
+#   Element                                     Reach (um)   Delay (ns)  Sum (ns)
+==  ==========================================  ===========  ==========  ========
+1   pin drive, buf_4 of the SDC                 0            0.12        0.12
+2   pin driver and one spine repeater           1,600        0.79        0.91
+3   channel driver                              0            0.33        1.24
+4   branch driver and two repeaters             2,000        1.25        2.49
+5   rib, up to four nodes                       650          0.37        2.86
+6   node, up to eight taps or gates             250          0.34        3.20
+7   tap or clock gate, into up to six leaves    250          0.31        3.51
+8   leaf, up to 16 registers                    80           0.28        3.79
+==  ==========================================  ===========  ==========  ========
 
-At the slew limit the farthest sink therefore takes about 4.4 ns at ss, and
-the 3.5 ns limit is met at tt and ff but not at ss. Without the distance
-(rows 2 and 4 for a sink beside the pin) the fixed levels take about 2.5 ns,
-so the 3.33 ns would hold only for sinks within about 1.6 mm of the pins.
-The binding element is the driver load that the slew limit allows, which
-caps each stage at about 800 um and each level at a fan-out of four to
-eight. This miss stands as an open item with its figures (section 11).
+At the slew limit the farthest sink therefore takes about 3.8 ns of nominal
+delay at ss, 4.0 ns with the derate, and the 3.5 ns limit is met at tt and
+ff but not at ss. The levels that every sink passes (rows 1, 3 and 5 to 8,
+with the pin driver) take about 2.1 ns, which leaves 1.2 ns, or three
+stages of 800 um, so the 3.33 ns would hold only for sinks within about
+3.2 mm of their pin. The binding element is the driver load that the slew
+limit allows, which caps each stage at about 800 um and each level at a
+fan-out of four to eight. This miss stands as an open item with its figures
+(section 11).
 
 The tree builder would put the SRAM clock pins on a separate macro tree deep
 in the clock network, and a late macro clock would make the SRAM inputs need

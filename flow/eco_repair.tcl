@@ -27,6 +27,17 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPO
 # Repair
 # ==============================================================================
 
+# With nothing to repair the routed database goes on as it is.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco_repair: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, $electrical slew and load misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  puts "eco_repair: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -103,17 +114,21 @@ puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cel
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The incremental route can leave straight-line wires between the pins of
-# the nets that it reroutes, which detailed routing refuses (DRT-1010).
-set stray 0
-dict for {name net} $changed {
+# Detailed routing of only the touched nets stopped in its first pass with
+# straight-line wires on untouched neighbours (DRT-1010). Every signal wire
+# is therefore removed, and the router routes the whole block again from
+# the global routes, which hold the repair.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr stray
+    incr removed
   }
 }
-puts "eco_repair: $stray wires removed after the incremental route"
+puts "eco_repair: $removed signal wires removed ahead of detailed routing"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {[repair_antennas -ratio_margin 30]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

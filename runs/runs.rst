@@ -24,12 +24,15 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 05   c343a58  detailed place,  +0.947        0.000      +0.293      n/a       n/a    47.9% of 5.89 mm2
               scan stitched
 06   1690986  global route     +0.056        0.000      +0.050      197       n/a    not read
-              (failed)         after tree    after tree after tree
+              (failed)         after tree    after      after tree
+                                             tree
 07   30130d1  global route     +0.466        0.000      +0.050      110       n/a    not read
-              (failed)         after tree    after tree after tree
+              (failed)         after tree    after      after tree
+                                             tree
 08   b0a930c  global route     -24.296       -2117.1    not read    110       n/a    not read
               (stopped)        after route,
-                               before repair
+                               before
+                               repair
 09   77ad368  GDS, full        -3.550        -200.4     -0.004      0         0      48.9% of 5.89 mm2
               sign-off         (ss, func,    (ss)       (ff, func)                     (fill and decap
                                extracted)                                            left out)
