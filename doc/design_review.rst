@@ -410,3 +410,104 @@ cases T1 to T7 are listed below with the fix now in the design.
        Section 5.2 states that such a record waits. With every port disabled
        each record gives an empty packet.
      - ports, disabled ports
+
+4 Review of the clock distribution and the frozen outline
+==========================================================
+
+The planned clock distribution of sections 5.4 and 5.5 and the floorplan of
+the frozen outline (section 9) change the architecture. They were reviewed
+from the requirements, the specification, the flow scripts and the placed
+database of run 11 with its tree (estimated parasitics), by a reviewer who
+had no part in them. The cases found are listed below with the fix now in
+the design or the reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - K1
+     - 185 tree pins exceed the 0.22 ns clock-path limit at ss (worst
+       0.359 ns). A rib with a single node skips the reach rule and drives
+       up to 1,469 um, and nodes whose channels form a chain share one
+       channel driver that feeds 27 branch drivers (0.29 pF).
+     - high
+     - Open. The limits of a rib's reach and of a channel driver's fan-out
+       are not yet enforced for lone nodes and long chains. Listed in
+       signoff/pending with the figures of the closing run.
+     - make check-clocks, sign-off electrical
+   * - K2
+     - Padding clk_tx to the latest of clk_bc made clk_tx miss 3.5 ns at ss
+       (4.15 ns) and cut the hold margin of the paths from the bunch
+       counter and the orbit marker.
+     - high
+     - Fixed. clk_tx is no longer padded to clk_bc (section 5.5).
+     - make check-clocks, sign-off slack
+   * - K3
+     - In shift mode scan_out[0] comes from a clk_cfg register whose clock
+       arrives 1.73 ns before the mean of clk_scan (limit 1.5 ns), because
+       the clk_cfg tree is small.
+     - high
+     - Fixed. The trees of clk_tx and clk_cfg are padded to within 1.0 ns
+       of the latest clock (section 5.5).
+     - sign-off clocks, shift port skew
+   * - K4
+     - The tree of run 11 takes about 129,000 um2 against 39,077 um2 in run
+       09, from which the outline was derived, and the placed block already
+       fills 46.3%. check_floorplan accepts 45% +/- 3.
+     - medium
+     - No change to the outline, which is locked. The figure on the final
+       database is reported by make check-utilization against 45% +/- 3 and
+       given in the README.
+     - make check-utilization
+   * - K5
+     - The enable of each input-buffer clock gate includes the top bit of the
+       clk_bc FIFO word under the read pointer, which can change while the
+       FIFO is empty, so a hazard in its logic could reach a gate latch near
+       a clk_core edge.
+     - medium
+     - Open. The request can be taken from the synchronized empty flag
+       alone, which is conservative. This is an RTL change for the next
+       release and is listed in signoff/pending.
+     - not yet covered
+   * - K6
+     - The branches of the chained channel, each with twice the minimum
+       spacing, share the 110 um channel at x = 1,194 um with the port 5 and
+       6 buses.
+     - medium
+     - Measured at global route of run 11 (overflow at the row A write pins,
+       none in the channel). Detailed routing judged it.
+     - run 11 global and detailed route
+   * - K7
+     - The TDC pins of port 7 and the east end of port 3 lie beyond the
+       clock-reach line, so their capture registers sit up to 250 um from
+       the pins.
+     - low
+     - No fix. Setup has 9 ns of slack there and hold is met at ff. The
+       reach line keeps the registers, not the pins, and the insertion miss
+       at ss is listed on its own.
+     - sign-off slack
+   * - K8
+     - check_floorplan passes any channel width and does not check which
+       column each input buffer takes.
+     - low
+     - Open for the next release of the check.
+     - make check-floorplan
+   * - K9
+     - check_clocks would report an inverted tree as a normal latency.
+     - low
+     - No fix in this release. The reviewer checked that no register clock
+       pin of run 11 takes its rising arrival from a falling source edge.
+     - review of run 11
+   * - K10
+     - Comments in clock_trunks.tcl and config.mk and section 10 of this
+       specification disagree with the scripts (gate copies of two leaves,
+       who handles the SRAM clock pins, when decap goes in).
+     - low
+     - Section 10 fixed. The two script comments are left until the scripts
+       next change, since a change to them rebuilds the layout from the tree.
+     - reading

@@ -548,10 +548,10 @@ hold repair. The SRAM clock pins are therefore leaves of the planned
 distribution, each with a leaf of its own beside the pin, under the tap or
 gate of their own clock.
 
-clk_bc and clk_tx share one trunk route to the east side. The bunch counter,
-the orbit marker and the clk_tx registers that sample them then sit on
-leaves of matched delay, which limits the insertion mismatch on these timed
-paths at the fast corner.
+clk_bc and clk_tx share one trunk route to the east side. clk_tx, whose
+tree is small, arrives up to 1.0 ns before clk_bc, so the timed paths from
+the bunch counter and the orbit marker gain hold margin and lose setup
+margin, of which they have over 10 ns.
 
 5.5 Trees as built
 ------------------
@@ -585,8 +585,10 @@ clk_bc and clk_tx share the south lane to the east side.
 After the tree, each tap and each gate copy is padded with clkbuf_16 stages
 ahead of it until the arrival at its registers, midway between the earliest
 and the latest, lies within half a stage (0.22 ns at ss) of the latest of
-its clock, taken once from the unpadded tree. clk_tx is padded to the latest
-of clk_bc as well, since it samples the bunch counter and the orbit marker.
+its clock, taken once from the unpadded tree. In shift mode all four pins
+carry clk_scan and each scan port is judged against the mean arrival over
+every register, so the small trees of clk_tx and clk_cfg are padded to
+within 1.0 ns of the latest clock.
 
 6 Crossings
 ===========
@@ -965,7 +967,8 @@ macros and met5 straps across the whole block at the pitch of the chip's
 grid. The block's supply pins are its met5 straps. Each SRAM has vccd1 and
 vssd1 rings on met3 and met4, which a macro grid joins to met5. Static IR
 drop must stay within 2% of each rail (36 mV at 1.80 V), with 4 mW taken for
-each SRAM, or 40 mW for the ten. Decap is inserted before detailed routing.
+each SRAM, or 40 mW for the ten. Decap goes in with the fill after detailed
+routing, so that antenna diodes still find free sites.
 The switching activity for the power analysis comes from the workload run of
 the testbench.
 

@@ -140,10 +140,15 @@ foreach round {1 2 3} {
       puts [format "cts_post: %-8s latest %-44s %.3f ns over %d points" $clock [lindex $latest 0] [lindex $latest 1] [dict size $points]]
     }
 
-    # clk_tx samples the bunch counter and the orbit marker of clk_bc, so its
-    # leaves are padded to the latest of clk_bc as well.
-    if {[dict exists $targets clk_tx] && [dict exists $targets clk_bc]} {
-      dict set targets clk_tx [expr {max([dict get $targets clk_tx], [dict get $targets clk_bc])}]
+    # In shift mode all four pins carry clk_scan, and each scan port is
+    # judged against the mean arrival over every register. The small trees
+    # are therefore padded to within 1.0 ns of the latest clock.
+    set overall [tcl::mathfunc::max {*}[dict values $targets]]
+    dict for {clock target} $targets {
+      if {$target < $overall - 1.0} {
+        dict set targets $clock [expr {$overall - 1.0}]
+        puts [format "cts_post: %-8s target raised to %.3f ns for shift mode" $clock [expr {$overall - 1.0}]]
+      }
     }
   }
   dict for {clock points} $latencies {

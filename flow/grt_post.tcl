@@ -7,7 +7,9 @@
 # the global routes are therefore written and read back as fixed values,
 # and the nets that the repair changes are estimated from placement.
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
-read_spef $::env(RESULTS_DIR)/5_1_grt.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
+}
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
