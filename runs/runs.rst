@@ -39,6 +39,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 10   cf4da8f  GDS, sign-off    -0.872        -2.894     -0.020      0         0      48.8% of 5.89 mm2
               without drc,     (ss, func,    (ss)       (ff, func)                     (fill and decap
               equiv, rtl       extracted)                                            left out)
+11   e960def  GDS, full        +0.002        0.000      -0.043      120,      0      46.7% of 6.40 mm2
+              sign-off, no     (ss, func,    (ss)       (ff,        cleared              (fill and decap
+              ECO              extracted)               shift)      in                   left out)
+                                                                    routing
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

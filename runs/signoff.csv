@@ -1,14 +1,15 @@
 name,figure,value
 concentrator,bench_event_cycles,66.01
-concentrator,cell_area_um2,731957
-concentrator,core_area_um2,5.89253e+06
-concentrator,die_area_um2,6e+06
-concentrator,excepted_endpoints,24038
-concentrator,exceptions,34
-concentrator,hold_slack_ns,-1.88084
+concentrator,cell_area_um2,829801
+concentrator,core_area_um2,6.39881e+06
+concentrator,die_area_um2,6.50832e+06
+concentrator,excepted_endpoints,23776
+concentrator,exceptions,32
+concentrator,hold_slack_ns,-0.043323
 concentrator,max_delays_ns,12.475
 concentrator,period_ns,13.333
-concentrator,setup_slack_ns,-3.55025
-concentrator,synth_cells,47671
-concentrator,timed_endpoints,56289
-concentrator,wire_length_um,3.63244e+06
+concentrator,power_mw,158.648
+concentrator,setup_slack_ns,0.002078
+concentrator,synth_cells,47228
+concentrator,timed_endpoints,56594
+concentrator,wire_length_um,3.76954e+06

@@ -12,79 +12,93 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 09 (3000 x 2000 um): input
-buffers 0 to 3 (row A) and 4 to 7 (row B) with 100 um channels between
-them, the merge channel between the rows, the two event banks in the
-south-east and the cut north-east corner beyond the clock reach.
+The picture shows the routed block of run 11 (3,120 x 2,086 um, commit
+e960def): standard cells coloured by clock domain, the planned clock
+distribution from the four pins at the south-west corner (spines, channel
+drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
+lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
+central channel between the rows and the two event banks in the south-east.
 
 ## Status
 
-The design is **not signed off**. Run 09 took the full-size block from RTL
-to GDS for the first time and the complete sign-off ran on it in both modes
-at the three corners. Run 10 (commit cf4da8f) repeated the flow with the
-scan outputs gated and the row stubs removed, and its sign-off run left out
-only drc, equiv, rtl, mutants, faults and record, for which run 09's
-results stand. RTL freeze is declared: the RTL is that of commit 4268c77,
-unchanged since, and the outline at 45% utilization is derived in
-doc/spec.rst (section 9.1). Figures below come from run 10 unless the row
-names another run.
+The design is **not signed off**. Run 11 built the block on the frozen
+outline (3,120 x 2,086 um) from the RTL of 1b2dc52, whose merge clock-gate
+enable is a register, with the project's own clock distribution down to the
+leaves, and the complete sign-off ran on it (scripts of commit e960def),
+with the verdict SIGNOFF FAIL before the pending list below was brought up
+to date and SIGNOFF OPEN expected with it. The
+run stopped before the ECO stage (flow/eco_repair.tcl, repair on the routed
+database), which was not run for time: its final database is the detailed
+route with fill. Figures below come from run 11 unless the row names another
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 10 sign-off, bench |
-| Function (bench, 8 runs) | every run passes | RTL, synthesized and final netlists pass from every start | run 10 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | passes | run 10 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | run 09 sign-off (19c85f0) |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 09 sign-off, equiv and rtl |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 11 sign-off, bench |
+| Function (bench, 8 runs) | every run passes | RTL, synthesized and final netlists pass from every start | run 11 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | passes | run 11 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | run 11 sign-off, mutants (1b2dc52) |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 11 sign-off, equiv and rtl |
 | Size | at most 99,000 logic cells | 43,815 logic cells | runs/01-synthesis-depth.rst |
-| Setup, both modes, ss/tt/ff, extracted | met | func ss -0.872 ns (4 clock-gate enables); tt, ff and shift met | run 10 sign-off, slack |
-| Hold, both modes | met | func ff -0.020 ns (3 endpoints); shift -0.599 ns at scan_in[2], output hold -1.659 ns at scan_out[0] | run 10 sign-off, slack |
-| Slew, capacitance | Liberty and SDC limits | 3,660 pins over 0.75 ns slew and 35 over capacitance at ss (no repair_design after routing yet) | run 10 sign-off, electrical |
-| Insertion delay, skew | 3.5 ns, 0.6 ns per domain, every corner | ss: clk_core 6.16 / 1.24 ns, clk_bc 5.28 / 0.58 ns; tt: clk_core skew 0.68 ns; every other figure met | run 10, make check-clocks |
-| Clock-pin slew at tt | at most 150 ps | 514 ps, 731 pins over | run 10 sign-off, clocks |
-| Hold at tt_025C_1v80, both modes | met | func -0.179 ns (71 endpoints), shift -0.869 ns at scan_out[0] | run 10, make check-hold |
-| Hold-repair area | under 8% of cell area | 0.71% (566 buffers; crossings 0, SRAM pins 0.08%) | run 10, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 48.8% on the trial outline; outline at 45%: die 3,120 x 2,086 um | run 10, make check-utilization; outline from run 09 |
-| Power, static IR drop | 2% per rail | 112.7 mW on the workload (55.6 of it the SRAMs' estimate); 0.04% drop, fed over all met5 pin shapes | run 10 sign-off, power and ir |
-| Global route | no overflow | no overflow | run 10 |
-| Router DRC, opens, shorts | none | none | run 10 sign-off, routing |
-| Antennas | none | none | run 10 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 09 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 10 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 10 sign-off, crossings |
-| Timing exceptions | each matches a path in some mode | run 10: 2 of 34 matched none (the scan_out bound of func.sdc, once scan_out was gated); kept for the flow only since, and the early sign-off on run 10's placement passes | run 10 sign-off, exceptions |
-| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, shift on the final netlist passes | run 10, make scan-shift |
-| Four-state reset | no control output unknown | RTL and final netlist pass | run 10, make fourstate and fourstate-final |
+| Setup, both modes, ss/tt/ff, extracted | met | met in every clock, mode and corner | run 11 sign-off, slack |
+| Hold, both modes, ss and ff | met | func met; shift ff -0.043 ns at scan_in[3] (2 endpoints) | run 11 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.099 ns; shift -0.029 ns at scan_in[3] (2 endpoints) | run 11, make check-hold; sign-off shift tt -0.021 ns |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 119 pins over 0.75 ns at ss (long nets with antenna diodes); 12 SRAM dout1 pins over the SRAM's 27.56 fF; 12 scan ports without a buffer | run 11 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.32 ns worst) and ff (1.56 ns); at ss clk_core 4.10 ns and clk_bc 3.94 ns over, clk_tx 2.95 ns and clk_cfg 2.99 ns met | run 11, make check-clocks (sign-off SPEF) |
+| Skew | 0.6 ns per domain, every corner | 0.53 ns worst (clk_core at ss) | run 11, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (sign-off clocks passes) | run 11 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 163 tree pins over at ss (worst 0.476 ns on a rib net), 91 over at tt; met at ff | run 11, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.35% of 890,538 um2 | run 11, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 46.7% of the frozen core | run 11, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 11 sign-off, goals |
+| Power, static IR drop | 2% per rail | 158.6 mW on the workload at tt (clock 70.5, SRAM estimate 55.6); 0.04% drop, fed over all met5 pin shapes | run 11 sign-off, power and ir |
+| Global route | no overflow | 120 gcells over at the write pins of row A, left to detailed routing | run 11 |
+| Router DRC, opens, shorts | none | none | run 11 sign-off, routing |
+| Antennas | none | 1 net (u_register_port.pin_write_data[0], met1, ratio 1,360 against 400) | run 11 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 11 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 11 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | passes | run 11 sign-off, crossings |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 11, make views and check-views |
+| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, shift on the final netlist passes | run 11, make scan-shift |
+| Four-state reset | no control output unknown | RTL and final netlist pass | run 11, tests/fourstate |
 
 ## Closed and open
 
 Closed: the interface and design specifications (doc/), the full RTL with
 every unit and macro, the reference model and self-checking testbench with
 the sustained-workload figure, coverage and mutants, the constraints of both
-modes, a flow from RTL to GDS with make stages for every step (planned clock
-trunks, the tree below the taps, SRAM clock pins on their register tree,
-repair at the slow and fast corners after the tree, the project's global
-route stage, antenna repair, fill and GDS), eight stitched scan chains whose
-shift passes on the final netlist, gate-level simulation and the four-state
-check on the final netlist, equivalence, crossings, router DRC, the kit's DRC
-deck, LVS, antennas, power and IR drop, and the first complete sign-off
-run. RTL freeze
-is declared on the RTL of 4268c77.
+modes, the frozen outline, a flow from RTL to GDS with make stages for every
+step (the project's clock tree stage with the planned distribution to the
+leaves, repair at ss, tt and ff, the project's global route stage with
+slew and load repair, antenna repair in detailed routing, fill and GDS),
+eight stitched scan chains whose shift passes on the final netlist,
+gate-level simulation and the four-state check on the final netlist,
+equivalence, crossings, setup in every mode and corner, router DRC, LVS,
+power and IR drop, the sign-off's clock checks, the hand-off views and
+their checks, the integration notes (doc/integration.rst) and the review of
+the clock distribution (doc/design_review.rst, section 4). RTL freeze is
+declared; the RTL changed since only in the merge gate enable (1b2dc52),
+for run 10's setup miss.
 
-Open, each listed in signoff/pending with its figure:
+Open, each in signoff/pending with its figure:
 
-- Setup at ss on the enables of the merge clock-gate copies (-0.872 ns).
-- Slew and capacitance: repair_design after routing, as an ECO stage
-  (flow/eco_repair.tcl is drafted and not yet run).
-- Clock insertion at ss, clk_core skew at ss and tt, and clock-pin slew at
-  tt. The trunk and local-tree delays at ss are above the plan's figures
-  (doc/spec.rst, section 5.5).
-- Hold in shift mode at the scan ports, hold at tt in func, and the small
-  func hold misses at ff.
-- The outline derived at RTL freeze is not yet built; runs 09 and 10 used
-  the trial die.
-- `make signoff` has run stage by stage, not yet end to end from a clean
-  checkout.
+- Clock insertion at ss: clk_core 4.10 ns and clk_bc 3.94 ns against
+  3.5 ns. At the 0.22 ns slew limit on every tree pin each driver reaches
+  about 800 um and the farthest sinks sit behind about ten drivers; three
+  attempts, with their figures, are in runs/11-clock-distribution.rst and
+  the budget in doc/spec.rst (section 5.4).
+- Slew on tree pins: 163 pins over 0.22 ns at ss, on ribs that reach lone
+  nodes far from their channel and on a channel driver with 27 branches
+  (review finding K1).
+- Electrical: long nets with antenna diodes over 0.75 ns at ss, SRAM read
+  outputs over the SRAM's own 27.56 fF, and 12 scan ports without a buffer.
+  The ECO stage (repair_design on the routed database with extracted
+  parasitics, then routing again) is in the flow and was not run on run 11.
+- Hold in shift mode at scan_in[3] (-0.043 ns at ff, -0.021 ns at tt).
+- One antenna net on met1.
+- The clk_bc data bit in the input-buffer gate enable (review finding K5).
+- Release 1.0 is not declared, since closure is not done, and `make
+  signoff` has not yet run end to end from a clean checkout.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -96,9 +110,10 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | model/ | transaction-level reference model and SRAM simulation models |
 | tb/ | self-checking top-level testbench (runs listed in design.json) |
 | constraints/ | func.sdc, shift.sdc, the flow's copy and the crossing bounds |
-| flow/ | ORFS settings, the hooks for floorplan, pins, grid, taps, scan, clock trunks and routing, the global route stage and the project's checks |
+| flow/ | ORFS settings, the hooks for floorplan, pins, grid, taps and scan, the clock tree, global route and ECO stages, the view scripts and the project's checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | design specification, interface specification, review record, integration notes |
+| views/ | the hand-off LEF, Liberty models and port SDCs of the final layout, written by make views |
 | runs/ | run table, run records and the layout picture |
 
 ## Tools and commands
@@ -116,7 +131,8 @@ sign-off verdict.
 | `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
 | `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist (SCAN_DATABASE=... for another) |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, each saved as a database; `final` writes 6_final.odb and 6_final.gds |
-| `make signoff` | rebuilds to GDS, runs the sign-off command and the project's scripts on the final database |
+| `make signoff` | rebuilds to GDS, extracts, builds the views, runs the sign-off command with --record and the project's scripts on the final database |
+| `make views`, `make check-views` | the hand-off views in build/views (small ones copied to views/) and their checks |
 | `make check-clocks`, `check-hold`, `check-hold-area`, `check-utilization` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause, utilization and the outline at 45% (CHECK_DATABASE=..., SPEF_DIR=...) |
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
