@@ -25,8 +25,11 @@ The design is **not signed off**. Run 11 built the block on the frozen
 outline (3,120 x 2,086 um) from the RTL of 1b2dc52, whose merge clock-gate
 enable is a register, with the project's own clock distribution down to the
 leaves, and the complete sign-off ran on it (scripts of commit e960def),
-with the verdict SIGNOFF FAIL before the pending list below was brought up
-to date and SIGNOFF OPEN expected with it. The
+which printed SIGNOFF FAIL: antenna and the stale pending rows of clocks and
+record failed, slack and electrical were open. With signoff/pending brought
+up to date, a run of those five checks alone gives antenna, slack and
+electrical open and clocks and record passing, so every check of the
+complete run either passes or stands on a pending row. The
 run stopped before the ECO stage (flow/eco_repair.tcl, repair on the routed
 database), which was not run for time: its final database is the detailed
 route with fill. Figures below come from run 11 unless the row names another
