@@ -508,6 +508,6 @@ the design or the reason for none.
        specification disagree with the scripts (gate copies of two leaves,
        who handles the SRAM clock pins, when decap goes in).
      - low
-     - Section 10 fixed. The two script comments are left until the scripts
-       next change, since a change to them rebuilds the layout from the tree.
+     - Fixed in the scripts and section 10, after run 11 (the comments
+       only, so run 11's layout stands for them).
      - reading

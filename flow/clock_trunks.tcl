@@ -325,7 +325,7 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
     }
   }
 
-  # A gate is copied for each group of three leaves and placed among them.
+  # A gate is copied for each group of two leaves and placed among them.
   # The copies share the enable and the test enable.
   foreach gate $gates {
     set sinks {}

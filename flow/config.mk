@@ -98,8 +98,8 @@ export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_2
 # ==============================================================================
 
 # The clock tree stage is the project's own (clock_tree.tcl): the planned
-# distribution from clock_trunks.tcl, then the SRAM clock pins, padding and
-# repair of cts_post.tcl. The tree builder does not run.
+# distribution from clock_trunks.tcl, SRAM clock pins included, then the
+# padding and repair of cts_post.tcl. The tree builder does not run.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
