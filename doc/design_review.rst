@@ -416,9 +416,9 @@ cases T1 to T7 are listed below with the fix now in the design.
 
 The planned clock distribution of sections 5.4 and 5.5 and the floorplan of
 the frozen outline (section 9) change the architecture. They were reviewed
-from the requirements, the specification, the flow scripts and the placed
-database of run 11 with its tree (estimated parasitics), by a reviewer who
-had no part in them. The cases found are listed below with the fix now in
+independently of their design, from the requirements, the specification,
+the flow scripts and the placed database of run 11 with its tree
+(estimated parasitics). The cases found are listed below with the fix now in
 the design or the reason for none.
 
 .. list-table::
@@ -500,7 +500,7 @@ the design or the reason for none.
    * - K9
      - check_clocks would report an inverted tree as a normal latency.
      - low
-     - No fix in this release. The reviewer checked that no register clock
+     - No fix in this release. A query of run 11 found that no register clock
        pin of run 11 takes its rising arrival from a falling source edge.
      - review of run 11
    * - K10
