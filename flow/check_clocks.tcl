@@ -144,14 +144,23 @@ proc run_checks {} {
   set tree  0
   set worst {0 ""}
   set over  0
+  set kinds {}
   foreach cell [get_cells *] {
     foreach pin [get_pins -of_objects $cell] {
       if {![sta::is_clock $pin]} continue
       incr tree
       set slew [get_property $pin slew_max]
       if {$slew > [lindex $worst 0]} { set worst [list $slew $pin] }
-      if {$limit ne "" && $slew > $limit} { incr over }
+      if {$limit ne "" && $slew > $limit} {
+        incr over
+        set kind "[regsub -all {[0-9]+} [get_full_name $cell] N]/[get_property $pin lib_pin_name]"
+        dict incr kinds $kind
+      }
     }
+  }
+  # The pins over the limit, by the kind of tree element that they belong to
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+    puts [format "INFO  clock_slew/$mode/$corner  %4d pins over at %s" $count $kind]
   }
   lassign $worst slew pin
   if {$limit eq ""} {

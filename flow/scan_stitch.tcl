@@ -11,6 +11,7 @@ set chain_count   8
 set band_target   30.0
 set latch_master  [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
 set gate_master   [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+set ::scan_port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 
 # ------------------------------------------------------------------------------
 # Clock domains
@@ -42,6 +43,21 @@ proc output_net {iterm} {
     $iterm connect $net
   }
   return $net
+}
+
+# A port buffer beside a port, inside the core. buffer_ports ran before the
+# chains existed and found the scan ports open or tied, so every scan port
+# gets its buffer here, as every other switching port has one.
+proc port_buffer {bterm name} {
+  set block [$bterm getBlock]
+  set box  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
+  set buffer [odb::dbInst_create $block $::scan_port_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # ------------------------------------------------------------------------------
@@ -203,7 +219,16 @@ foreach inst [$block getInsts] {
 
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Scan input buffer
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    error "scan_stitch.tcl: scan_in\[$chain\] already reaches [[$iterm getInst] getName]"
+  }
+  set buffer [port_buffer $port "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $net
   set previous ""
   set changes 0
   foreach inst [lindex $chains $chain] {
@@ -255,7 +280,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm X] connect $port_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+
+  # Scan output buffer between the gate and the port
+  set buffer [port_buffer [$block findBTerm "scan_out\[$chain\]"] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
 
   set first [lindex $chains $chain 0]
   puts [format "scan_stitch.tcl: chain %d, %d registers, %d domain changes, starts %s, ends %s" \
