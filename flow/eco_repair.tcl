@@ -35,8 +35,10 @@ puts "eco_repair: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [form
 
 set block  [ord::get_db_block]
 set before [eco_snapshot $block]
+# Sign-off's extraction read up to 30% more slew than this one on long nets
+# with antenna diodes (run 11), so the repair keeps that margin.
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-  repair_design_helper
+  repair_design -slew_margin 30 -cap_margin 30 -verbose
   repair_timing_helper
 }
 set changed [eco_changed $block $before]
