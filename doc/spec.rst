@@ -439,6 +439,20 @@ that it needs, including the edges of its counters and of the timeout timer.
 The enables of the input-buffer and framer gates are combinational. The
 event_buffer and the event_sequencer run on the ungated clk_core.
 
+A conservative enable must still fall when its unit has nothing to do. An
+input buffer is idle when its port FIFO is empty, no trigger record is
+presented to it, its output pipeline is empty and every credit it has given
+out has come back. The enable of an idle input buffer must be low, apart from
+the one edge after its last store or read that brings its level up to date.
+An event stored without its accept does not keep the buffer awake. Seen from
+the pins, every input-buffer gate must therefore stay closed in the two cases
+below:
+
+- while the hit path is held in reset, from the third clk_core edge after
+  rst_core_n or rst_bc_n falls until both pins are high again,
+- once the packet of every accepted event has been sent and no TDC word has
+  arrived for 1 us, until the next TDC word or trigger accept.
+
 The layout flow splits the merge gate into copies among their registers
 across the die (section 5.5), and each copy checks its enable against its
 own early clock. The merge gate is therefore driven from merge_enable, a
@@ -465,6 +479,16 @@ A simulation assertion in the top level checks, at every clk_core edge after
 the first reset with scan_en low, that no active output is high while
 merge_enable is low. All eight bench runs pass it, and it fails when
 merge_request or the stall term is left out of the enable.
+
+The clock-gate testbench (top module concentrator_gate_tb) checks the two
+cases above. It binds a counter of gated rising edges into every
+sky130_fd_sc_hd__sdlclkp_4, so it needs no hierarchical name and also runs on
+the flattened RTL of the mutant runs, but not on netlists. It watches three
+reset windows (power-on, rst_core_n and rst_bc_n at their minimum lengths) and
+idle windows of 200 clk_core cycles after traffic, with an event stored on
+every port without its accept, and at the end of the run. It also requires
+each input-buffer gate to open during traffic, so that a gate with no counter
+cannot pass.
 
 5.4 Clock trees
 ---------------

@@ -88,16 +88,40 @@ the reset clears it while the hit queue is still in reset, and the same test
 passes with the mutant. gatesim with the new tests passes on the netlists of
 run 10, which predate the registered enable.
 
-Two mutants survive at 1b2dc52, and no port shows them. The enable of an input-buffer
-clock gate stuck at 1 only adds clock edges. An enable must be exact or
-conservative (design specification, section 5.3), so no register and no
-port changes, and the gated clock itself cannot be watched because the
-testbench does not reach inside the block (it also runs on the netlists).
-With the first stage of the clk_bc reset synchronizer of the register port
-never reset, the clk_bc half of the port leaves reset one edge early. Any
-rst_bc_n pulse of the minimum length also holds the clk_cfg half in reset
-past that edge, so no request can reach the clk_bc half then, and only a
-pulse shorter than one clk_cfg period would show it.
+Two mutants survive at 1b2dc52 with the bench alone, and no port shows
+them. A mutants run on that RTL gives 28 of 30 and 20 of 20, with survivors
+18 and 10 of the draw.
+
+Survivor 18 holds the enable of u_gate_input_buffer_5 at 1, which only adds
+clock edges. An exact or conservative enable allows that, so the design
+specification (section 5.3) now requires the gate of an idle input buffer to
+be closed and states when a testbench can rely on it. The clock-gate testbench
+(concentrator_gate_tb) counts the gated edges of every
+sky130_fd_sc_hd__sdlclkp_4 through a bind. It uses no hierarchical name
+because the mutant runs simulate the RTL flattened by Yosys, where only cell
+and macro instances keep their names. With this bench added as an extra bench
+(seeds 1 and 2), the mutants run catches survivor 18 and gives 29 of 30 and 20
+of 20. With the mutant on, both seeds fail in all three reset windows and in
+all three idle windows. Without it they pass on the RTL and on the flattened
+RTL from zeros, all ones and random starts. An extra bench does not count at a
+release, where the figure stays 28 of 30.
+
+Survivor 10 leaves the first stage of u_reset_port_bc without reset, so
+after rst_bc_n the clk_bc half of the register port leaves reset at the
+first clk_bc edge instead of the second. No test can observe it. A rst_bc_n
+pulse of the 400 ns minimum covers a clk_cfg edge, so u_reset_port_cfg clears
+the clk_cfg half during the pulse and releases it at the second clk_cfg edge
+after the pin rises, at least 100 ns later. Until then request_level stays
+low, and in the extra cycle the clk_bc half takes the values that its reset
+would hold (both request synchronizer stages and acknowledge_level low,
+held_read_data not loaded). Every register of the block then has the same
+value in every cycle with and without the mutant, for all stimulus that the
+interface specification allows. Only a rst_bc_n pulse that misses every
+clk_cfg edge would show it. An assertion on the release latency would see
+the mutant on the RTL but not in the mutant runs, since the flattened RTL
+has no net of u_reset_port_bc left to probe and no reset_sync instance to
+bind to, so none was written.
+
 An intermediate RTL of the enable change moved the control draw and left
 none_taken stuck at 1 in cfg_accept of the event_sequencer uncaught. The
 draw of 1b2dc52 does not hold it, and no test was written for it. The

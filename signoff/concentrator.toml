@@ -94,6 +94,20 @@ reason = "scan chains are stitched after placement; the ports stand in the RTL w
 workload = "test=workload,seed=1"
 
 # ------------------------------------------------------------------------------
+# Extra benches
+# ------------------------------------------------------------------------------
+
+# Gated edges of every clock gate, counted through a bind, so that it also
+# runs on the flattened RTL of the mutant runs (design specification, 5.3)
+[[extra_bench]]
+top      = "concentrator_gate_tb"
+files    = ["model/concentrator_model.sv", "tb/concentrator_bus.sv", "tb/bench_random.sv", "tb/bench_log.sv",
+            "tb/event_data.sv", "tb/hit_pattern.sv", "tb/tdc_driver.sv", "tb/link_driver.sv",
+            "tb/register_host.sv", "tb/output_monitor.sv", "tb/bench_env.sv", "tb/gate_watch.sv",
+            "tb/tests_clock_gates.sv", "tb/concentrator_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ------------------------------------------------------------------------------
 # Scan port budgets, shift mode
 # ------------------------------------------------------------------------------
 
