@@ -254,18 +254,19 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# The ECO runs in three sessions, since one session holds one mode:
-# shift-mode hold repair, functional repair, then the new routes.
-ECO_SCRIPTS = flow/eco_common.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_route.tcl \
+# The ECO runs in sessions of its own, since one session holds one mode:
+# shift-mode hold repair, functional repair, global route, detailed route.
+ECO_SCRIPTS = flow/eco_common.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_detail.tcl \
               flow/padding.tcl flow/grt_pre.tcl constraints/shift.sdc constraints/func.sdc \
               constraints/flow.sdc constraints/crossings.tcl
 $(eval $(call stamp,eco,$(ECO_SCRIPTS)))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_func.odb $(RESULTS)/5_4_eco_shift.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_*.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_eco_detail
 	test -f $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,0 +1,33 @@
+# ==============================================================================
+# eco_detail.tcl  Detailed route of the repaired database (ECO step 4)
+# ==============================================================================
+
+# A session of its own, as the flow's detailed route stage: in the session
+# of the global route, the antenna repair's reroute left the guides marked
+# congested and the next detailed route stopped (DRT-0352).
+
+utl::set_metrics_stage "eco_detail__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+set changed [expr {[eco_read $::env(RESULTS_DIR)/5_4_eco_shift.count] + [eco_read $::env(RESULTS_DIR)/5_4_eco_func.count]}]
+if {$changed == 0} {
+  load_design 5_4_eco_func.odb 5_1_grt.sdc
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+load_design 5_4_eco_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$arguments
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco_detail: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
