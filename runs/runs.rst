@@ -43,6 +43,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               sign-off, no     (ss, func,    (ss)       (ff,        cleared              (fill and decap
               ECO              extracted)               shift)      in                   left out)
                                                                     routing
+12   3684efb  GDS, make        +0.230        0.000      +0.042      70,       0      46.8% of 6.40 mm2
+              signoff from a   (ss, func,    (ss)       (ff,        cleared              (fill and decap
+              clean checkout,  extracted)               shift)      in                   left out)
+              ECO                                                   routing
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
@@ -68,6 +72,8 @@ c823653   mutants, coverage                    20 of 30 and 17 of 20 caught, cov
 19c85f0   bench, mutants, coverage             8 pass; 26 of 30 and 20 of 20; coverage passes
 1b2dc52   bench, mutants, coverage             8 pass, event_cycles 66.01; 28 of 30 and 20 of
                                                20; coverage passes
+9ac068b   bench, mutants, coverage with the    bench 14 of 14 items pass; 29 of 30 and 20 of 20
+          clock-gate testbench (extra bench)   (28 of 30 at a release); coverage passes
 ========  ===================================  =================================================
 
 Commit 1b2dc52 adds the new tests and the transfer timing of the interface

@@ -1,15 +1,15 @@
 name,figure,value
 concentrator,bench_event_cycles,66.01
-concentrator,cell_area_um2,829801
+concentrator,cell_area_um2,838427
 concentrator,core_area_um2,6.39881e+06
 concentrator,die_area_um2,6.50832e+06
-concentrator,excepted_endpoints,23776
+concentrator,excepted_endpoints,23646
 concentrator,exceptions,32
-concentrator,hold_slack_ns,-0.043323
+concentrator,hold_slack_ns,0.041771
 concentrator,max_delays_ns,12.475
 concentrator,period_ns,13.333
-concentrator,power_mw,158.648
-concentrator,setup_slack_ns,0.002078
+concentrator,power_mw,158.825
+concentrator,setup_slack_ns,0.230427
 concentrator,synth_cells,47228
-concentrator,timed_endpoints,56594
-concentrator,wire_length_um,3.76954e+06
+concentrator,timed_endpoints,56549
+concentrator,wire_length_um,3.69863e+06

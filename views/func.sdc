@@ -2,7 +2,7 @@
 # func.sdc  Port constraints of the concentrator, functional mode
 # ==============================================================================
 
-# Written from constraints/func.sdc on run 11.
+# Written from constraints/func.sdc on the final layout.
 #
 # The port budgets count from the mean clock arrival at the block's
 # registers. That arrival is given here as the insertion from the block's
@@ -13,28 +13,28 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_bc,max    3.496
-    clk_bc,min    3.163
-    clk_cfg,max   2.701
-    clk_cfg,min   2.443
-    clk_tx,max    2.697
-    clk_tx,min    2.440
+    clk_bc,max    3.527
+    clk_bc,min    3.191
+    clk_cfg,max   2.656
+    clk_cfg,min   2.403
+    clk_tx,max    2.682
+    clk_tx,min    2.426
   }
   tt_025C_1v80 {
-    clk_bc,max    2.075
-    clk_bc,min    1.878
-    clk_cfg,max   1.524
-    clk_cfg,min   1.379
-    clk_tx,max    1.542
-    clk_tx,min    1.395
+    clk_bc,max    2.009
+    clk_bc,min    1.818
+    clk_cfg,max   1.495
+    clk_cfg,min   1.353
+    clk_tx,max    1.543
+    clk_tx,min    1.396
   }
   ff_n40C_1v95 {
-    clk_bc,max    1.448
-    clk_bc,min    1.310
-    clk_cfg,max   1.048
-    clk_cfg,min   0.949
-    clk_tx,max    1.055
-    clk_tx,min    0.955
+    clk_bc,max    1.330
+    clk_bc,min    1.203
+    clk_cfg,max   1.029
+    clk_cfg,min   0.931
+    clk_tx,max    1.056
+    clk_tx,min    0.956
   }
 }
 if {![info exists ::block_corner]} {
@@ -118,8 +118,8 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 #   set_false_path -hold -from 10 cells (scan_lockup_0_0, scan_lockup_0_1, ...)
 #   set_max_delay 12.475 -ignore_clock_latency -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
 #   set_false_path -hold -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29182 pins (_67344_/D, _67344_/RESET_B, ...)
-#   set_false_path -hold -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29182 pins (_67344_/D, _67344_/RESET_B, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29195 pins (_67344_/D, _67344_/RESET_B, ...)
+#   set_false_path -hold -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29195 pins (_67344_/D, _67344_/RESET_B, ...)
 #   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67346_/D, _67346_/RESET_B, ...)
 #   set_false_path -hold -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67346_/D, _67346_/RESET_B, ...)
 #   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 437 pins (scan_lockup_0_2/D, u_output_fifo.read_binary[0]$_DFFE_PN0P_/D, ...)

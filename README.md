@@ -12,8 +12,8 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 11 (3,120 x 2,086 um, commit
-e960def): standard cells coloured by clock domain, the planned clock
+The picture shows the routed block of run 12 (3,120 x 2,086 um, commit
+3684efb): standard cells coloured by clock domain, the planned clock
 distribution from the four pins at the south-west corner (spines, channel
 drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
 lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
@@ -21,87 +21,83 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Status
 
-The design is **not signed off**. Run 11 built the block on the frozen
-outline (3,120 x 2,086 um) from the RTL of 1b2dc52, whose merge clock-gate
-enable is a register, with the project's own clock distribution down to the
-leaves, and the complete sign-off ran on it (scripts of commit e960def),
-which printed SIGNOFF FAIL: antenna and the stale pending rows of clocks and
-record failed, slack and electrical were open. With signoff/pending brought
-up to date, a run of those five checks alone gives antenna, slack and
-electrical open and clocks and record passing, so every check of the
-complete run either passes or stands on a pending row. The
-run stopped before the ECO stage (flow/eco_repair.tcl, repair on the routed
-database), which was not run for time: its final database is the detailed
-route with fill. Figures below come from run 11 unless the row names another
-run.
+The design is **not signed off**. Run 12 is `make signoff` from a clean
+checkout of commit 3684efb on the frozen outline: the flow to GDS with the
+ECO stage (shift-mode hold repair, functional repair and a new route on the
+routed database), the complete sign-off with --record, and the project's
+own scripts. The complete sign-off printed SIGNOFF FAIL with 28 checks passing: slack
+failed only on its stale pending row (setup and hold are met everywhere,
+and the row is now removed), and antenna and electrical stand open on
+their pending rows. Every figure below comes from run 12 unless the row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 11 sign-off, bench |
-| Function (bench, 8 runs) | every run passes | RTL, synthesized and final netlists pass from every start | run 11 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | passes | run 11 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | run 11 sign-off, mutants (1b2dc52) |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 11 sign-off, equiv and rtl |
-| Size | at most 99,000 logic cells | 43,815 logic cells | runs/01-synthesis-depth.rst |
-| Setup, both modes, ss/tt/ff, extracted | met | met in every clock, mode and corner | run 11 sign-off, slack |
-| Hold, both modes, ss and ff | met | func met; shift ff -0.043 ns at scan_in[3] (2 endpoints) | run 11 sign-off, slack |
-| Hold at tt_025C_1v80, both modes | met | func +0.099 ns; shift -0.029 ns at scan_in[3] (2 endpoints) | run 11, make check-hold; sign-off shift tt -0.021 ns |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 119 pins over 0.75 ns at ss (long nets with antenna diodes); 12 SRAM dout1 pins over the SRAM's 27.56 fF; 12 scan ports without a buffer | run 11 sign-off, electrical |
-| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.32 ns worst) and ff (1.56 ns); at ss clk_core 4.10 ns and clk_bc 3.94 ns over, clk_tx 2.95 ns and clk_cfg 2.99 ns met | run 11, make check-clocks (sign-off SPEF) |
-| Skew | 0.6 ns per domain, every corner | 0.53 ns worst (clk_core at ss) | run 11, make check-clocks |
-| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (sign-off clocks passes) | run 11 sign-off, clocks |
-| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 163 tree pins over at ss (worst 0.476 ns on a rib net), 91 over at tt; met at ff | run 11, make check-clocks |
-| Hold-repair area | under 8% of cell area | 0.35% of 890,538 um2 | run 11, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 46.7% of the frozen core | run 11, make check-utilization |
-| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 11 sign-off, goals |
-| Power, static IR drop | 2% per rail | 158.6 mW on the workload at tt (clock 70.5, SRAM estimate 55.6); 0.04% drop, fed over all met5 pin shapes | run 11 sign-off, power and ir |
-| Global route | no overflow | 120 gcells over at the write pins of row A, left to detailed routing | run 11 |
-| Router DRC, opens, shorts | none | none | run 11 sign-off, routing |
-| Antennas | none | 1 net (u_register_port.pin_write_data[0], met1, ratio 1,360 against 400) | run 11 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 11 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 11 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 11 sign-off, crossings |
-| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 11, make views and check-views |
-| Scan chains | eight, equal within one register | 1,617 to 1,618 registers, shift on the final netlist passes | run 11, make scan-shift |
-| Four-state reset | no control output unknown | RTL and final netlist pass | run 11, tests/fourstate |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 12 sign-off, bench |
+| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 12 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 12 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (28 of 30 by the bench alone, which binds at a release), 20 of 20 | run 12 sign-off, mutants |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 12 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 44,054 cells, buffers and ties aside | run 12 sign-off, size |
+| Setup, both modes, ss/tt/ff, extracted | met | met in every clock, mode and corner | run 12 sign-off, slack |
+| Hold, both modes, ss and ff | met | met in both modes | run 12 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.114 ns, shift +0.090 ns | run 12, make check-hold |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 23 pins over 0.75 ns at ss (worst 2.25 ns), 3 SRAM dout1 pins over the SRAM's 27.56 fF (worst 139 fF), on SRAM nets of row B; every port buffered | run 12 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.24 ns worst) and ff (1.52 ns); at ss clk_core 3.98 ns and clk_bc 3.92 ns over, clk_tx 2.95 ns and clk_cfg 2.91 ns met | run 12, make check-clocks |
+| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_core at ss) | run 12, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (sign-off clocks passes) | run 12 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 34 tree pins over at ss (worst 0.330 ns on rib nets), 18 over at tt; met at ff | run 12, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.52% of 899,164 um2 | run 12, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 46.8% of the frozen core | run 12, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 12 sign-off, goals |
+| Power, static IR drop | 2% per rail | 158.8 mW on the workload at tt; 0.04% drop, fed over all met5 pin shapes | run 12 sign-off, power and ir |
+| Router DRC, opens, shorts | none | none | run 12 sign-off, routing |
+| Antennas | none | 1 net (net95 on met3, ratio 8,808 against 5,756) | run 12 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 12 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 12 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | passes | run 12 sign-off, crossings |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; CHECK_VIEWS | run 12, make views and check-views |
+| Scan chains | eight, equal within one register | SCAN_FIGURE | run 12, make scan-shift |
+| Four-state reset | no control output unknown | FOURSTATE_FIGURE | run 12, tests/fourstate |
 
 ## Closed and open
 
 Closed: the interface and design specifications (doc/), the full RTL with
 every unit and macro, the reference model and self-checking testbench with
-the sustained-workload figure, coverage and mutants, the constraints of both
-modes, the frozen outline, a flow from RTL to GDS with make stages for every
-step (the project's clock tree stage with the planned distribution to the
-leaves, repair at ss, tt and ff, the project's global route stage with
-slew and load repair, antenna repair in detailed routing, fill and GDS),
-eight stitched scan chains whose shift passes on the final netlist,
-gate-level simulation and the four-state check on the final netlist,
-equivalence, crossings, setup in every mode and corner, router DRC, LVS,
-power and IR drop, the sign-off's clock checks, the hand-off views and
-their checks, the integration notes (doc/integration.rst) and the review of
-the clock distribution (doc/design_review.rst, section 4). RTL freeze is
-declared; the RTL changed since only in the merge gate enable (1b2dc52),
-for run 10's setup miss.
+the sustained-workload figure, the clock-gate testbench, coverage and
+mutants, the constraints of both modes, the frozen outline, a flow from RTL
+to GDS with make stages for every step (the project's clock tree stage with
+the planned distribution to the leaves, repair at ss, tt and ff, the
+project's global route stage with slew and load repair, antenna repair in
+detailed routing, the ECO stage on the routed database, fill and GDS),
+eight stitched and buffered scan chains, gate-level simulation and the
+four-state check on the final netlist, equivalence, crossings, setup and
+hold in every mode and corner, router DRC, LVS, power and IR drop, the
+sign-off's clock checks, the hand-off views and their checks, the
+integration notes (doc/integration.rst), the exit reports
+(runs/12-exit-reports.rst) and the review of the clock distribution
+(doc/design_review.rst, section 4). RTL freeze is declared; the RTL changed
+since only in the merge gate enable (1b2dc52), for run 10's setup miss.
 
 Open, each in signoff/pending with its figure:
 
-- Clock insertion at ss: clk_core 4.10 ns and clk_bc 3.94 ns against
+- Clock insertion at ss: clk_core 3.98 ns and clk_bc 3.92 ns against
   3.5 ns. At the 0.22 ns slew limit on every tree pin each driver reaches
   about 800 um and the farthest sinks sit behind about ten drivers; three
   attempts, with their figures, are in runs/11-clock-distribution.rst and
   the budget in doc/spec.rst (section 5.4).
-- Slew on tree pins: 163 pins over 0.22 ns at ss, on ribs that reach lone
-  nodes far from their channel and on a channel driver with 27 branches
-  (review finding K1).
-- Electrical: long nets with antenna diodes over 0.75 ns at ss, SRAM read
-  outputs over the SRAM's own 27.56 fF, and 12 scan ports without a buffer.
-  The ECO stage (repair_design on the routed database with extracted
-  parasitics, then routing again) is in the flow and was not run on run 11.
-- Hold in shift mode at scan_in[3] (-0.043 ns at ff, -0.021 ns at tt).
-- One antenna net on met1.
+- Slew on tree pins: 34 pins over 0.22 ns at ss and 18 over 150 ps at tt,
+  on rib nets and the nodes they feed (review finding K1).
+- Electrical: 23 pins over 0.75 ns at ss and 3 SRAM read outputs over the
+  SRAM's 27.56 fF. All lie on SRAM nets of row B, whose pins on the top
+  edge face a congested channel, and the ECO's new global route detours a
+  different set of them each time (runs/12-eco.rst). An ECO that keeps the
+  guides of untouched nets left 195 new nets without a guide and was not
+  used. The fix lies in the floorplan (a wider channel or a keep-out band
+  along that edge).
+- One antenna net on met3, left after three rounds of repair.
 - The clk_bc data bit in the input-buffer gate enable (review finding K5).
-- Release 1.0 is not declared, since closure is not done, and `make
-  signoff` has not yet run end to end from a clean checkout.
+- Release 1.0 is not declared, since closure is not done.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -161,5 +157,6 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=suspend +seed=5` | tx_suspend timing, long suspends, orbit words, busy |
 | `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits |
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
+| concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
 
 Known weaknesses of the bench are listed in tb/pending and in runs/runs.rst.
