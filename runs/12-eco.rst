@@ -126,4 +126,12 @@ Worst paths of each mode, from sign-off's reports:
 - shift, ff, hold: +0.042 ns, scan_in[1] to u_hit_queue_0.entry[2][12]
   (SCD).
 
-SIGNOFF_PARAGRAPH
+The complete sign-off of run 12 printed SIGNOFF FAIL with 28 checks
+passing. Slack failed only because its pending row from run 11 matched
+nothing ("nothing fails under the pending row concentrator:slack: remove
+the row"), and antenna and electrical stood open. With signoff/pending
+brought up to date, a run of parasitics, slack, antenna, electrical and
+clocks alone on the same database (build/signoff-pend12) printed slack and
+clocks passing and antenna and electrical open. drc, lvs, equiv, rtl,
+gatesim, mutants, coverage, crossings, power, ir and the rest passed in the
+complete run.

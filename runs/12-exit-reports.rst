@@ -50,4 +50,10 @@ hold repair.
    hold buffers by master: dlygate4sd3_1 463 buf_4 2 clkbuf_4 1 buf_2 1 buf_6 1; 3 reach more than one cause
    PASS  hold_repair_area  0.52% of 899164 um2 standard-cell area (limit 8%)
 
-VIEWS_PARAGRAPH
+The views of the handoff were built from this database by make views with
+sign-off's extraction, and make check-views passed: 430 signal pins against
+the netlist and 432 GDS labels, every Liberty model against flat timing in
+33 port groups in func and 22 in shift at each corner within 20 ps or 2%,
+and each mode's SDC and port SDC read on the netlist with no open item
+(port slacks within 0.5 ps). Sign-off's rebuilt check held the committed
+views equal to the rebuilt ones.

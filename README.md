@@ -22,13 +22,18 @@ central channel between the rows and the two event banks in the south-east.
 ## Status
 
 The design is **not signed off**. Run 12 is `make signoff` from a clean
-checkout of commit 3684efb on the frozen outline: the flow to GDS with the
-ECO stage (shift-mode hold repair, functional repair and a new route on the
-routed database), the complete sign-off with --record, and the project's
-own scripts. The complete sign-off printed SIGNOFF FAIL with 28 checks passing: slack
-failed only on its stale pending row (setup and hold are met everywhere,
-and the row is now removed), and antenna and electrical stand open on
-their pending rows. Every figure below comes from run 12 unless the row
+checkout on the frozen outline: the flow to GDS with the ECO stage
+(shift-mode hold repair, functional repair and a new route on the routed
+database), the complete sign-off with --record, and the project's own
+scripts. It began on commit 9b946f3 and was started again at the global
+route stage on commit 3684efb, whose changes touch only the ECO stage and
+the testbench, so a fresh clone of 3684efb rebuilds the same stages
+(runs/12-eco.rst). The complete sign-off printed SIGNOFF FAIL with 28 checks
+passing: slack failed only on its stale pending row (setup and hold are met
+everywhere, and the row is now removed), and antenna and electrical stand
+open on their pending rows. With the pending rows brought up to date, a run
+of parasitics, slack, antenna, electrical and clocks alone on the same
+database passes slack and clocks and leaves antenna and electrical open. Every figure below comes from run 12 unless the row
 names another run.
 
 | Target | Limit | Measured | Run |
@@ -56,9 +61,9 @@ names another run.
 | DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 12 sign-off, drc |
 | LVS | clean | clean (SRAMs as black boxes) | run 12 sign-off, lvs |
 | Crossings | every crossing listed and of its scheme | passes | run 12 sign-off, crossings |
-| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; CHECK_VIEWS | run 12, make views and check-views |
-| Scan chains | eight, equal within one register | SCAN_FIGURE | run 12, make scan-shift |
-| Four-state reset | no control output unknown | FOURSTATE_FIGURE | run 12, tests/fourstate |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 12, make views and check-views |
+| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 12, make scan-shift |
+| Four-state reset | no control output unknown | RTL and final netlist pass | run 12, tests/fourstate |
 
 ## Closed and open
 
