@@ -141,7 +141,7 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` took about 27 minutes on 8 threads from a fresh clone with HOME unset.
+`make ci` (through .ci/run) took 36 minutes on 8 threads from a fresh clone of 548876a with HOME unset, beside other runs on the machine.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
