@@ -437,6 +437,10 @@ u_gate_framer              framer and the bank read ports   clock_request of the
 Every enable must be exact or conservative. A unit must not miss an edge
 that it needs, including the edges of its counters and of the timeout timer.
 The enables of the input-buffer and framer gates are combinational. The
+port FIFO enters the input-buffer enable through its synchronized empty flag
+alone and not through its read strobe, which also depends on the word under
+the read pointer; the clk_bc side may write that word while the FIFO is
+empty, so no bit of the crossing's data reaches a gate latch. The
 event_buffer and the event_sequencer run on the ungated clk_core.
 
 A conservative enable must still fall when its unit has nothing to do. An

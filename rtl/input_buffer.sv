@@ -392,8 +392,14 @@ module input_buffer #(
 
     // The sequencer runs on the ungated clock and acts on every strobe from this
     // buffer, so every strobe is also a clock request.
+    //
+    // The FIFO term is the synchronized empty flag alone and not fifo_read:
+    // fifo_read also depends on the word under the read pointer, which the
+    // clk_bc side may write while the FIFO is empty, and a hazard in that logic
+    // could reach the gate latch near a clk_core edge. The term is conservative,
+    // since fifo_read implies !fifo_empty.
 
-    assign clock_request = fifo_read
+    assign clock_request = !fifo_empty
                         || read_issue
                         || discard
                         || inject
