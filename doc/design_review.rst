@@ -470,10 +470,11 @@ the design or the reason for none.
        FIFO is empty, so a hazard in its logic could reach a gate latch near
        a clk_core edge.
      - medium
-     - Open. The request can be taken from the synchronized empty flag
-       alone, which is conservative. This is an RTL change for the next
-       release and is listed in signoff/pending.
-     - not yet covered
+     - Fixed. The FIFO term of the request is now the synchronized empty
+       flag alone, which the read strobe implies, so the enable stays
+       conservative and no crossing data bit reaches a gate latch (design
+       specification, section 5.3).
+     - bench, clock-gate bench, coverage and mutants on the changed RTL
    * - K6
      - The branches of the chained channel, each with twice the minimum
        spacing, share the 110 um channel at x = 1,194 um with the port 5 and

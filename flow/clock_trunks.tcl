@@ -10,6 +10,7 @@ set ::drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # Geometry (um) and sizes
 set ::stage_length    800.0
+set ::branch_stage    700.0
 set ::node_limit      8
 set ::node_span       250.0
 set ::node_height     500.0
@@ -373,9 +374,13 @@ puts "clock_trunks: $::leaf_count leaves, $::tap_count taps, $::clock_gate_copie
 # within 650 um of the channel where their branch runs north from the south
 # lane. Each branch carries up to four ribs, and the branches of one channel
 # start together from one driver on the spine, which runs east along the
-# lane from the pin. Spines and branches are repeated every 800 um. This
-# keeps each driver's load near 0.2 pF and its far-end slew within 0.22 ns
-# at the slow corner, where OpenSTA gives paralleled drivers no credit.
+# lane from the pin. Spines are repeated every 800 um and branches every
+# 700 um, since a branch also carries its ribs' inputs at the far end (run
+# 12: 0.241 ns at ss on an 803 um branch stage with three ribs). A rib to a
+# single node beyond the reach is repeated in segments within it (run 12:
+# ribs of up to 1,117 um to one node, 0.31 ns at ss). This keeps each
+# driver's load near 0.2 pF and its far-end slew within 0.22 ns at the slow
+# corner, where OpenSTA gives paralleled drivers no credit.
 set rows [node_rows]
 set ::trunk_nets {}
 foreach clock {clk_core clk_bc clk_tx clk_cfg} {
@@ -463,13 +468,24 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
       set y $lane_y
       foreach rib [lrange $ribs $first [expr {$first + $::branch_limit - 1}]] {
         lassign $rib rib_y row rib_nodes
-        while {$rib_y - $y > $::stage_length} {
-          set y [expr {$y + $::stage_length}]
+        while {$rib_y - $y > $::branch_stage} {
+          set y [expr {$y + $::branch_stage}]
           set branch_net [trunk_driver ${branch_name}_[incr level] $branch_net $branch_x $y]
           lappend ::trunk_nets $branch_net
         }
-        set rib_net [trunk_driver ${clock}_rib_${column}_[incr rib_index] $branch_net $branch_x $rib_y $::light_master]
+        set rib_name ${clock}_rib_${column}_[incr rib_index]
+        set rib_net [trunk_driver $rib_name $branch_net $branch_x $rib_y $::light_master]
         lappend ::trunk_nets $rib_net
+        # A rib to a single node beyond the reach is repeated along its
+        # length, in segments no longer than the reach.
+        if {[llength $rib_nodes] == 1} {
+          set distance [expr {[lindex $rib_nodes 0 1] - $branch_x}]
+          set segments [expr {int(ceil(abs($distance) / $::rib_reach))}]
+          for {set segment 1} {$segment < $segments} {incr segment} {
+            set rib_net [trunk_driver ${rib_name}_$segment $rib_net [expr {$branch_x + $distance * $segment / $segments}] $rib_y]
+            lappend ::trunk_nets $rib_net
+          }
+        }
         foreach node $rib_nodes {
           lassign $node cell node_x node_y members
           set node_net [trunk_driver ${clock}_node_[join $cell _] $rib_net $node_x $node_y $::light_master]

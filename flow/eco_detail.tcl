@@ -20,11 +20,19 @@ set_propagated_clock [all_clocks]
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$arguments
+# The flow's number of rounds, and up to three more while each round still
+# lowers the count of violating nets (run 12 went 841, 49, 3, 1 and stopped
+# with one net left after the third round).
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+set violations [check_antennas]
+while {$violations && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) + 3} {
   repair_antennas
   detailed_route {*}$arguments
   incr rounds
+  set previous $violations
+  set violations [check_antennas]
+  puts "eco_detail: round $rounds of antenna repair, $previous nets before and $violations after"
+  if {$rounds >= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && $violations >= $previous} break
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
