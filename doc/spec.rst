@@ -596,13 +596,21 @@ leaf       up to 16 registers within 80 um, or one SRAM clock pin       clkbuf_1
 tap        up to six leaves of ungated registers within 250 um          clkinv_4 and clkinv_16
 gate copy  up to two leaves of one gate's registers within 60 um        sdlclkp_4 (the gate itself)
 node       up to eight taps and gate copies within 250 um               clkinv_4 and clkinv_16
-rib        up to four nodes of one band within 650 um of the channel    clkinv_4 and clkinv_16
+rib        up to four nodes of one band within 650 um of the channel;   clkinv_4 and clkinv_16, with
+           a single node farther away is reached in segments within     clkinv_8 and clkinv_16 at
+           650 um                                                       each segment
 branch     up to four ribs, north in the channel from the south lane    clkinv_8 and clkinv_16, every
-                                                                        800 um
+                                                                        700 um
 channel    all branches of one channel                                  clkinv_8 and clkinv_16
 spine      east along a lane 30 um above the core's south edge          clkinv_8 and clkinv_16, every
                                                                         800 um
 =========  ===========================================================  ==============================
+
+A branch stage is 700 um, shorter than a spine stage, since its far end
+also carries the inputs of up to four ribs. Nodes whose channels lie close
+together share one branch, so a node in the west of a band can lie more
+than 650 um from its branch; run 12 had ribs of up to 1,117 um to one node
+and 0.31 ns of slew at ss on them, which the rib segments remove.
 
 Node rows follow the bands between the macro rows. Every tap and gate copy
 stands at the centroid of its leaves, and every leaf at the centroid of its

@@ -22,11 +22,14 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -
 detailed_route {*}$arguments
 # The flow's number of rounds, and up to three more while each round still
 # lowers the count of violating nets (run 12 went 841, 49, 3, 1 and stopped
-# with one net left after the third round).
+# with one net left after the third round). Each round's reroute moves
+# wires on nets next to the repaired ones, and a trial on run 12's database
+# went 195, 15, 3, 2 and then 3, with the new nets just over the ratio. The
+# repair therefore also protects nets within 20% of the ratio.
 set rounds 0
 set violations [check_antennas]
 while {$violations && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) + 3} {
-  repair_antennas
+  repair_antennas -ratio_margin 20
   detailed_route {*}$arguments
   incr rounds
   set previous $violations

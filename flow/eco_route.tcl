@@ -41,45 +41,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco_route: $changed cells added, moved or resized; $removed signal wires and $diodes diodes removed"
 
+# No repair follows the new global route. A trial on run 12's database that
+# repaired slew and load again on these routes (30% margin) left 30 SRAM
+# read outputs over the SRAM's 27.56 fF (up to 199.8 fF) and setup at
+# -2.23 ns on one of them, against 3 outputs and +0.230 ns without it: the
+# global route detours nets from the row B read pins however short they are
+# (an output buffered 18 um from its pin got 0.167 pF), since the gcell row
+# at the macros' north edges has no vertical capacity left (runs/13-eco.rst).
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# ==============================================================================
-# Repair on the new global routes
-# ==============================================================================
-
-# The new routes detour a different set of nets from the first ones, most of
-# them SRAM nets at the congested pin edges of the macro rows (run 12: 23
-# slew and 3 SRAM load misses after an ECO that repaired only before this
-# route). Slew and load are therefore repaired again on the parasitics of
-# these routes, in the order of the global route stage (grt_post.tcl), with
-# the margin of step 2: the repair routes the nets it changes, and the
-# incremental route takes the cells that legalization then moves.
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_DIR)/padding.tcl
-estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_4_eco_grt.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_grt_$corner.spef
-}
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco_route: $electrical slew and load misses on the new global routes"
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_4_eco_grt_before.rpt
-set before [eco_snapshot $block]
-if {$electrical > 0} {
-  repair_design -slew_margin 30 -cap_margin 30 -verbose
-}
-global_route -start_incremental
-if {[llength [eco_changed $block $before]] > 0} {
-  eco_legalize $block $before
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-puts "eco_route: [llength [eco_changed $block $before]] cells added, moved or resized on the new global routes"
-
 # Antennas on the new global routes, before detailed routing. The ECO removed
 # every diode, and its detailed route began at 841 nets over the ratio with
-# three rounds of repair left for it (run 12). The repair may leave
-# overflow here, which detailed routing resolves, as in the main global route.
-repair_antennas -allow_congestion
+# three rounds of repair left for it (run 12); with this repair it began at
+# 195. The repair may leave overflow here, which detailed routing resolves,
+# as in the main global route. The margin also protects nets within 20% of
+# the ratio, since the detailed routes differ from the global ones.
+repair_antennas -allow_congestion -ratio_margin 20
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
