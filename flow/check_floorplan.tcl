@@ -129,8 +129,8 @@ proc run_checks {} {
 
     set top [um [$box yMax]]
     set offset [expr {fmod($top, 6.9)}]
-    check macro/$label/top_edge [expr {abs($offset - 0.8) < 0.01}] \
-      [format "top at %.3f um, %.3f um above a multiple of 6.9" $top $offset]
+    check macro/$label/top_edge [expr {abs($offset - 6.7) < 0.01}] \
+      [format "top at %.3f um, %.3f um below a multiple of 6.9 (0.2 expected)" $top [expr {6.9 - $offset}]]
 
     set halo [$inst getHalo]
     set halo_width [expr {$halo eq "NULL" ? 0.0 : [um [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]]}]

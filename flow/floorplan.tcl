@@ -27,10 +27,19 @@ proc find_macros {master word} {
   return $found
 }
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um. Edges 2.5 and 3.6 um
-# above it are known to overflow global routing.
+# SRAM top edges sit 0.2 um below a multiple of 6.9 um, the global route's
+# gcell pitch from the die origin. The global router blocks every gcell that
+# a macro's obstruction reaches, so a top edge just above a gcell boundary
+# blocks that whole gcell row, and the pins on the north face then leave
+# upwards on one track each. With top edges 0.8 um above a boundary (runs 11
+# to 13), the global route took the nets of the row B read pins sideways
+# along the blocked row, and 47 read outputs of row B came to over the
+# SRAM's 27.56 fF on the global routes of run 13's placement, with 34 gcells
+# over at the north edge of row A. With the edges 0.2 um below a boundary,
+# the same netlist placed again gave none and no gcell over
+# (runs/13-eco.rst). Edges 2.5 and 3.6 um above a boundary overflowed too.
 proc aligned_top {y} {
-  return [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+  return [expr {floor(($y + 0.2) / 6.9) * 6.9 - 0.2}]
 }
 
 # The location is the lower-left corner of the placed outline.
