@@ -16,6 +16,7 @@ set ::node_span       250.0
 set ::node_height     500.0
 set ::rib_limit       4
 set ::branch_limit    4
+set ::passage_limit   8
 set ::rib_span        450.0
 set ::rib_reach       650.0
 set ::leaf_sinks      16
@@ -456,11 +457,22 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
 
     # Each run of up to four ribs gets a branch of its own, so that a far rib
     # is reached over its distance alone. The branches of one channel start
-    # together from one driver on the spine.
+    # together from drivers on the spine, each of which feeds up to eight
+    # branches: one driver for all of them carried 29 inputs in run 14's
+    # first tree, 0.33 ns at ss on placement parasitics. These drivers start
+    # with a clkinv_4, since several of them hang on one spine net.
     set ribs [lsort -real -index 0 $ribs]
-    set passage_net [trunk_driver ${clock}_passage_$column $spine $branch_x $lane_y]
-    lappend ::trunk_nets $passage_net
+    set passage_count 0
+    set passage_fed $::passage_limit
     for {set first 0} {$first < [llength $ribs]} {incr first $::branch_limit} {
+      if {$passage_fed >= $::passage_limit} {
+        set passage_name ${clock}_passage_$column
+        if {[incr passage_count] > 1} { append passage_name _$passage_count }
+        set passage_net [trunk_driver $passage_name $spine $branch_x $lane_y $::light_master]
+        lappend ::trunk_nets $passage_net
+        set passage_fed 0
+      }
+      incr passage_fed
       set level 0
       set branch_name ${clock}_branch_${column}_[incr branch_count]
       set branch_net [trunk_driver ${branch_name}_0 $passage_net $branch_x $lane_y $::light_master]
