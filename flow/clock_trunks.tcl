@@ -191,6 +191,34 @@ proc passage_x {x y_low y_high} {
   return $best
 }
 
+# A rib runs level from its branch to its nodes. Where that line would cross
+# a macro, since a node stands in a gap beside a macro row, the rib runs
+# instead 20 um beyond the nearer edge of the row, outside its halo. In run
+# 13 a rib at y = 935.7 um crossed input buffer 5 to a node in the west gap
+# of row B and gave 0.322 ns at ss at its segment's input.
+proc rib_lane {branch_x group y} {
+  set xs [list $branch_x]
+  foreach item $group { lappend xs [lindex $item 1] }
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set low  ""
+  set high ""
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set y_min [trunk_microns [$box yMin]]
+    set y_max [trunk_microns [$box yMax]]
+    if {$y <= $y_min || $y >= $y_max} continue
+    if {$x_high <= [trunk_microns [$box xMin]] || $x_low >= [trunk_microns [$box xMax]]} continue
+    set low  [expr {$low  eq "" ? $y_min : min($low, $y_min)}]
+    set high [expr {$high eq "" ? $y_max : max($high, $y_max)}]
+  }
+  if {$low eq ""} { return $y }
+  set below [expr {$low - 20.0}]
+  set above [expr {$high + 20.0}]
+  return [expr {$y - $below <= $above - $y ? $below : $above}]
+}
+
 # Nodes of one band in groups whose span, counted from the branch, stays
 # within the rib's reach
 proc rib_groups {items branch_x {limit ""}} {
@@ -449,6 +477,7 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
       foreach node [dict get $bands $row] { lappend items [list $node [lindex $node 1] [lindex $node 2]] }
       foreach group [rib_groups $items $branch_x] {
         lassign [centroid $group] rib_x rib_y
+        set rib_y [rib_lane $branch_x $group $rib_y]
         set members {}
         foreach item $group { lappend members [lindex $item 0] }
         lappend ribs [list $rib_y $row $members]

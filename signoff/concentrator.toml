@@ -56,7 +56,8 @@ reason = "the SRAM Liberty's 0.04 ns input transition limit is the edge of its o
 scheme = "synchroniser"
 from   = ["u_busy_monitor.core_busy", "u_config_shadow.acknowledge_toggle", "u_config_shadow.request_toggle",
           "u_config_shadow.status_acknowledge", "u_config_shadow.status_toggle", "u_config_shadow.waiting_valid",
-          "u_output_fifo.read_gray", "u_output_fifo.write_binary[4]", "u_output_fifo.write_gray",
+          "u_output_fifo.read_binary[4]", "u_output_fifo.read_gray", "u_output_fifo.write_binary[4]",
+          "u_output_fifo.write_gray",
           "u_port_fifo_*.read_binary", "u_port_fifo_*.read_gray", "u_port_fifo_*.write_gray",
           "u_register_port.acknowledge_level", "u_register_port.request_level",
           "u_trigger_fifo.read_binary[4]", "u_trigger_fifo.read_gray", "u_trigger_fifo.write_binary[4]",
