@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 13-eco.rst  Clock ribs, ECO trials and the SRAM read nets at the north edges
+.. 13-eco.rst  Run 13: clock ribs, ECO trials, the SRAM north edges, run 14
 .. ============================================================================
 
 ==================================================
@@ -127,3 +127,74 @@ The floorplan now puts every north edge 0.2 um below a boundary, and the
 floorplan check holds it (macro/*/top_edge; it fails on run 13's placement
 and passes on the new one, with all 72 items). Run 13 was already routing
 on the old floorplan, so the change reaches the next run.
+
+4. Run 13
+=========
+
+Run 13 is `make signoff` from a clean checkout of commit 9d4d62b (the K5
+RTL change and the rib segments), with commit 10180b1 pulled into the
+checkout before the ECO stage began; 10180b1 touches only the ECO scripts
+and the documents, so a fresh clone of it rebuilds the same stages. While
+the complete sign-off ran, its make process was stopped by mistake; the
+sign-off run (with --record) went on to its verdict, and of the project's
+scripts that follow it in make signoff, check-clocks, check-hold,
+check-hold-area and check-utilization were then run by hand on its final
+database with sign-off's extraction. check-views, the four-state checks
+and the scan shift were not run on run 13.
+
+The complete sign-off printed SIGNOFF FAIL with 27 checks passing. It
+failed crossings (u_output_fifo.read_binary[4], the output FIFO's read wrap
+bit, which synthesis of the K5 RTL merged with read_gray[4] and which the
+configuration did not list), antenna (no net breaks a rule, and the stale
+pending row fails the check) and slack (setup, below), and left electrical
+open on its pending row.
+
+=====================================  ======================  ======================
+Item                                   Run 12                  Run 13
+=====================================  ======================  ======================
+Setup, worst (func, ss)                +0.230 ns               -0.504 ns, 2 endpoints
+                                                               (input buffer 7 dout1[14]
+                                                               to read_data[14])
+Hold, worst (both modes, ss and ff)    +0.042 ns               +0.043 ns
+Hold at tt (check_hold_tt)             func +0.114 ns, shift   func +0.129 ns, shift
+                                       +0.090 ns               +0.145 ns
+Slew over 0.75 ns at ss                23 pins                 60 pins (worst 1.901 ns
+                                                               at wire21569/A)
+SRAM outputs over 27.56 fF             3 pins                  28 pins, all of row B
+                                                               (worst 164.2 fF)
+Antenna nets                           1                       0
+Insertion at ss, clk_core / clk_bc     3.98 / 3.92 ns          4.12 / 4.02 ns
+Skew, worst                            0.43 ns                 0.42 ns (clk_core, ss)
+Tree pins over 0.22 ns at ss           34                      18 (worst 0.322 ns)
+Tree pins over 150 ps at tt            18                      2 (worst 0.190 ns)
+Hold-repair area                       0.52%                   0.54% of 905,264 um2
+Utilization                            46.8%                   46.9%
+Power on the workload (tt)             158.8 mW                159.0 mW
+=====================================  ======================  ======================
+
+The ECO's antenna rounds went 162, 9, 3, 1 and 0 nets. The row B read
+outputs, which the floorplan change of section 3 addresses, account for
+the load misses, the setup miss and most of the slew misses. Of the 18
+tree pins over at ss, the worst lay on a rib segment that crossed input
+buffer 5 at y = 935.7 um to a node in the west gap of row B, and eight on
+rib inputs at the far ends of branch stages.
+
+5. Run 14, started
+==================
+
+Run 14 is `make signoff` from a clean checkout of commit b6378f1 (the
+floorplan of section 3), started again at the clock tree stage on commit
+a64e8d0, whose changes touch only the clock tree stage and the sign-off
+configuration (the crossing entry above):
+
+- a passage driver feeds at most eight branches and starts with a
+  clkinv_4; the first tree of run 14 hung 29 branch drivers on one passage
+  driver (0.33 ns at ss, 0.22 ns at tt on placement parasitics),
+- a rib whose level line would cross a macro runs 20 um beyond the nearer
+  edge of the row.
+
+On run 14's placement with placement parasitics the tree then has 23 pins
+over 0.22 ns at ss and 6 over 150 ps at tt, all on spine and passage nets,
+and clk_core insertion at ss is 4.26 ns. The routed spine and passage nets
+of runs 12 and 13 met both limits. Run 14 was routing when this record was
+written; its figures follow in its own record.

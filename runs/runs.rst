@@ -47,6 +47,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               signoff from a   (ss, func,    (ss)       (ff,        cleared              (fill and decap
               clean checkout,  extracted)               shift)      in                   left out)
               ECO                                                   routing
+13   10180b1  GDS, sign-off    -0.504        -0.549     +0.043      81,       0      46.9% of 6.40 mm2
+              from a clean     (ss, func,    (ss)                   cleared              (fill and decap
+              checkout, ECO    extracted)                           in                   left out)
+                                                                    routing
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
@@ -74,7 +78,17 @@ c823653   mutants, coverage                    20 of 30 and 17 of 20 caught, cov
                                                20; coverage passes
 9ac068b   bench, mutants, coverage with the    bench 14 of 14 items pass; 29 of 30 and 20 of 20
           clock-gate testbench (extra bench)   (28 of 30 at a release); coverage passes
+922f98d   bench, mutants, coverage after the   bench 14 of 14 items pass, event_cycles 66.01;
+          input-buffer request change (K5)     28 of 30 by the bench alone (survivor 10 as
+                                               before, mutant 7 equivalent) and 20 of 20;
+                                               coverage 100.0% lines, 99.7% branches
 ========  ===================================  =================================================
+
+Commit 922f98d takes the FIFO term of each input buffer's clock request
+from the synchronized empty flag alone (review finding K5), a reason from
+the review. The mutants run on it (signoff run --only mutants, with
+lock, design, bench and coverage) printed 93.3% (28 of 30) by the bench
+alone, with survivor 10 (below) and mutant 7 judged equivalent.
 
 Commit 1b2dc52 adds the new tests and the transfer timing of the interface
 specification (section 5.6), with the merge clock-gate enable as a register

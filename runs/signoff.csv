@@ -1,15 +1,15 @@
 name,figure,value
 concentrator,bench_event_cycles,66.01
-concentrator,cell_area_um2,838427
+concentrator,cell_area_um2,844527
 concentrator,core_area_um2,6.39881e+06
 concentrator,die_area_um2,6.50832e+06
-concentrator,excepted_endpoints,23646
+concentrator,excepted_endpoints,22696
 concentrator,exceptions,32
-concentrator,hold_slack_ns,0.041771
+concentrator,hold_slack_ns,0.043076
 concentrator,max_delays_ns,12.475
 concentrator,period_ns,13.333
-concentrator,power_mw,158.825
-concentrator,setup_slack_ns,0.230427
-concentrator,synth_cells,47228
-concentrator,timed_endpoints,56549
-concentrator,wire_length_um,3.69863e+06
+concentrator,power_mw,158.994
+concentrator,setup_slack_ns,-0.503825
+concentrator,synth_cells,47388
+concentrator,timed_endpoints,56754
+concentrator,wire_length_um,3.72232e+06

@@ -21,49 +21,59 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Status
 
-The design is **not signed off**. Run 12 is `make signoff` from a clean
-checkout on the frozen outline: the flow to GDS with the ECO stage
-(shift-mode hold repair, functional repair and a new route on the routed
-database), the complete sign-off with --record, and the project's own
-scripts. It began on commit 9b946f3 and was started again at the global
-route stage on commit 3684efb, whose changes touch only the ECO stage and
-the testbench, so a fresh clone of 3684efb rebuilds the same stages
-(runs/12-eco.rst). The complete sign-off printed SIGNOFF FAIL with 28 checks
-passing: slack failed only on its stale pending row (setup and hold are met
-everywhere, and the row is now removed), and antenna and electrical stand
-open on their pending rows. With the pending rows brought up to date, a run
-of parasitics, slack, antenna, electrical and clocks alone on the same
-database passes slack and clocks and leaves antenna and electrical open. Every figure below comes from run 12 unless the row
-names another run.
+The design is **not signed off**. Run 13 is the latest complete sign-off:
+`make signoff` from a clean checkout of 9d4d62b, with 10180b1 (ECO scripts
+and documents only) pulled in before its ECO stage. Its make process was
+stopped by mistake while the complete sign-off ran; the sign-off run went on
+to its verdict with --record, and check-clocks, check-hold, check-hold-area
+and check-utilization were run by hand on its final database. check-views,
+the four-state checks and the scan shift were not run on run 13. The
+complete sign-off printed SIGNOFF FAIL with 27 checks passing; it failed
+crossings (one merged wrap bit that the configuration now lists), antenna
+(no net breaks a rule; the stale pending row failed) and slack (setup on
+two row B read paths), and left electrical open (runs/13-eco.rst). Every
+figure below comes from run 13 (commit 10180b1) unless the row names
+another run.
+
+Since run 13 the floorplan puts every SRAM north edge 0.2 um below a gcell
+boundary, which removes the detours of the row B read nets on a plain
+global route (47 SRAM outputs over 27.56 fF to none, 34 gcells over to
+none), and the clock tree gives each passage driver at most eight branches
+and keeps ribs out of the macro rows. Run 14 is `make signoff` from a clean
+checkout of b6378f1, started again at the clock tree stage on a64e8d0; it
+was at the global route when this README was written, and none of its
+figures is given here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 12 sign-off, bench |
-| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 12 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 12 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (28 of 30 by the bench alone, which binds at a release), 20 of 20 | run 12 sign-off, mutants |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 12 sign-off, equiv and rtl |
-| Size | at most 99,000 logic cells | 44,054 cells, buffers and ties aside | run 12 sign-off, size |
-| Setup, both modes, ss/tt/ff, extracted | met | met in every clock, mode and corner | run 12 sign-off, slack |
-| Hold, both modes, ss and ff | met | met in both modes | run 12 sign-off, slack |
-| Hold at tt_025C_1v80, both modes | met | func +0.114 ns, shift +0.090 ns | run 12, make check-hold |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 23 pins over 0.75 ns at ss (worst 2.25 ns), 3 SRAM dout1 pins over the SRAM's 27.56 fF (worst 139 fF), on SRAM nets of row B; every port buffered | run 12 sign-off, electrical |
-| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.24 ns worst) and ff (1.52 ns); at ss clk_core 3.98 ns and clk_bc 3.92 ns over, clk_tx 2.95 ns and clk_cfg 2.91 ns met | run 12, make check-clocks |
-| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_core at ss) | run 12, make check-clocks |
-| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (sign-off clocks passes) | run 12 sign-off, clocks |
-| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 34 tree pins over at ss (worst 0.330 ns on rib nets), 18 over at tt; met at ff | run 12, make check-clocks |
-| Hold-repair area | under 8% of cell area | 0.52% of 899,164 um2 | run 12, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 46.8% of the frozen core | run 12, make check-utilization |
-| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 12 sign-off, goals |
-| Power, static IR drop | 2% per rail | 158.8 mW on the workload at tt; 0.04% drop, fed over all met5 pin shapes | run 12 sign-off, power and ir |
-| Router DRC, opens, shorts | none | none | run 12 sign-off, routing |
-| Antennas | none | 1 net (net95 on met3, ratio 8,808 against 5,756) | run 12 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 12 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 12 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 12 sign-off, crossings |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 13 sign-off, bench |
+| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 13 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 13 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 by the bench alone, which binds at a release, 20 of 20 | run 13 sign-off, mutants |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 13 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 13 sign-off, size |
+| Setup, both modes, ss/tt/ff, extracted | met | -0.504 ns at ss in func on two row B read paths; met elsewhere | run 13 sign-off, slack |
+| Hold, both modes, ss and ff | met | +0.043 ns worst | run 13 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.129 ns, shift +0.145 ns | run 13, make check-hold |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 60 pins over 0.75 ns at ss (worst 1.90 ns), 28 SRAM dout1 pins of row B over the SRAM's 27.56 fF (worst 164 fF); every port buffered | run 13 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.32 ns worst) and ff (1.56 ns); at ss clk_core 4.12 ns and clk_bc 4.02 ns over, clk_tx 3.13 ns and clk_cfg 3.13 ns met | run 13, make check-clocks |
+| Skew | 0.6 ns per domain, every corner | 0.42 ns worst (clk_core at ss) | run 13, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (sign-off clocks passes) | run 13 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 18 tree pins over at ss (worst 0.322 ns), 2 over at tt (0.190 ns); met at ff | run 13, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.54% of 905,264 um2 | run 13, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 46.9% of the frozen core | run 13, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 13 sign-off, goals |
+| Power, static IR drop | 2% per rail | 159.0 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 13 sign-off, power and ir |
+| Router DRC, opens, shorts | none | none | run 13 sign-off, routing |
+| Antennas | none | none | run 13 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 13 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 13 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | one unlisted source (u_output_fifo.read_binary[4], merged with read_gray[4] by synthesis), listed since a64e8d0 | run 13 sign-off, crossings |
 | Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 12, make views and check-views |
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 12, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 12, tests/fourstate |
+
+The views in views/ are those of run 12.
 
 ## Closed and open
 
@@ -74,34 +84,35 @@ mutants, the constraints of both modes, the frozen outline, a flow from RTL
 to GDS with make stages for every step (the project's clock tree stage with
 the planned distribution to the leaves, repair at ss, tt and ff, the
 project's global route stage with slew and load repair, antenna repair in
-detailed routing, the ECO stage on the routed database, fill and GDS),
-eight stitched and buffered scan chains, gate-level simulation and the
-four-state check on the final netlist, equivalence, crossings, setup and
-hold in every mode and corner, router DRC, LVS, power and IR drop, the
-sign-off's clock checks, the hand-off views and their checks, the
-integration notes (doc/integration.rst), the exit reports
-(runs/12-exit-reports.rst) and the review of the clock distribution
-(doc/design_review.rst, section 4). RTL freeze is declared; the RTL changed
-since only in the merge gate enable (1b2dc52), for run 10's setup miss.
+global and detailed routing, the ECO stage on the routed database, fill and
+GDS), eight stitched and buffered scan chains, gate-level simulation and
+the four-state check on the final netlist, equivalence, hold in every mode
+and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
+clock checks, the hand-off views and their checks, the integration notes
+(doc/integration.rst), the exit reports (runs/12-exit-reports.rst) and the
+review of the clock distribution (doc/design_review.rst, section 4).
+Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
+the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
+setup miss, and in the input-buffer clock request (922f98d), for K5.
 
 Open, each in signoff/pending with its figure:
 
-- Clock insertion at ss: clk_core 3.98 ns and clk_bc 3.92 ns against
+- Electrical and setup: the read nets of row B, whose pins face north into
+  the merge band, were detoured by global routing along the blocked gcell
+  row at the macros' north edges (run 13: 28 SRAM outputs over 27.56 fF,
+  60 slew pins, setup -0.504 ns on two of their paths). The floorplan fix is
+  in b6378f1 and is first built by run 14.
+- Clock insertion at ss: clk_core 4.12 ns and clk_bc 4.02 ns against
   3.5 ns. At the 0.22 ns slew limit on every tree pin each driver reaches
   about 800 um and the farthest sinks sit behind about ten drivers; three
   attempts, with their figures, are in runs/11-clock-distribution.rst and
   the budget in doc/spec.rst (section 5.4).
-- Slew on tree pins: 34 pins over 0.22 ns at ss and 18 over 150 ps at tt,
-  on rib nets and the nodes they feed (review finding K1).
-- Electrical: 23 pins over 0.75 ns at ss and 3 SRAM read outputs over the
-  SRAM's 27.56 fF. All lie on SRAM nets of row B, whose pins on the top
-  edge face a congested channel, and the ECO's new global route detours a
-  different set of them each time (runs/12-eco.rst). An ECO that keeps the
-  guides of untouched nets left 195 new nets without a guide and was not
-  used. The fix lies in the floorplan (a wider channel or a keep-out band
-  along that edge).
-- One antenna net on met3, left after three rounds of repair.
-- The clk_bc data bit in the input-buffer gate enable (review finding K5).
+- Slew on tree pins: 18 pins over 0.22 ns at ss and 2 over 150 ps at tt in
+  run 13, on rib and branch nets (review finding K1); run 14 carries the
+  passage and rib changes of runs/13-eco.rst, section 5.
+- The pending rows give run 13's figures; the rows that run 14 clears must
+  be removed before its sign-off, which fails on a row under which nothing
+  fails.
 - Release 1.0 is not declared, since closure is not done.
 
 The design is flat, so flat timing across a hierarchy does not apply.
