@@ -81,7 +81,7 @@ just beyond the 10 um halo (101 outputs), before the new global route.
 The global route still gave 57 row B read pins over 27.56 fF: the net from
 dout1[12] of input buffer 7 to its buffer 18 um away came to 0.167 pF, and
 the guides of dout1[18] ran 300 um east along the gcell row at the macro
-edge, north and back west. Trial B was stopped before its detailed route.
+edge, north and back west. Trial B was stopped during its detailed route.
 
 Both changes were taken out of the ECO again. What run 13 keeps from the
 trials is the antenna repair on the new global routes: with it the detailed
