@@ -191,6 +191,24 @@ proc passage_x {x y_low y_high} {
   return $best
 }
 
+# The free span, between the macros' halos, of the channel that holds x
+# from y_low to y_high, at most `reach` um either side of x. A channel's
+# branches are spread over it (see the branch loop below).
+proc passage_span {x y_low y_high {reach 45.0} {halo 10.0}} {
+  set left  [expr {$x - $reach}]
+  set right [expr {$x + $reach}]
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[trunk_microns [$box yMax]] + $halo < $y_low || [trunk_microns [$box yMin]] - $halo > $y_high} continue
+    set x_min [expr {[trunk_microns [$box xMin]] - $halo}]
+    set x_max [expr {[trunk_microns [$box xMax]] + $halo}]
+    if {$x_max <= $x && $x_max > $left}  { set left  $x_max }
+    if {$x_min >= $x && $x_min < $right} { set right $x_min }
+  }
+  return [list $left $right]
+}
+
 # A rib runs level from its branch to its nodes. Where that line would cross
 # a macro, since a node stands in a gap beside a macro row, the rib runs
 # instead 20 um beyond the nearer edge of the row, outside its halo. In run
@@ -513,7 +531,21 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
     # branches: one driver for all of them carried 29 inputs in run 14's
     # first tree, 0.33 ns at ss on placement parasitics. These drivers start
     # with a clkinv_4, since several of them hang on one spine net.
+    #
+    # The branches of one channel are spread evenly over its free width, one
+    # column each, those of the next clock half a column aside. Run 17 started
+    # all 35 branches of the central channel (clk_core and clk_bc) at the
+    # passage's x, and the router ran them as one bundle on met4 over their
+    # first 700 um: each had a neighbour on both sides for its whole length,
+    # its coupling rose to 0.090 of 0.150 pF at ss
+    # (clk_core_branch_1194_25_1_out), and 12 of the 16 tree pins over
+    # 0.22 ns at sign-off were far ends of those branches.
     set ribs [lsort -real -index 0 $ribs]
+    set branch_total [expr {int(ceil(double([llength $ribs]) / $::branch_limit))}]
+    set top_rib [expr {[llength $ribs] ? [lindex $ribs end 0] : $lane_y}]
+    lassign [passage_span $branch_x $lane_y $top_rib] span_left span_right
+    set phase [dict get {clk_core 0.25 clk_bc 0.75 clk_tx 0.5 clk_cfg 0.5} $clock]
+    set branch_slot 0
     set passage_count 0
     set passage_fed $::passage_limit
     for {set first 0} {$first < [llength $ribs]} {incr first $::branch_limit} {
@@ -527,26 +559,28 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
       incr passage_fed
       set level 0
       set branch_name ${clock}_branch_${column}_[incr branch_count]
-      set branch_net [trunk_driver ${branch_name}_0 $passage_net $branch_x $lane_y $::light_master]
+      set column_x [expr {$span_left + ($span_right - $span_left) * ($branch_slot + $phase) / max(1, $branch_total)}]
+      incr branch_slot
+      set branch_net [trunk_driver ${branch_name}_0 $passage_net $column_x $lane_y $::light_master]
       lappend ::trunk_nets $branch_net
       set y $lane_y
       foreach rib [lrange $ribs $first [expr {$first + $::branch_limit - 1}]] {
         lassign $rib rib_y row rib_nodes
         while {$rib_y - $y > $::branch_stage} {
           set y [expr {$y + $::branch_stage}]
-          set branch_net [trunk_driver ${branch_name}_[incr level] $branch_net $branch_x $y]
+          set branch_net [trunk_driver ${branch_name}_[incr level] $branch_net $column_x $y]
           lappend ::trunk_nets $branch_net
         }
         set rib_name ${clock}_rib_${column}_[incr rib_index]
-        set rib_net [trunk_driver $rib_name $branch_net $branch_x $rib_y $::light_master]
+        set rib_net [trunk_driver $rib_name $branch_net $column_x $rib_y $::light_master]
         lappend ::trunk_nets $rib_net
         # A rib to a single node beyond the reach is repeated along its
         # length, in segments no longer than the reach.
         if {[llength $rib_nodes] == 1} {
-          set distance [expr {[lindex $rib_nodes 0 1] - $branch_x}]
+          set distance [expr {[lindex $rib_nodes 0 1] - $column_x}]
           set segments [expr {int(ceil(abs($distance) / $::rib_reach))}]
           for {set segment 1} {$segment < $segments} {incr segment} {
-            set rib_net [trunk_driver ${rib_name}_$segment $rib_net [expr {$branch_x + $distance * $segment / $segments}] $rib_y]
+            set rib_net [trunk_driver ${rib_name}_$segment $rib_net [expr {$column_x + $distance * $segment / $segments}] $rib_y]
             lappend ::trunk_nets $rib_net
           }
         }

@@ -83,17 +83,36 @@ repair_antennas -allow_congestion -ratio_margin 20
 # 0.75 ns, at the end of a 730 um route around the macro to its south edge
 # that carried 22 diodes. The nets that this repair changes are routed
 # again, and their antennas repaired again.
-estimate_parasitics -global_routing
-set before_diode_repair [eco_snapshot $block]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-if {[llength [eco_changed $block $before_diode_repair]]} {
+#
+# The antenna repair also routes again each net that it gives a diode, and
+# that route may detour. In run 17 the last one took dout1[25] of input
+# buffer 7 from a 57 um met3 run along the macro's north edge to about
+# 250 um up, across and back on met4, met1 and met2, and nothing repaired
+# it after: 48.24 fF at sign-off against the SRAM output's 27.56 fF, and 17
+# pins over the 0.75 ns slew limit behind it. So the repair, the route and
+# the antenna repair go round until the repair changes nothing, at most
+# four times, and the step says so if the last round still changed cells.
+set diode_rounds 0
+set diode_changed 0
+while {$diode_rounds < 4} {
+  incr diode_rounds
+  estimate_parasitics -global_routing
+  set before_diode_repair [eco_snapshot $block]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  set diode_changed [llength [eco_changed $block $before_diode_repair]]
+  puts "eco_route: round $diode_rounds with the diodes in place: $diode_changed cells added, moved or resized"
+  if {$diode_changed == 0} break
   global_route -start_incremental
   eco_legalize $block $before_diode_repair
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_diodes.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_diodes_$diode_rounds.rpt
   repair_antennas -allow_congestion -ratio_margin 20
 }
-puts "eco_route: [llength [eco_changed $block $before_diode_repair]] cells added, moved or resized with the diodes in place"
+if {$diode_changed} {
+  puts "eco_route: WARNING the repair still changed $diode_changed cells in round $diode_rounds, after the last antenna repair"
+}
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 
 # Distribution nets back on met3 and met4, and detoured ones straightened
 # (clock_layers.tcl), after the antenna repair, which routes the nets that
