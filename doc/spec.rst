@@ -615,6 +615,16 @@ clk_core's first spine stage carries the four passage drivers of the
 central channel, and its spine is therefore repeated every 700 um (run 14:
 0.228 ns at ss on a 794 um stage).
 
+The branches of one channel are spread evenly over its free width between
+the macros' halos (at most 45 um either side of the passage), one column
+each, and the branches of the next clock lie half a column aside. In the
+central channel, between input buffers 1 and 2, clk_core and clk_bc have
+34 branches over 90 um. Started together at the passage's x, they ran as
+one bundle on met4 (run 17): each had a neighbour on both sides over its
+whole length, coupling was 0.090 of 0.150 pF at ss on one of them, and the
+far ends of these branches gave 12 of the 16 tree pins over 0.22 ns at
+sign-off.
+
 A rib runs level from its branch to its nodes, and where that line would
 cross a macro row it runs 20 um outside the row instead. Ribs that would
 cross the same row take that lane in turn, each one gcell (6.9 um) further
