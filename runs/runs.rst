@@ -73,8 +73,12 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               of a06fdf5 in
               its ECO route
 18   a06fdf5  first detailed   not read      not read   not read    cleared   0      not read
-              route; ECO                                            in
-              running                                               routing
+              route; stopped                                        in
+              in the ECO's                                          routing
+              detailed route
+19   4794796  GDS, make        -0.171        -1.077     +0.045      0         0      47.0% of 6.40 mm2
+              signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+              clean clone      extracted)                                            left out)
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

@@ -13,28 +13,28 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_bc,max    3.835
-    clk_bc,min    3.470
-    clk_cfg,max   3.004
-    clk_cfg,min   2.718
-    clk_tx,max    2.908
-    clk_tx,min    2.631
+    clk_bc,max    3.747
+    clk_bc,min    3.390
+    clk_cfg,max   2.957
+    clk_cfg,min   2.676
+    clk_tx,max    2.860
+    clk_tx,min    2.587
   }
   tt_025C_1v80 {
-    clk_bc,max    2.207
-    clk_bc,min    1.997
-    clk_cfg,max   1.689
-    clk_cfg,min   1.528
-    clk_tx,max    1.668
-    clk_tx,min    1.509
+    clk_bc,max    2.074
+    clk_bc,min    1.876
+    clk_cfg,max   1.658
+    clk_cfg,min   1.500
+    clk_tx,max    1.636
+    clk_tx,min    1.480
   }
   ff_n40C_1v95 {
-    clk_bc,max    1.489
-    clk_bc,min    1.347
-    clk_cfg,max   1.156
-    clk_cfg,min   1.046
-    clk_tx,max    1.142
-    clk_tx,min    1.034
+    clk_bc,max    1.464
+    clk_bc,min    1.324
+    clk_cfg,max   1.139
+    clk_cfg,min   1.030
+    clk_tx,max    1.128
+    clk_tx,min    1.020
   }
 }
 if {![info exists ::block_corner]} {

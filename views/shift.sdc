@@ -13,16 +13,16 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_scan,max  3.742
-    clk_scan,min  3.386
+    clk_scan,max  3.536
+    clk_scan,min  3.199
   }
   tt_025C_1v80 {
-    clk_scan,max  2.171
-    clk_scan,min  1.964
+    clk_scan,max  2.018
+    clk_scan,min  1.826
   }
   ff_n40C_1v95 {
-    clk_scan,max  1.441
-    clk_scan,min  1.304
+    clk_scan,max  1.354
+    clk_scan,min  1.225
   }
 }
 if {![info exists ::block_corner]} {

@@ -12,8 +12,8 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 14 (3,120 x 2,086 um, commit
-1c9f4c7): standard cells coloured by clock domain, the planned clock
+The picture shows the routed block of run 19 (3,120 x 2,086 um, commit
+4794796): standard cells coloured by clock domain, the planned clock
 distribution from the four pins at the south-west corner (spines, passage
 drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
 lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
@@ -21,82 +21,59 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Status
 
-The design is **not signed off**. The table below gives run 14, whose complete sign-off was
-`make signoff` from a clean checkout of b6378f1, started again at the clock
-tree stage on a64e8d0 and, after the end of a working session stopped it
-in the global route stage, resumed in the same checkout at 2b5d2f4 (records
-only); its sign-off read the pending list of 1c9f4c7. No stage input
-differs between a64e8d0 and 1c9f4c7. The complete sign-off printed SIGNOFF
-FAIL with 30 checks passing and one failing: electrical, with 11 pins over
-the 0.75 ns slew limit at ss on two nets (runs/14-clock-layers.rst). The
-project's scripts then ran in make signoff: the view checks, the four-state
-checks, the scan shift, check-hold, check-hold-area and check-utilization
-passed, and check-clocks failed on insertion at ss and on slew on tree
-pins. Every figure in the table comes from run 14 unless the row names
-another run. Run 17's complete sign-off came later and is described
-below.
+The design is **not signed off**. The latest complete sign-off is run 19
+(runs/19-spread-branches.rst): `make signoff` from a clean clone of
+4794796 with build/ empty, whose clone was moved to 4bc5bcc (the design
+specification and the pending list only, which no stage reads) after the
+GDS was written and before the sign-off began. It printed SIGNOFF FAIL: 29 checks passed, slack failed (setup at ss in func) and electrical stayed open on its pending row. Every figure in
+the table below comes from run 19 unless its row names another run.
 
-Run 15 is `make signoff` on f3996cd from run 14's placement, with ribs
-that cross a row in lanes taken in turn, guides of distribution nets kept
-on met3 and met4, and 700 um spine stages for clk_core. Its complete
-sign-off printed SIGNOFF OPEN: 30 checks passed and electrical stayed open
-on its pending row (18 pins over 0.75 ns at ss; setup +0.172 ns, hold
-+0.055 ns). The project's clock check on its final database read 15 tree
-pins over 0.22 ns at ss and 2 over 150 ps at tt (runs/15-rib-lanes.rst).
-
-Runs 16 to 18 (runs/16-straight-guides.rst) start from run 15's
-databases, which a clean checkout rebuilds byte for byte. Run 16 (cf894d3)
-gives every detoured distribution net straight guides after global
-routing, and its first detailed route had no tree pin over at ss or tt
-with the flow's extraction (worst 0.219 ns). Run 16b, the ECO with a
-second slew and load repair after the antenna repair (3676c2a), passed
-sign-off's electrical check at every corner and in both modes (worst slew
-0.733 ns at ss). Run 17 (3676c2a, corridors of
-a06fdf5 in its ECO route) adds a double-spacing rule on met3 and met4 for
-the distribution nets: the level stages lost 12 to 18% of their
-capacitance, but the 35 branch stages of the central channel run side by
-side as one bundle, and on its final database 16 tree pins are over
-0.22 ns at ss (worst 0.237 ns) and 1 over 150 ps at tt, 12 of them at the
-far ends of those branches; the flow's extraction read none over on the
-same database, since sign-off reads 10 to 23% more on those nets. Run 18
-(a06fdf5, the rule and corridors from the global route on) had no tree
-pin over on its first detailed route with the flow's extraction (worst
-0.208 ns) and the lowest insertion so far (3.91 and 3.98 ns at ss), but by
-that calibration its worst pins are not clear of 0.22 ns at sign-off.
-Run 17's complete sign-off printed SIGNOFF FAIL with 30 checks passing
-and electrical failing (below); setup +0.020 ns at ss, hold +0.054 ns at
-ff. Run 18's ECO was still running when this README was written.
+Run 19 spreads the branches of each clock channel over the channel's
+width, where runs 14 to 18 started them all at one x and the 34 branches
+of the central channel ran as one bundle, and the ECO's route step
+repairs slew and load until its antenna repair leaves nothing to repair.
+On its final database with the sign-off extraction, 2 tree pins are over
+the 0.22 ns clock-path slew limit at ss (run 17: 16) and none over 150 ps
+at tt (run 17: 1), and insertion at ss fell to 3.94 ns (clk_core) and
+4.06 ns (clk_bc). Setup misses by 0.171 ns at ss in func on 16 endpoints,
+on the event sequencer path that run 17 met by 0.020 ns, and 58 pins are
+over the 0.75 ns slew limit at ss, most on the write data of input buffer
+5; of these, din0[13], the one read so far, has a detailed route of about
+1,100 um where its global route ran 740 um. The flow's own final report read +0.17 ns on the same database;
+nothing after the ECO's detailed route repairs against the final routes,
+and that last ECO round is the next change (runs/19-spread-branches.rst,
+section 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 14 sign-off, bench |
-| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 14 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 14 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 20 of 20 control; the bench alone, which binds at a release, caught 28 of 30 on the same RTL | run 14 sign-off, mutants; bench alone: mutants run on 922f98d |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 14 sign-off, equiv and rtl |
-| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 14 sign-off, size |
-| Setup, both modes, ss/tt/ff, extracted | met | +0.211 ns worst (func, ss) | run 14 sign-off, slack |
-| Hold, both modes, ss and ff | met | +0.047 ns worst (ff) | run 14 sign-off, slack |
-| Hold at tt_025C_1v80, both modes | met | func +0.128 ns, shift +0.128 ns | run 14, make check-hold |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 11 pins over 0.75 ns at ss on two nets (worst 0.781 ns); no load miss (SRAM outputs at most 22.76 fF against 27.56); none at tt and ff; every port buffered | run 14 sign-off, electrical |
-| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.36 ns worst) and ff (1.60 ns); at ss clk_core 4.14 ns and clk_bc 4.16 ns over, clk_tx 3.17 ns and clk_cfg 3.19 ns met | run 14, make check-clocks |
-| Skew | 0.6 ns per domain, every corner | 0.37 ns worst (clk_core and clk_bc at ss) | run 14, make check-clocks |
-| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (85 ps; 0.75 ns) | run 14 sign-off, clocks |
-| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 21 tree pins over at ss (worst 0.292 ns), 4 over at tt (0.172 ns); met at ff | run 14, make check-clocks |
-| Hold-repair area | under 8% of cell area | 0.63% of 910,655 um2 | run 14, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 47.0% of the frozen core | run 14, make check-utilization |
-| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 14 sign-off, goals |
-| Power, static IR drop | 2% per rail | 166.6 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 14 sign-off, power and ir |
-| Router DRC, opens, shorts | none | none | run 14 sign-off, routing |
-| Antennas | none | none | run 14 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 14 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 14 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 14 sign-off, crossings |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 19 sign-off, bench |
+| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 19 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 19 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 20 of 20 control; the bench alone, which binds at a release, caught 28 of 30 on the same RTL | run 19 sign-off, mutants; bench alone: mutants run on 922f98d |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 19 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 19 sign-off, size |
+| Setup, both modes, ss/tt/ff, extracted | met | **missed**: -0.171 ns at ss in func on 16 endpoints (1.077 ns in all), u_event_sequencer.write_pointer[2] to applied_offset[0][5]; shift +3.583 ns; tt and ff met (+3.922 ns) | run 19 sign-off, slack |
+| Hold, both modes, ss and ff | met | +0.045 ns worst (ff, func) | run 19 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.095 ns, shift +0.159 ns | run 19, make check-hold |
+| Slew, capacitance, port buffers | Liberty and SDC limits | **missed**: 58 pins over 0.75 ns at ss (worst 1.256 ns at din0[13] of input buffer 5) and 2 at tt (0.822 ns); none at ff; no load miss (SRAM outputs at most 23.21 fF against 27.56); every port buffered | run 19 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.30 ns worst) and ff (1.57 ns); at ss clk_core 3.94 ns and clk_bc 4.06 ns over, clk_tx 3.16 ns and clk_cfg 3.15 ns met | run 19, make check-clocks |
+| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_bc at ss) | run 19, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (87 ps; 0.63 ns) | run 19 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 2 tree pins over at ss (0.222 ns, one net), none at tt (0.128 ns) or ff (0.093 ns) | run 19, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.56% of 910,379 um2 | run 19, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 47.0% of the frozen core | run 19, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 19 sign-off, goals |
+| Power, static IR drop | 2% per rail | 164.9 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 19 sign-off, power and ir |
+| Router DRC, opens, shorts | none | none | run 19 sign-off, routing |
+| Antennas | none | none | run 19 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 19 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 19 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | passes | run 19 sign-off, crossings |
 | Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 14, make views and check-views |
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 14, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 14, tests/fourstate |
 
-The views in views/ are those of run 14.
+The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The figures of the project's clock, hold, hold-area and utilization checks were taken with the same make targets on run 19's final database and sign-off's extraction while its make signoff went on; the view checks, the scan shift and the four-state check of run 19 were still running when this README was written, and those rows give run 14.
 
 ## Closed and open
 
@@ -120,27 +97,28 @@ setup miss, and in the input-buffer clock request (922f98d), for K5.
 
 Open:
 
+- Setup at ss in func: -0.171 ns on 16 endpoints in run 19, on the event
+  sequencer path from write_pointer[2] to applied_offset[0][*] (run 17:
+  +0.020 ns on the same path). One stage of it is behind a pin over the
+  slew limit, and the flow's own final report read +0.17 ns on the same
+  database. A last ECO round on the ECO's detailed route, against the
+  final routes, is the next change (runs/19-spread-branches.rst,
+  section 7).
+- Electrical, in signoff/pending: 58 pins over 0.75 ns at ss and 2 at tt
+  in run 19, on about eight nets, most on the write data of input buffer
+  5; din0[13], the one read so far, has a detailed route of about 1,100 um
+  where its global route ran 740 um, with 22 antenna diodes; no load
+  miss.
 - Clock insertion at ss, in signoff/pending as a row of the project's
-  own: clk_core 4.14 ns and clk_bc 4.16 ns against
-  3.5 ns in run 14 (run 17: 4.02 and 4.13 ns on its final database, 3.91
-  and 3.98 ns on its first detailed route). At the 0.22 ns slew limit on
-  every tree pin each driver reaches about 800 um and the farthest sinks
-  sit behind about ten drivers; three attempts, with their figures, are in
+  own: clk_core 3.94 ns and clk_bc 4.06 ns against 3.5 ns in run 19 (run
+  14: 4.14 and 4.16 ns). At the 0.22 ns slew limit on every tree pin each
+  driver reaches about 800 um and the farthest sinks sit behind about ten
+  drivers; three attempts, with their figures, are in
   runs/11-clock-distribution.rst and the budget in doc/spec.rst (section
   5.4).
-- Slew on tree pins, in the same row: 21 pins over 0.22 ns at ss and 4 over 150 ps at tt in
-  run 14; 16 and 1 on run 17's final database, 12 of them at the far ends
-  of the central channel's branch stages, which leave their drivers side by
-  side at one x and couple to each other (runs/16-straight-guides.rst,
-  section 3). The next change is to the clock tree stage: one branch and a
-  hub driver per band of ribs in place of the bundle, or the branch
-  drivers spread across the passage (section 5 of that record).
-- Electrical, in signoff/pending: run 14 left 11 pins over 0.75 ns at ss.
-  The ECO's route step now repairs slew and load on its own global routes
-  and again after the antenna repair; run 16b's electrical check passed
-  with it, and run 17's complete sign-off, which adds the double-spacing
-  rule and corridors, failed it: 17 pins over 0.75 ns at ss (worst
-  0.847 ns) and one SRAM output at 48.24 fF against 27.56 fF.
+- Slew on tree pins, in the same row: 2 pins over 0.22 ns at ss (0.222 ns,
+  on the net into clk_core_node_38_2) and none over 150 ps at tt in run 19,
+  against 16 and 1 in run 17; 15 more lie between 0.200 and 0.220 ns.
 - Release 1.0 is not declared, since closure is not done.
 
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -180,7 +158,7 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` (through .ci/run) passed in 45 minutes on 8 threads from a fresh clone of e02df1a with HOME unset, beside two routing runs on the machine. Later commits change only documents, run records and the pending list.
+`make ci` (through .ci/run) passed in 45 minutes on 8 threads from a fresh clone of e02df1a with HOME unset, beside two routing runs on the machine. Later commits change the clock tree and ECO stages, which make ci does not run, and documents, run records, the views and the pending list; make ci has not run since.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
