@@ -181,6 +181,20 @@ Hold repair takes 0.56% of the 910,379 um2 of standard cells (make
 check-hold-area): 213 buffers on scan chains (0.23%) and 301 others
 (0.33%), none at crossings or SRAM pins.
 
+The project's scripts that follow in make signoff: check-views passed
+(430 signal pins against the netlist and 432 GDS labels, every Liberty
+model against flat timing in 33 port groups in func and 22 in shift at
+each corner within 20 ps or 2%, each mode's SDC and port SDC read on the
+netlist with no open item and port slacks within 0.5 ps), the four-state
+checks on the RTL and the final netlist passed, the scan shift through all
+eight chains of the final netlist passed (4,902 cycles at 20 MHz), and
+check-clocks failed on insertion at ss and on the two tree pins of section
+5. check-hold, check-hold-area and check-utilization were run with the
+same make targets on the final database and sign-off's extraction while
+the sign-off went on: hold at tt +0.095 ns (func) and +0.159 ns (shift),
+hold repair 0.56% of the standard-cell area, utilization 47.0% of the
+frozen core, all passing.
+
 Setup missed at ss in func by 0.171 ns on 16 endpoints (1.077 ns in all):
 u_event_sequencer.write_pointer[2] to u_event_sequencer.applied_offset[0][5],
 the path that run 17 met by 0.020 ns. Its data path takes 12.28 ns (run

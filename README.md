@@ -69,11 +69,11 @@ section 7).
 | DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 19 sign-off, drc |
 | LVS | clean | clean (SRAMs as black boxes) | run 19 sign-off, lvs |
 | Crossings | every crossing listed and of its scheme | passes | run 19 sign-off, crossings |
-| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes | run 14, make views and check-views |
-| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 14, make scan-shift |
-| Four-state reset | no control output unknown | RTL and final netlist pass | run 14, tests/fourstate |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 19, make views and check-views |
+| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 19, make scan-shift |
+| Four-state reset | no control output unknown | RTL and final netlist pass | run 19, tests/fourstate |
 
-The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The figures of the project's clock, hold, hold-area and utilization checks were taken with the same make targets on run 19's final database and sign-off's extraction while its make signoff went on; the view checks, the scan shift and the four-state check of run 19 were still running when this README was written, and those rows give run 14.
+The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 19's make signoff passed the view checks, the four-state checks and the scan shift, and check-clocks failed on insertion at ss and on two tree pins (the table's figures); the figures of check-hold, check-hold-area and check-utilization were taken with the same make targets on the same database and an extraction equal to sign-off's but for its date line.
 
 ## Closed and open
 
