@@ -189,11 +189,10 @@ netlist with no open item and port slacks within 0.5 ps), the four-state
 checks on the RTL and the final netlist passed, the scan shift through all
 eight chains of the final netlist passed (4,902 cycles at 20 MHz), and
 check-clocks failed on insertion at ss and on the two tree pins of section
-5. check-hold, check-hold-area and check-utilization were run with the
-same make targets on the final database and sign-off's extraction while
-the sign-off went on: hold at tt +0.095 ns (func) and +0.159 ns (shift),
-hold repair 0.56% of the standard-cell area, utilization 47.0% of the
-frozen core, all passing.
+5, and check-hold (+0.095 ns in func and +0.159 ns in shift at tt),
+check-hold-area (0.56% of the standard-cell area) and check-utilization
+(47.0% of the frozen core) passed. make signoff therefore ended with an
+error, from the sign-off's verdict and check-clocks.
 
 Setup missed at ss in func by 0.171 ns on 16 endpoints (1.077 ns in all):
 u_event_sequencer.write_pointer[2] to u_event_sequencer.applied_offset[0][5],

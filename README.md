@@ -73,7 +73,7 @@ section 7).
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 19, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 19, tests/fourstate |
 
-The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 19's make signoff passed the view checks, the four-state checks and the scan shift, and check-clocks failed on insertion at ss and on two tree pins (the table's figures); the figures of check-hold, check-hold-area and check-utilization were taken with the same make targets on the same database and an extraction equal to sign-off's but for its date line.
+The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 19's make signoff passed the view checks, the four-state checks and the scan shift, check-hold, check-hold-area and check-utilization passed, and check-clocks failed on insertion at ss and on two tree pins (the table's figures), so make signoff ended with an error.
 
 ## Closed and open
 
