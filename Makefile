@@ -261,12 +261,34 @@ ECO_SCRIPTS = flow/eco_common.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/ec
               constraints/flow.sdc constraints/crossings.tcl
 $(eval $(call stamp,eco,$(ECO_SCRIPTS)))
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
+$(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_*.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_eco_detail
+	test -f $(RESULTS)/5_2_route.odb
+	mv $(RESULTS)/5_2_route.odb $@
+
+# The last round repairs on the final routes, extracted one corner a session
+# with the kit's rules of that corner and the cut resistances of the kit's
+# technology LEF, and routes again only what it touches (eco_final.tcl). It
+# has a stamp of its own, so that a change to it redoes only this round.
+KIT_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+KIT_TECH_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ECO_FINAL_SCRIPTS = flow/eco_final.tcl flow/eco_extract.tcl flow/eco_common.tcl flow/grt_pre.tcl flow/padding.tcl \
+                    constraints/func.sdc constraints/flow.sdc constraints/crossings.tcl
+$(eval $(call stamp,eco_final,$(ECO_FINAL_SCRIPTS)))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/eco_final.sha1
+	@test -n "$(PDK_ROOT)" || { echo "route: PDK_ROOT is not set"; exit 1; }
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_8_eco_*.spef
+	for pair in slow:max typ:nom fast:min; do \
+	  DATABASE=$(RESULTS)/5_2_eco.odb RULES=$(KIT_RCX_RULES).$${pair#*:}.calibre TECH_LEF=$(KIT_TECH_LEF) \
+	    SPEF=$(RESULTS)/5_8_eco_$${pair%:*}.spef openroad -no_init -threads 1 -exit flow/eco_extract.tcl \
+	    > $(LOGS)/5_8_eco_extract_$${pair%:*}.log 2>&1 || { tail -5 $(LOGS)/5_8_eco_extract_$${pair%:*}.log; exit 1; }; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final
 	test -f $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,0 +1,149 @@
+# ==============================================================================
+# eco_final.tcl  Last repair on the final detailed routes (ECO step 5)
+# ==============================================================================
+
+# Steps 1 to 4 repair on the first detailed routes and then route the whole
+# block again, so the wires that sign-off reads are not the ones that were
+# repaired. In run 19 sign-off read setup at -0.171 ns at ss (func) and 58
+# pins over the 0.75 ns slew limit, where the flow's own extraction of the
+# same layout read +0.17 ns. This step repairs on the final routes
+# themselves, extracted as sign-off extracts them (eco_extract.tcl, one
+# session a corner), and routes again only the nets that the repair touches:
+# incremental global route around the edits, the touched nets' wires
+# removed, then detailed route and antenna repair.
+
+utl::set_metrics_stage "eco_final__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/grt_pre.tcl
+
+# The flow's corners and the extraction of each (the Makefile writes them)
+set corners {slow typ fast}
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_8_eco_$corner.spef
+}
+
+proc eco_final_report {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "eco_final: $label: setup [format %.3f [expr {$setup * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns,\
+        $slews slew and $loads load misses"
+  report_tns -digits 3
+  return [list $setup $hold [expr {$slews + $loads}]]
+}
+
+lassign [eco_final_report "before"] setup_slack hold_slack electrical
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_8_eco_final_before.rpt
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+# The repaired nets are estimated from placement until they are routed, and
+# the margins keep room for their routes: 10% on slew and load, 0.08 ns on
+# setup. Hold keeps the flow's margin, for what the setup repair costs it.
+set block  [ord::get_db_block]
+set before [eco_snapshot $block]
+set setup_margin 0.08
+global_route -start_incremental
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+if {$setup_slack < $setup_margin * 1e-9} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set changed [eco_changed $block $before]
+puts "eco_final: the repair added, moved or resized [llength $changed] cells"
+
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+eco_legalize $block $before
+set changed [eco_changed $block $before]
+
+# Wires to be laid again: every net on a pin of a cell that was added, moved
+# or resized, and every net whose stored wire has a point with a wire
+# extension. The detailed router misreads a turn into such a point as one
+# slanted segment, and stops (DRT-1010, "Unsupported non-orthogonal wire"),
+# as it did on untouched nets in the trials on runs 10 and 14: there, all 129
+# nets that it named had such a point. Their guides stay, and the router
+# lays them again inside them.
+set nets {}
+foreach name $changed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] 1
+  }
+}
+set touched [dict size $nets]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set nets [$net getName] 1
+      break
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco_final: [llength $changed] cells changed after legalization; wires removed from $removed nets,\
+      $touched of them on changed cells"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+
+# ==============================================================================
+# Detailed route and antennas, as in eco_detail.tcl
+# ==============================================================================
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_8_eco_final_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$arguments
+set rounds 0
+set violations [check_antennas]
+while {$violations && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) + 3} {
+  repair_antennas -ratio_margin 20
+  detailed_route {*}$arguments
+  incr rounds
+  set previous $violations
+  set violations [check_antennas]
+  puts "eco_final: round $rounds of antenna repair, $previous nets before and $violations after"
+  if {$rounds >= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && $violations >= $previous} break
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log
+if {![design_is_routed]} {
+  error "eco_final: the design has unrouted nets"
+}
+
+# The new nets on placement estimates, the others on the final extraction;
+# the sign-off extraction of the new routes follows the fill.
+eco_final_report "after"
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_8_eco_final_after.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
