@@ -276,7 +276,7 @@ $(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
 # has a stamp of its own, so that a change to it redoes only this round.
 KIT_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 KIT_TECH_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-ECO_FINAL_SCRIPTS = flow/eco_final.tcl flow/eco_extract.tcl flow/eco_common.tcl flow/grt_pre.tcl flow/padding.tcl \
+ECO_FINAL_SCRIPTS = flow/eco_final.tcl flow/eco_extract.tcl flow/eco_common.tcl flow/grt_pre.tcl flow/padding.tcl flow/clock_layers.tcl \
                     constraints/func.sdc constraints/flow.sdc constraints/crossings.tcl
 $(eval $(call stamp,eco_final,$(ECO_FINAL_SCRIPTS)))
 

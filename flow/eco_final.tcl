@@ -121,6 +121,51 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 
 # ==============================================================================
+# Distribution nets straightened again
+# ==============================================================================
+
+# The antenna repair of step 4 routes again, globally, each net that it
+# gives a diode, after the distribution nets had been straightened
+# (clock_layers.tcl). In run 19 it took clk_core_rib_1194_59_1_out from a
+# 345 um comb at y = 851 um to 1,048 um of wire down to y = 521 um and back,
+# and its far end read 0.222 ns at ss against the 0.22 ns clock-path limit.
+# Each distribution net whose guides run more than 40 um beyond its comb gets
+# the comb again, and its wire is removed, so that the detailed router lays
+# it inside the comb; so again after each antenna repair below.
+source $::env(FLOW_DIR)/clock_layers.tcl
+
+proc eco_guide_keys {net} {
+  set keys {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend keys [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $keys]
+}
+
+proc eco_clock_straighten {block} {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[regexp {^clk_[a-z]+_(trunk_pin|spine|passage|branch|rib|node)(_[0-9]+)*_out$} [$net getName]]} {
+      dict set before [$net getName] [eco_guide_keys $net]
+    }
+  }
+  clock_guides_straighten
+  set removed {}
+  dict for {name keys} $before {
+    set net [$block findNet $name]
+    if {[eco_guide_keys $net] eq $keys} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend removed $name
+  }
+  puts "eco_final: [llength $removed] distribution nets straightened and their wires removed: $removed"
+  return [llength $removed]
+}
+eco_clock_straighten $block
+
+# ==============================================================================
 # Detailed route and antennas, as in eco_detail.tcl
 # ==============================================================================
 
@@ -130,6 +175,7 @@ set rounds 0
 set violations [check_antennas]
 while {$violations && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) + 3} {
   repair_antennas -ratio_margin 20
+  eco_clock_straighten $block
   detailed_route {*}$arguments
   incr rounds
   set previous $violations
