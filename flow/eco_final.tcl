@@ -46,6 +46,90 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPO
 # Repair
 # ==============================================================================
 
+# repair_design judges a net by its own estimate of the wire from the pins'
+# placement, not by its route, so a net whose detailed route detours passes
+# it: in run 19, din0[13] of input buffer 5 ran about 1,100 um from its
+# driver north of the macro to its pin on the south edge, where its global
+# route had run 740 um, and read 1.256 ns at ss. Here the
+# far loads of each net that the extraction puts over the slew limit (those
+# over 90% of the limit) get a buffer halfway between the driver and their
+# centre, moved out of any macro and its 10 um halo to the nearest side, and
+# both nets are routed again. The slew limit is the 0.75 ns of the SDC.
+
+# The STA pin of a flat name. Brackets in the name stand for themselves
+# here, and the match must be the name itself.
+proc eco_pin {name} {
+  foreach pin [get_pins -quiet $name] {
+    if {[get_full_name $pin] eq $name} { return $pin }
+  }
+  return ""
+}
+
+proc eco_slew_split {block report ratio cell} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set nets [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [eco_pin $name]
+      if {$pin eq ""} { error "eco_final: pin $name of the slew report not found" }
+      set dnet [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$dnet getName] $dnet
+    }
+  }
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name dnet} $nets {
+    set driver ""
+    set loads {}
+    set sx 0; set sy 0
+    foreach iterm [$dnet getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} { set driver [list $x $y]; continue }
+      set pin [eco_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $ratio * 0.75} {
+        lappend loads $pin
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts "eco_final: $name left to repair_design (driver or no far load)"
+      continue
+    }
+    set n [llength $loads]
+    set mx [expr {([lindex $driver 0] + $sx / $n) / 2}]
+    set my [expr {([lindex $driver 1] + $sy / $n) / 2}]
+    # Out of any macro and its 10 um halo, to the nearest side
+    set halo [expr {10 * $dbu}]
+    foreach box $macros {
+      set x0 [expr {[$box xMin] - $halo}]; set x1 [expr {[$box xMax] + $halo}]
+      set y0 [expr {[$box yMin] - $halo}]; set y1 [expr {[$box yMax] + $halo}]
+      if {$mx > $x0 && $mx < $x1 && $my > $y0 && $my < $y1} {
+        set d [list [expr {$mx - $x0}] x $x0 [expr {$x1 - $mx}] x $x1 [expr {$my - $y0}] y $y0 [expr {$y1 - $my}] y $y1]
+        set best [lsort -integer -index 0 -stride 3 $d]
+        if {[lindex $best 1] eq "x"} { set mx [lindex $best 2] } else { set my [lindex $best 2] }
+      }
+    }
+    incr count
+    set buffer eco_slew_$count
+    set made [insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
+      -buffer_name $buffer -net_name ${buffer}_net]
+    set inst [$block findInst [get_full_name $made]]
+    puts "eco_final: $name: $n far loads behind [$inst getName] at [$inst getLocation], driver at $driver"
+  }
+  return $count
+}
+
+
+
 # The repaired nets are estimated from placement until they are routed, and
 # the margins keep room for their routes: 10% on slew and load, 0.08 ns on
 # setup. Hold keeps the flow's margin, for what the setup repair costs it.
@@ -53,7 +137,10 @@ set block  [ord::get_db_block]
 set before [eco_snapshot $block]
 set setup_margin 0.08
 global_route -start_incremental
+set split 0
 if {$electrical > 0} {
+  set split [eco_slew_split $block $::env(REPORTS_DIR)/5_8_eco_final_before.rpt 0.9 sky130_fd_sc_hd__buf_8]
+  puts "eco_final: $split nets split by a buffer"
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 if {$setup_slack < $setup_margin * 1e-9} {
