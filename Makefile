@@ -247,8 +247,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# The routed database is kept as 5_2_drt.odb, and the ECO on it writes
-# 5_2_route.odb for fill, so that a change to the ECO redoes only the ECO.
+# The routed database is kept as 5_2_drt.odb, the ECO on it writes
+# 5_2_eco.odb, and its last round 5_2_route.odb for fill, so that a change
+# to the ECO redoes only the ECO, and one to the last round only that.
 $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_2_route

@@ -79,6 +79,11 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
 19   4794796  GDS, make        -0.171        -1.077     +0.045      0         0      47.0% of 6.40 mm2
               signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
               clean clone      extracted)                                            left out)
+20   d5d1de5  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
+              signoff from     (ss, func,    (ss)       (ff)                             (fill and decap
+              run 19's ECO     extracted)                                            left out)
+              detailed route;
+              SIGNOFF PASS
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

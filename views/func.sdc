@@ -13,28 +13,28 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_bc,max    3.747
-    clk_bc,min    3.390
+    clk_bc,max    3.744
+    clk_bc,min    3.388
     clk_cfg,max   2.957
     clk_cfg,min   2.676
-    clk_tx,max    2.860
-    clk_tx,min    2.587
+    clk_tx,max    2.861
+    clk_tx,min    2.588
   }
   tt_025C_1v80 {
-    clk_bc,max    2.074
-    clk_bc,min    1.876
+    clk_bc,max    2.076
+    clk_bc,min    1.878
     clk_cfg,max   1.658
-    clk_cfg,min   1.500
-    clk_tx,max    1.636
-    clk_tx,min    1.480
+    clk_cfg,min   1.501
+    clk_tx,max    1.637
+    clk_tx,min    1.481
   }
   ff_n40C_1v95 {
-    clk_bc,max    1.464
-    clk_bc,min    1.324
+    clk_bc,max    1.462
+    clk_bc,min    1.323
     clk_cfg,max   1.139
-    clk_cfg,min   1.030
+    clk_cfg,min   1.031
     clk_tx,max    1.128
-    clk_tx,min    1.020
+    clk_tx,min    1.021
   }
 }
 if {![info exists ::block_corner]} {

@@ -13,16 +13,16 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_scan,max  3.536
-    clk_scan,min  3.199
+    clk_scan,max  3.533
+    clk_scan,min  3.196
   }
   tt_025C_1v80 {
-    clk_scan,max  2.018
-    clk_scan,min  1.826
+    clk_scan,max  2.020
+    clk_scan,min  1.828
   }
   ff_n40C_1v95 {
-    clk_scan,max  1.354
-    clk_scan,min  1.225
+    clk_scan,max  1.355
+    clk_scan,min  1.226
   }
 }
 if {![info exists ::block_corner]} {

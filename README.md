@@ -12,8 +12,8 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 19 (3,120 x 2,086 um, commit
-4794796): standard cells coloured by clock domain, the planned clock
+The picture shows the routed block of run 20 (3,120 x 2,086 um, commit
+d5d1de5): standard cells coloured by clock domain, the planned clock
 distribution from the four pins at the south-west corner (spines, passage
 drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
 lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
@@ -21,59 +21,63 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Status
 
-The design is **not signed off**. The latest complete sign-off is run 19
-(runs/19-spread-branches.rst): `make signoff` from a clean clone of
-4794796 with build/ empty, whose clone was moved to 4bc5bcc (the design
-specification and the pending list only, which no stage reads) after the
-GDS was written and before the sign-off began. It printed SIGNOFF FAIL: 29 checks passed, slack failed (setup at ss in func) and electrical stayed open on its pending row. Every figure in
-the table below comes from run 19 unless its row names another run.
+Run 20 (runs/20-final-eco.rst) printed **SIGNOFF PASS**: 31 checks
+passed, and frozen, levels and record were not applicable. The pending
+list holds one row, of the project's own: clock insertion at ss, 3.91 ns
+on clk_core and 4.05 ns on clk_bc against 3.5 ns, the one miss that the
+closure work lets stand after three attempts of different kinds
+(runs/11-clock-distribution.rst). Of the project's scripts, check-clocks
+fails on that figure alone, and every other one passes.
 
-Run 19 spreads the branches of each clock channel over the channel's
-width, where runs 14 to 18 started them all at one x and the 34 branches
-of the central channel ran as one bundle, and the ECO's route step
-repairs slew and load until its antenna repair leaves nothing to repair.
-On its final database with the sign-off extraction, 2 tree pins are over
-the 0.22 ns clock-path slew limit at ss (run 17: 16) and none over 150 ps
-at tt (run 17: 1), and insertion at ss fell to 3.94 ns (clk_core) and
-4.06 ns (clk_bc). Setup misses by 0.171 ns at ss in func on 16 endpoints,
-on the event sequencer path that run 17 met by 0.020 ns, and 58 pins are
-over the 0.75 ns slew limit at ss, most on the write data of input buffer
-5; of these, din0[13], the one read so far, has a detailed route of about
-1,100 um where its global route ran 740 um. The flow's own final report read +0.17 ns on the same database;
-nothing after the ECO's detailed route repairs against the final routes,
-and that last ECO round is the next change (runs/19-spread-branches.rst,
-section 7).
+Run 20 is `make signoff` in a clone of d5d1de5 whose build/ held run 19's
+databases up to the ECO's detailed route; no stage before the new last
+ECO round reads a file that changed after 4794796, the commit of run 19's
+clean run. The clone was moved to d9718c6 (the pending list only) before
+the complete sign-off began. A clean `make signoff` of the same flow from
+an empty build/ has not yet finished, so the release is not declared.
+Every figure in the table below comes from run 20 unless its row names
+another run.
+
+The last ECO round (flow/eco_final.tcl) repairs on the final detailed
+routes, extracted as sign-off extracts them (the kit's rules of each corner
+and the cut resistances of the kit's technology LEF), and routes again only
+what it touches. Its extraction read run 19's sign-off figures exactly:
+setup -0.171 ns and 58 pins over the slew limit, where the flow's own
+extraction had read +0.17 ns. It split eight nets whose routes detour with
+a buffer, upsized one cell, laid two clock distribution nets again inside
+their planned comb, and took setup at ss to +0.080 ns, the slew misses to
+none and the tree pins over the clock-path limit from 2 to none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 19 sign-off, bench |
-| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 19 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 19 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 20 of 20 control; the bench alone, which binds at a release, caught 28 of 30 on the same RTL | run 19 sign-off, mutants; bench alone: mutants run on 922f98d |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 19 sign-off, equiv and rtl |
-| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 19 sign-off, size |
-| Setup, both modes, ss/tt/ff, extracted | met | **missed**: -0.171 ns at ss in func on 16 endpoints (1.077 ns in all), u_event_sequencer.write_pointer[2] to applied_offset[0][5]; shift +3.583 ns; tt and ff met (+3.922 ns) | run 19 sign-off, slack |
-| Hold, both modes, ss and ff | met | +0.045 ns worst (ff, func) | run 19 sign-off, slack |
-| Hold at tt_025C_1v80, both modes | met | func +0.095 ns, shift +0.159 ns | run 19, make check-hold |
-| Slew, capacitance, port buffers | Liberty and SDC limits | **missed**: 58 pins over 0.75 ns at ss (worst 1.256 ns at din0[13] of input buffer 5) and 2 at tt (0.822 ns); none at ff; no load miss (SRAM outputs at most 23.21 fF against 27.56); every port buffered | run 19 sign-off, electrical |
-| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.30 ns worst) and ff (1.57 ns); at ss clk_core 3.94 ns and clk_bc 4.06 ns over, clk_tx 3.16 ns and clk_cfg 3.15 ns met | run 19, make check-clocks |
-| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_bc at ss) | run 19, make check-clocks |
-| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (87 ps; 0.63 ns) | run 19 sign-off, clocks |
-| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | 2 tree pins over at ss (0.222 ns, one net), none at tt (0.128 ns) or ff (0.093 ns) | run 19, make check-clocks |
-| Hold-repair area | under 8% of cell area | 0.56% of 910,379 um2 | run 19, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 47.0% of the frozen core | run 19, make check-utilization |
-| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 19 sign-off, goals |
-| Power, static IR drop | 2% per rail | 164.9 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 19 sign-off, power and ir |
-| Router DRC, opens, shorts | none | none | run 19 sign-off, routing |
-| Antennas | none | none | run 19 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 19 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 19 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 19 sign-off, crossings |
-| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 19, make views and check-views |
-| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 19, make scan-shift |
-| Four-state reset | no control output unknown | RTL and final netlist pass | run 19, tests/fourstate |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 20 sign-off, bench |
+| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 20 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 20 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 20 of 20 control; the bench alone, which binds at a release, caught 28 of 30 on the same RTL | run 20 sign-off, mutants; bench alone: mutants run on 922f98d |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 20 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 20 sign-off, size |
+| Setup, both modes, ss/tt/ff, extracted | met | func +0.080 ns at ss (u_event_sequencer.write_pointer[2] to applied_offset[0][5]), +3.920 ns at tt, +4.612 ns at ff; shift +3.576 ns at ss | run 20 sign-off, slack |
+| Hold, both modes, ss and ff | met | +0.044 ns worst (ff, func); shift +0.077 ns at ff | run 20 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.096 ns, shift +0.175 ns | run 20, make check-hold |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met at every corner (worst slew 0.669 ns at ss against 0.75 ns; SRAM outputs at most 23.51 fF against 27.56); every port buffered | run 20 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.30 ns worst) and ff (1.57 ns); at ss **missed** on clk_core (3.91 ns) and clk_bc (4.05 ns), on the pending row; clk_tx 3.16 ns and clk_cfg 3.15 ns met | run 20, make check-clocks |
+| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_bc at ss) | run 20, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (87 ps; 0.63 ns) | run 20 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | met: 0.207 ns at ss, 0.125 ns at tt, 0.092 ns at ff, in both modes | run 20, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.56% of 910,531 um2 | run 20, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 47.0% of the frozen core | run 20, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 20 sign-off, goals |
+| Power, static IR drop | 2% per rail | 164.9 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 20 sign-off, power and ir |
+| Router DRC, opens, shorts | none | none | run 20 sign-off, routing |
+| Antennas | none | none | run 20 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 20 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 20 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | passes | run 20 sign-off, crossings |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 20, make views and check-views |
+| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 20, make scan-shift |
+| Four-state reset | no control output unknown | RTL and final netlist pass | run 20, tests/fourstate |
 
-The views in views/ are those of run 19, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 19's make signoff passed the view checks, the four-state checks and the scan shift, check-hold, check-hold-area and check-utilization passed, and check-clocks failed on insertion at ss and on two tree pins (the table's figures), so make signoff ended with an error.
+The views in views/ are those of run 20, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 20's make signoff passed the view checks, the four-state checks, the scan shift, check-hold, check-hold-area and check-utilization; check-clocks failed on insertion at ss alone, so make signoff ended with an error.
 
 ## Closed and open
 
@@ -95,31 +99,26 @@ Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
 the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
 setup miss, and in the input-buffer clock request (922f98d), for K5.
 
+Closed in run 20 as well: setup and hold in every clock, mode and corner,
+slew and load at every corner, and the slew on every tree pin, through the
+last ECO round on the final routes (flow/eco_final.tcl).
+
 Open:
 
-- Setup at ss in func: -0.171 ns on 16 endpoints in run 19, on the event
-  sequencer path from write_pointer[2] to applied_offset[0][*] (run 17:
-  +0.020 ns on the same path). One stage of it is behind a pin over the
-  slew limit, and the flow's own final report read +0.17 ns on the same
-  database. A last ECO round on the ECO's detailed route, against the
-  final routes, is the next change (runs/19-spread-branches.rst,
-  section 7).
-- Electrical, in signoff/pending: 58 pins over 0.75 ns at ss and 2 at tt
-  in run 19, on about eight nets, most on the write data of input buffer
-  5; din0[13], the one read so far, has a detailed route of about 1,100 um
-  where its global route ran 740 um, with 22 antenna diodes; no load
-  miss.
 - Clock insertion at ss, in signoff/pending as a row of the project's
-  own: clk_core 3.94 ns and clk_bc 4.06 ns against 3.5 ns in run 19 (run
-  14: 4.14 and 4.16 ns). At the 0.22 ns slew limit on every tree pin each
-  driver reaches about 800 um and the farthest sinks sit behind about ten
-  drivers; three attempts, with their figures, are in
-  runs/11-clock-distribution.rst and the budget in doc/spec.rst (section
-  5.4).
-- Slew on tree pins, in the same row: 2 pins over 0.22 ns at ss (0.222 ns,
-  on the net into clk_core_node_38_2) and none over 150 ps at tt in run 19,
-  against 16 and 1 in run 17; 15 more lie between 0.200 and 0.220 ns.
-- Release 1.0 is not declared, since closure is not done.
+  own: clk_core 3.91 ns and clk_bc 4.05 ns against 3.5 ns in run 20 (run
+  19: 3.94 and 4.06 ns; run 14: 4.14 and 4.16 ns). At the 0.22 ns slew
+  limit on every tree pin each driver reaches about 800 um and the
+  farthest sinks sit behind about ten drivers; three attempts, with their
+  figures, are in runs/11-clock-distribution.rst and the budget in
+  doc/spec.rst (section 5.4). make check-clocks fails on this figure.
+- A clean `make signoff` from an empty build/ of the flow of run 20 has
+  not finished; run 20 began from run 19's ECO detailed route. Until it
+  has, the figures above are not shown to come from a clean run.
+- Release 1.0 is not declared, since that clean run has not passed.
+- The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
+  route clock distribution nets again outside their comb; the last round
+  lays them again (two nets in run 20).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -158,7 +157,7 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` (through .ci/run) passed in 45 minutes on 8 threads from a fresh clone of e02df1a with HOME unset, beside two routing runs on the machine. Later commits change the clock tree and ECO stages, which make ci does not run, and documents, run records, the views and the pending list; make ci has not run since.
+`make ci` (through .ci/run) passed in 45 minutes on 8 threads from a fresh clone of e02df1a with HOME unset, beside two routing runs on the machine. Later commits change the clock tree and ECO stages and the Makefile's routing rules, which make ci does not run, and documents, run records, the views and the pending list; make ci has not run since.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
@@ -181,4 +180,4 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
 | concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
 
-Known weaknesses of the bench are listed in tb/pending and in runs/runs.rst.
+Known weaknesses of the bench are listed in runs/runs.rst.
