@@ -93,7 +93,7 @@ GDS), eight stitched and buffered scan chains, gate-level simulation and
 the four-state check on the final netlist, equivalence, hold in every mode
 and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
 clock checks, the hand-off views and their checks, the integration notes
-(doc/integration.rst), the exit reports (runs/12-exit-reports.rst) and the
+(doc/integration.rst), the exit reports (runs/20-exit-reports.rst, run 20) and the
 review of the clock distribution (doc/design_review.rst, section 4).
 Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
 the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
