@@ -181,7 +181,20 @@ In run 20's make signoff, after the sign-off:
 
 make signoff therefore ended with an error, from check-clocks.
 
-7. Open
+7. The release bars
+===================
+
+`signoff run signoff/concentrator.toml --release --out build/signoff-release -j 6`
+on run 20's build, at 322b896 (documents only since d9718c6), printed::
+
+   SIGNOFF PASS concentrator: 32 passed; not applicable: frozen, levels
+
+Under the release bars the mutants check counts the bench alone, 28 of 30
+(one more proved equivalent) against 85%, and 20 of 20 control; the record
+check held runs/signoff.csv to this run's figures. Release 1.0 is not
+declared on it, since run 20 did not start from an empty build/.
+
+8. Open
 =======
 
 - Clock insertion at ss, on the project's pending row.

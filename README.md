@@ -33,8 +33,10 @@ Run 20 is `make signoff` in a clone of d5d1de5 whose build/ held run 19's
 databases up to the ECO's detailed route; no stage before the new last
 ECO round reads a file that changed after 4794796, the commit of run 19's
 clean run. The clone was moved to d9718c6 (the pending list only) before
-the complete sign-off began. A clean `make signoff` of the same flow from
-an empty build/ has not yet finished, so the release is not declared.
+the complete sign-off began. `signoff run --release` on run 20's build
+also printed SIGNOFF PASS (32 checks; frozen and levels not applicable).
+A clean `make signoff` of the same flow from an empty build/ has not yet
+finished, so the release is not declared.
 Every figure in the table below comes from run 20 unless its row names
 another run.
 
