@@ -159,7 +159,7 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` (through .ci/run) passed in 45 minutes on 8 threads from a fresh clone of e02df1a with HOME unset, beside two routing runs on the machine. Later commits change the clock tree and ECO stages and the Makefile's routing rules, which make ci does not run, and documents, run records, the views and the pending list; make ci has not run since.
+`make ci` (through .ci/run) passed in 43 minutes on 8 threads from a fresh clone of 322b896 with HOME unset and build/ empty, beside a routing run on the machine. Later commits change only documents and run records.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
