@@ -199,5 +199,10 @@ declared on it, since run 20 did not start from an empty build/.
 
 - Clock insertion at ss, on the project's pending row.
 - Run 20 began from run 19's ECO detailed route. The clean `make signoff`
-  of d5d1de5 started beside it had not finished when this record was
-  written.
+  of d5d1de5 started beside it (run 21: a fresh clone, build/ empty, 8
+  threads; the clone moved to 89af0d7, documents and the pending list
+  only, while its first detailed route ran) wrote a first detailed route
+  (5_2_drt.odb), an ECO global route (5_4_eco_grt.odb), an ECO detailed
+  route (5_2_eco.odb) and a final database (6_final.odb), netlist and DEF
+  that are byte-identical (cmp) to those of runs 19 and 20. Its sign-off
+  had not finished when this record was written.

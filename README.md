@@ -35,8 +35,10 @@ ECO round reads a file that changed after 4794796, the commit of run 19's
 clean run. The clone was moved to d9718c6 (the pending list only) before
 the complete sign-off began. `signoff run --release` on run 20's build
 also printed SIGNOFF PASS (32 checks; frozen and levels not applicable).
-A clean `make signoff` of the same flow from an empty build/ has not yet
-finished, so the release is not declared.
+A clean `make signoff` of d5d1de5 from a fresh clone with build/ empty
+(run 21) wrote a final database, netlist and DEF byte-identical to run
+20's; its sign-off had not finished when this was written, so the release
+is not declared.
 Every figure in the table below comes from run 20 unless its row names
 another run.
 
@@ -114,9 +116,9 @@ Open:
   farthest sinks sit behind about ten drivers; three attempts, with their
   figures, are in runs/11-clock-distribution.rst and the budget in
   doc/spec.rst (section 5.4). make check-clocks fails on this figure.
-- A clean `make signoff` from an empty build/ of the flow of run 20 has
-  not finished; run 20 began from run 19's ECO detailed route. Until it
-  has, the figures above are not shown to come from a clean run.
+- The clean `make signoff` of run 21 has written a final database
+  byte-identical to run 20's, but its sign-off and the project's scripts
+  on it had not finished when this was written.
 - Release 1.0 is not declared, since that clean run has not passed.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
   route clock distribution nets again outside their comb; the last round
