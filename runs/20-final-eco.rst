@@ -204,5 +204,9 @@ declared on it, since run 20 did not start from an empty build/.
   only, while its first detailed route ran) wrote a first detailed route
   (5_2_drt.odb), an ECO global route (5_4_eco_grt.odb), an ECO detailed
   route (5_2_eco.odb) and a final database (6_final.odb), netlist and DEF
-  that are byte-identical (cmp) to those of runs 19 and 20. Its sign-off
-  had not finished when this record was written.
+  that are byte-identical (cmp) to those of runs 19 and 20. Its complete
+  sign-off (with --record) printed "SIGNOFF PASS concentrator: 31 passed;
+  not applicable: frozen, levels, record", with every slack of section 4,
+  and wrote a runs/signoff.csv equal to run 20's; the views it built left
+  views/ unchanged. The project's scripts on it had not finished when this
+  record was written.

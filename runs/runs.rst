@@ -84,6 +84,14 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               run 19's ECO     extracted)                                            left out)
               detailed route;
               SIGNOFF PASS
+21   d5d1de5  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
+              signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+              fresh clone,     extracted)                                            left out)
+              build/ empty;
+              final database
+              identical to
+              run 20's;
+              SIGNOFF PASS
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
