@@ -208,5 +208,7 @@ declared on it, since run 20 did not start from an empty build/.
   sign-off (with --record) printed "SIGNOFF PASS concentrator: 31 passed;
   not applicable: frozen, levels, record", with every slack of section 4,
   and wrote a runs/signoff.csv equal to run 20's; the views it built left
-  views/ unchanged. The project's scripts on it had not finished when this
-  record was written.
+  views/ unchanged. The project's scripts in its make signoff gave the
+  results of section 6: check-clocks failed on insertion at ss alone
+  (3.914 and 4.053 ns), and the view checks, four-state checks, scan
+  shift, check-hold, check-hold-area and check-utilization passed.

@@ -38,9 +38,9 @@ also printed SIGNOFF PASS (32 checks; frozen and levels not applicable).
 A clean `make signoff` of d5d1de5 from a fresh clone with build/ empty
 (run 21) wrote a final database, netlist and DEF byte-identical to run
 20's, and its complete sign-off printed SIGNOFF PASS (31 checks) with the
-same recorded figures. The project's scripts on run 21 had not finished
-when this was written, and `signoff run --release` has not been run on its
-build, so the release is not declared.
+same recorded figures; its project scripts gave run 20's results
+(check-clocks fails on insertion at ss alone). `signoff run --release` has
+not been run on its build, so the release is not declared.
 Every figure in the table below comes from run 20 unless its row names
 another run.
 
@@ -118,8 +118,8 @@ Open:
   farthest sinks sit behind about ten drivers; three attempts, with their
   figures, are in runs/11-clock-distribution.rst and the budget in
   doc/spec.rst (section 5.4). make check-clocks fails on this figure.
-- The project's scripts in run 21's make signoff, and `signoff run
-  --release` on its build, had not finished or run when this was written.
+- `signoff run --release` has not been run on run 21's build (it passed
+  on run 20's, whose final database is the same file).
 - Release 1.0 is not declared: release notes, the release bars on run
   21's build and CI on the release commit remain.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
