@@ -9,8 +9,9 @@ Concentrator integration notes
 1 Block
 =======
 
-The concentrator is a flat sky130hd block with ten SRAM macros, on a trial
-die of 3000 x 2000 um. It takes the eight TDC ports on its north edge and
+The concentrator is a flat sky130hd block with ten SRAM macros. As built
+in run 20, its outline is 3,120 x 2,086 um (the LEF's SIZE), with the core
+inset by 10 um on every side. It takes the eight TDC ports on its north edge and
 the link and serializer ports on its east edge, and has its clocks, resets,
 register port and busy on the south edge and its scan ports on the west
 edge. Its function, ports and registers are given in the Concentrator
@@ -22,7 +23,9 @@ Every figure in these notes that the layout decides is taken from run 20,
 the latest complete sign-off (make signoff of commit d5d1de5 from run 19's
 ECO detailed route, runs/20-final-eco.rst), and is marked so, except where
 a section names another run. Run 20 passed sign-off; the items that stay
-open are in section 14.
+open are in section 14. Release 1.0 (doc/release.rst) delivers these
+views: run 21, `make signoff` of the same flow from a fresh clone, wrote a
+final database identical to run 20's and the same views.
 
 2 Views
 =======

@@ -106,7 +106,7 @@ Script                            Result on 6_final.odb
 ================================  ==================================================================
 scan shift (make scan-shift)      PASS, 8 chains of 1,617 to 1,618 registers, 9 lockup latches,
                                   4,902 cycles at 20 MHz
-four-state (make fourstate-final) FAIL, scan_out[6:4] unknown in all 800 samples (the chain ends
+four-state (fourstate-final)      FAIL, scan_out[6:4] unknown in all 800 samples (the chain ends
                                   have no reset), same cause as gatesim
 hold at tt (make check-hold)      FAIL, func -0.094 ns at u_bank_1 din0[24] (26 endpoints), shift
                                   -0.940 ns at scan_out[0] (42 endpoints)

@@ -57,7 +57,7 @@ electrical, antenna and clocks with a copy of the configuration that
 pointed at the result.
 
 =====================================  ======================  ======================
-Item                                   Run 12 (ECO of 3684efb) Trial A: second repair
+Item                                   Run 12 (ECO, 3684efb)   Trial A: second repair
                                                                on the new global routes
 =====================================  ======================  ======================
 Setup, func ss                         +0.230 ns               -2.234 ns (input buffer 7
@@ -124,7 +124,7 @@ Wirelength                             4,370,349 um            4,351,961 um
 =====================================  ======================  ======================
 
 The floorplan now puts every north edge 0.2 um below a boundary, and the
-floorplan check holds it (macro/*/top_edge; it fails on run 13's placement
+floorplan check holds it (``macro/*/top_edge``; it fails on run 13's placement
 and passes on the new one, with all 72 items). Run 13 was already routing
 on the old floorplan, so the change reaches the next run.
 

@@ -8,9 +8,12 @@ Run 20: exit reports
 
 The reports below come from the final database of run 20
 (runs/20-final-eco.rst), `make signoff` of commit d5d1de5 from run 19's
-ECO detailed route, with sign-off's extracted parasitics. Run 20 is not yet
-the released database: release 1.0 waits for a clean `make signoff` of the
-same flow. Hold at ss and ff is the worst path of sign-off's hold reports,
+ECO detailed route, with sign-off's extracted parasitics. It is the
+released database of release 1.0 (doc/release.rst): run 21, `make signoff`
+of the same commit from a fresh clone, wrote a byte-identical final
+database, and its sign-off and its project scripts printed the figures
+below again (check_hold_tt: +0.096 ns in func and +0.175 ns in shift;
+hold_repair_area: 0.56% of 910531 um2). Hold at ss and ff is the worst path of sign-off's hold reports,
 and hold at tt is the project's check (flow/check_hold_tt.tcl), with
 sign-off's figure at tt given beside it.
 

@@ -150,7 +150,8 @@ insertion at ss        clk_core 3.914, clk_bc     3.936 and 4.055 ns
 skew at ss             clk_core 0.316, clk_bc     at most 0.427 ns
                        0.426 ns
 tree pins over 0.22    none (worst 0.207 ns at    2 (0.222 ns at
-ns at ss               clk_core_rib_1194_99_pre/A) clk_core_node_38_2_pre/A)
+ns at ss               clk_core_rib_1194_99_pre   clk_core_node_38_2_pre/A)
+                       /A)
 tree pins over 150 ps  none (worst 0.125 ns)      none (0.128 ns)
 at tt
 =====================  =========================  ==================================
@@ -212,3 +213,8 @@ declared on it, since run 20 did not start from an empty build/.
   results of section 6: check-clocks failed on insertion at ss alone
   (3.914 and 4.053 ns), and the view checks, four-state checks, scan
   shift, check-hold, check-hold-area and check-utilization passed.
+- `signoff run signoff/concentrator.toml --release --out build/signoff-release -j 8`
+  on run 21's build, with its clone at f255ead, printed "SIGNOFF PASS
+  concentrator: 32 passed; not applicable: frozen, levels" in 41 minutes,
+  with the figures of run 20 (doc/release.rst, section 3). Release 1.0 is
+  declared on the commit that records it.

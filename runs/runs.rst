@@ -53,7 +53,7 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
                                                                     routing
 14   1c9f4c7  GDS, make        +0.211        0.000      +0.047      cleared   0      47.0% of 6.40 mm2
               signoff from a   (ss, func,    (ss)       (ff)        in 4                 (fill and decap
-              clean checkout,  extracted)                           iterations           left out)
+              clean checkout,  extracted)                           rounds               left out)
               resumed at the
               global route
 15   f3996cd  GDS, make        +0.172        0.000      +0.055      cleared   0      47.0% of 6.40 mm2

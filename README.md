@@ -19,40 +19,26 @@ drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
 lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
 central channel between the rows and the two event banks in the south-east.
 
-## Status
+## Release 1.0
 
-Run 20 (runs/20-final-eco.rst) printed **SIGNOFF PASS**: 31 checks
-passed, and frozen, levels and record were not applicable. The pending
-list holds one row, of the project's own: clock insertion at ss, 3.91 ns
-on clk_core and 4.05 ns on clk_bc against 3.5 ns, the one miss that the
-closure work lets stand after three attempts of different kinds
-(runs/11-clock-distribution.rst). Of the project's scripts, check-clocks
-fails on that figure alone, and every other one passes.
-
-Run 20 is `make signoff` in a clone of d5d1de5 whose build/ held run 19's
-databases up to the ECO's detailed route; no stage before the new last
-ECO round reads a file that changed after 4794796, the commit of run 19's
-clean run. The clone was moved to d9718c6 (the pending list only) before
-the complete sign-off began. `signoff run --release` on run 20's build
-also printed SIGNOFF PASS (32 checks; frozen and levels not applicable).
-A clean `make signoff` of d5d1de5 from a fresh clone with build/ empty
-(run 21) wrote a final database, netlist and DEF byte-identical to run
-20's, and its complete sign-off printed SIGNOFF PASS (31 checks) with the
-same recorded figures; its project scripts gave run 20's results
-(check-clocks fails on insertion at ss alone). `signoff run --release` has
-not been run on its build, so the release is not declared.
+Release 1.0 is the commit tagged v1.0; its notes are in doc/release.rst
+(the views delivered with their sizes, the reproduction, the release bars
+and the open items). Its layout and figures come from the flow of commit
+d5d1de5. Run 20 is `make signoff` of d5d1de5 in a clone whose build/ held
+run 19's databases up to the ECO's detailed route (runs/20-final-eco.rst).
+Run 21 is `make signoff` of d5d1de5 from a fresh clone with build/ empty:
+its final database, netlist and DEF are byte-identical to run 20's, its
+sign-off printed SIGNOFF PASS (31 checks; frozen, levels and record not
+applicable) with the same recorded figures, and its project scripts gave
+run 20's results. The files that make and the sign-off command read are
+the same at the release commit, apart from one Makefile comment, the
+pending list and the views that run 20 wrote (doc/release.rst, section 1).
+`signoff run --release` on run 21's build printed `SIGNOFF PASS
+concentrator: 32 passed; not applicable: frozen, levels`.
 Every figure in the table below comes from run 20 unless its row names
-another run.
+another run; run 21 gave the same.
 
-The last ECO round (flow/eco_final.tcl) repairs on the final detailed
-routes, extracted as sign-off extracts them (the kit's rules of each corner
-and the cut resistances of the kit's technology LEF), and routes again only
-what it touches. Its extraction read run 19's sign-off figures exactly:
-setup -0.171 ns and 58 pins over the slew limit, where the flow's own
-extraction had read +0.17 ns. It split eight nets whose routes detour with
-a buffer, upsized one cell, laid two clock distribution nets again inside
-their planned comb, and took setup at ss to +0.080 ns, the slew misses to
-none and the tree pins over the clock-path limit from 2 to none.
+## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,7 +85,8 @@ GDS), eight stitched and buffered scan chains, gate-level simulation and
 the four-state check on the final netlist, equivalence, hold in every mode
 and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
 clock checks, the hand-off views and their checks, the integration notes
-(doc/integration.rst), the exit reports (runs/20-exit-reports.rst, run 20) and the
+(doc/integration.rst), the exit reports (runs/20-exit-reports.rst, run 20,
+the released database), the release notes (doc/release.rst) and the
 review of the clock distribution (doc/design_review.rst, section 4).
 Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
 the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
@@ -107,24 +94,35 @@ setup miss, and in the input-buffer clock request (922f98d), for K5.
 
 Closed in run 20 as well: setup and hold in every clock, mode and corner,
 slew and load at every corner, and the slew on every tree pin, through the
-last ECO round on the final routes (flow/eco_final.tcl).
+last ECO round on the final routes (flow/eco_final.tcl). Run 20
+(runs/20-final-eco.rst) printed **SIGNOFF PASS**: 31 checks passed, and
+frozen, levels and record were not applicable; run 21 printed the same.
+Release 1.0 is declared (doc/release.rst).
 
 Open:
 
 - Clock insertion at ss, in signoff/pending as a row of the project's
   own: clk_core 3.91 ns and clk_bc 4.05 ns against 3.5 ns in run 20 (run
-  19: 3.94 and 4.06 ns; run 14: 4.14 and 4.16 ns). At the 0.22 ns slew
-  limit on every tree pin each driver reaches about 800 um and the
-  farthest sinks sit behind about ten drivers; three attempts, with their
-  figures, are in runs/11-clock-distribution.rst and the budget in
-  doc/spec.rst (section 5.4). make check-clocks fails on this figure.
-- `signoff run --release` has not been run on run 21's build (it passed
-  on run 20's, whose final database is the same file).
-- Release 1.0 is not declared: release notes, the release bars on run
-  21's build and CI on the release commit remain.
+  21 the same; run 19: 3.94 and 4.06 ns; run 14: 4.14 and 4.16 ns). At
+  the 0.22 ns slew limit on every tree pin each driver reaches about
+  800 um and the farthest sinks sit behind about ten drivers; three
+  attempts, with their figures, are in runs/11-clock-distribution.rst and
+  the budget in doc/spec.rst (section 5.4). make check-clocks fails on
+  this figure alone, so make signoff ends with an error after its other
+  checks pass.
+- IR drop is measured with every met5 pin shape as a feed point (0.04%);
+  the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
   route clock distribution nets again outside their comb; the last round
   lays them again (two nets in run 20).
+- Mutant survivor 10 (the first stage of u_reset_port_bc without reset)
+  is observable by no stimulus that the interface specification allows
+  (runs/runs.rst); under the release bars the bench alone catches 28 of
+  30.
+- CI on the release commit: make ci through .ci/run from a fresh clone with
+  HOME unset is run on the tagged commit after it is made; on 322b896,
+  which differs from it only in documents and in the package install of
+  .ci/run, it passed in 43 minutes.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -163,7 +161,7 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` (through .ci/run) passed in 43 minutes on 8 threads from a fresh clone of 322b896 with HOME unset and build/ empty, beside a routing run on the machine. Later commits change only documents and run records.
+`make ci` (through .ci/run) passed in 43 minutes on 8 threads from a fresh clone of 322b896 with HOME unset and build/ empty, beside a routing run on the machine. Later commits change only documents, run records and the package install of .ci/run, which installs make, tcl and git from Debian's packages where they are missing.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
