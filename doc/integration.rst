@@ -295,21 +295,39 @@ sees their effect through the models.
 
 The four reset pins are active low and asserted asynchronously. Each must be
 held low for at least the minimum length of the interface specification
-(section 9.3), and the block leaves reset within the clock edges given there
-(section 9.2). The effect of each reset alone is given in section 9.1 of that
-document. Each reset pin is bounded as section 5.3 gives. test_mode must be
-0 in functional operation, because it holds the synchronized resets
-inactive.
+(section 9.3), four periods of the slowest clock that takes it, as listed
+below.
+
+==========  =============================  ==============
+Reset       Domains that take it           Minimum length
+==========  =============================  ==============
+rst_bc_n    clk_bc, clk_core, clk_tx,      400 ns
+            clk_cfg
+rst_core_n  clk_core, clk_bc, clk_tx       100 ns
+rst_tx_n    clk_tx, clk_core               54 ns
+rst_cfg_n   clk_cfg, clk_bc                400 ns
+==========  =============================  ==============
+
+A domain leaves reset within 3 rising edges of its clock after its own
+reset pin rises, and within 4 after any other reset pin that it takes
+rises (section 9.2 of that document). A word or request in the first cycle
+after release is treated as during reset, and one in the fifth cycle or
+later is always taken. The effect of each reset alone is given in section
+9.1 of that document. Each reset pin is bounded as section 5.3 above gives.
+test_mode must be 0 in functional operation, because it holds the
+synchronized resets inactive.
 
 8 Test mode and scan
 ====================
 
-The block has eight scan chains from scan_in[7:0] to scan_out[7:0]. In run
-10 seven chains hold 1,618 registers and one holds 1,617, with nine lockup
-latches (sky130_fd_sc_hd__dlxtn_1) where a chain changes clock domain. The
-chains are described in the design specification (section 8.1). Shift runs
-at 20 MHz with clk_scan on all four clock pins, and the gate-level shift
-test flushed every chain of run 14's final netlist (4,902 cycles).
+The block has eight scan chains from scan_in[7:0] to scan_out[7:0]. In the
+final netlist of run 20 (and run 21) each chain holds 1,618 registers, and
+ten lockup latches (sky130_fd_sc_hd__dlxtn_1) stand where a chain changes
+clock domain: three in chain 0 and one in each other chain (make
+scan-shift, which traces the chains from the database). The chains are
+described in the design specification (section 8.1). Shift runs at 20 MHz
+with clk_scan on all four clock pins, and the gate-level shift test flushed
+every chain of run 20's final netlist (4,902 cycles).
 
 The modes are set by two pins, as listed below.
 
@@ -367,10 +385,10 @@ the route of busy through the chip counts toward that reaction.
 
 make check-views checks the views against each other and against the final
 database. A check that cannot run fails. The checks are listed below with
-their results on run 14.
+their results on run 20 (run 21 gave the same).
 
 ==================================  ===================================================  ========================
-Check                               Rule                                                 Run 14
+Check                               Rule                                                 Run 20
 ==================================  ===================================================  ========================
 pins (flow/check_views_pins.py)     LEF signal pins equal the netlist's ports in name    pass, 430 signal pins,
                                     and direction. Every LEF pin has a GDS label of its  432 labels, 10 SRAMs
@@ -408,9 +426,9 @@ or reaches the endpoint, and counts the items that it passed so.
 flow/hold_repair_area.tcl reports the area of the hold buffers of the final
 database by the endpoint that each protects. On run 20 hold repair took
 0.56% of the standard-cell area (213 buffers on scan chains, 301 others,
-none at crossings or SRAM pins); runs/12-exit-reports.rst gives the split
-by cause for run 12 (0.52%). The limit is 8%
-(design specification, section 11).
+none at crossings or SRAM pins); runs/20-exit-reports.rst gives the split
+by cause on the released database. The limit is 8% (design specification,
+section 11).
 
 13 SRAM models
 ==============
