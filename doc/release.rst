@@ -9,8 +9,7 @@ Concentrator release 1.0
 1 Release
 =========
 
-Release 1.0 is the commit that adds these notes, tagged v1.0 in the
-repository. Its layout, views and figures come from the flow of commit
+Release 1.0 is the commit tagged v1.0 in the repository. Its layout, views and figures come from the flow of commit
 d5d1de5 (the last ECO round on the final routes, runs/20-final-eco.rst).
 Between d5d1de5 and the release commit, the files that make and the
 sign-off command read changed as listed below, and in no other way:
