@@ -187,8 +187,10 @@ chip's top level.
 make ci, the README's test command: the four-state check, lock, design,
 bench, coverage and mutants, the flow to a placed and stitched database,
 the floorplan check, the scan shift and the early sign-off. From a fresh
-clone of 322b896 with HOME unset and build/ empty, it passed in 43
-minutes on 8 threads; 322b896 differs from the release commit only in
-documents and in the package install of .ci/run.
-The run on the release commit itself is made after the commit and recorded
-in the README.
+clone of v1.0 (ebe901a) with HOME unset and build/ empty,
+``env -u HOME .ci/run`` passed in 2,152 s (36 minutes) on 8 threads, beside
+a make signoff on the same machine; its early sign-off and its
+``--only lock,design,bench,coverage,mutants`` run each printed SIGNOFF
+PARTIAL with 5 checks passed and none failed, as those partial runs do,
+and its exit status was 0. This result is recorded in a commit after the
+tag.

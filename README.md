@@ -34,7 +34,8 @@ run 20's results. The files that make and the sign-off command read are
 the same at the release commit, apart from one Makefile comment, the
 pending list and the views that run 20 wrote (doc/release.rst, section 1).
 `signoff run --release` on run 21's build printed `SIGNOFF PASS
-concentrator: 32 passed; not applicable: frozen, levels`.
+concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
+v1.0 from a fresh clone (36 minutes).
 Every figure in the table below comes from run 20 unless its row names
 another run; run 21 gave the same.
 
@@ -119,10 +120,6 @@ Open:
   is observable by no stimulus that the interface specification allows
   (runs/runs.rst); under the release bars the bench alone catches 28 of
   30.
-- CI on the release commit: make ci through .ci/run from a fresh clone with
-  HOME unset is run on the tagged commit after it is made; on 322b896,
-  which differs from it only in documents and in the package install of
-  .ci/run, it passed in 43 minutes.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -161,7 +158,13 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`make ci` (through .ci/run) passed in 43 minutes on 8 threads from a fresh clone of 322b896 with HOME unset and build/ empty, beside a routing run on the machine. Later commits change only documents, run records and the package install of .ci/run, which installs make, tcl and git from Debian's packages where they are missing.
+`env -u HOME .ci/run` passed in 36 minutes (2,152 s) on 8 threads from a
+fresh clone of v1.0 (ebe901a) with build/ empty, beside a make signoff on
+the machine. Later commits change only documents and run records. .ci/run
+installs make, tcl and git from Debian's packages where they are missing
+and stops if another tool or the kit is missing. `make signoff` from a
+fresh clone took 5 h 45 min on 8 threads (run 21), most of it in detailed
+routing.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
