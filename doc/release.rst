@@ -60,6 +60,10 @@ check-hold-area and check-utilization pass, and check-clocks fails on the
 clock insertion at ss alone (section 5), so make signoff ends with an
 error, as the pending row states.
 
+Run 22 is `make signoff` of v1.0 itself from a fresh clone with build/
+empty, on 8 threads. Its final database, netlist and DEF are byte-identical
+to those of run 21 (runs/20-final-eco.rst, section 8).
+
 3 Release bars
 ==============
 

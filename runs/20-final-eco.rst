@@ -218,3 +218,14 @@ declared on it, since run 20 did not start from an empty build/.
   concentrator: 32 passed; not applicable: frozen, levels" in 41 minutes,
   with the figures of run 20 (doc/release.rst, section 3). Release 1.0 is
   declared on the commit that records it.
+- Run 22 is `make signoff` of v1.0 (ebe901a) from a fresh clone with
+  build/ empty, on 8 threads, started at 14:45 on the development
+  machine. Its placement, clock tree, global route, first detailed route
+  (16:54), ECO detailed route and final database, netlist and DEF (18:01)
+  are byte-identical (cmp) to run 21's. Its ECO global route
+  (5_4_eco_grt.odb) differs from run 21's in 15,849 of its 126,756,009
+  bytes; a dump of both (every instance with master, place and status,
+  every net with its pins, type and rule, every route guide and wire
+  length) is equal, and the ECO detailed route that reads it
+  (5_2_eco.odb) is byte-identical. Its sign-off was running when this was
+  written.

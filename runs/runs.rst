@@ -92,6 +92,13 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               identical to
               run 20's;
               SIGNOFF PASS
+22   ebe901a  GDS, make        not yet read  not yet    not yet     0         0      not yet read
+     (v1.0)   signoff from a                 read       read
+              fresh clone of
+              the release;
+              final database
+              identical to
+              run 21's
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

@@ -36,8 +36,10 @@ pending list and the views that run 20 wrote (doc/release.rst, section 1).
 `signoff run --release` on run 21's build printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
 v1.0 from a fresh clone (36 minutes).
-Every figure in the table below comes from run 20 unless its row names
-another run; run 21 gave the same.
+Run 22, `make signoff` of v1.0 itself from a fresh clone, wrote a final
+database, netlist and DEF byte-identical to run 21's; its sign-off was
+still running at this commit. Every figure in the table below comes from
+run 20 unless its row names another run; run 21 gave the same.
 
 ## Targets and measured figures
 
