@@ -61,8 +61,12 @@ clock insertion at ss alone (section 5), so make signoff ends with an
 error, as the pending row states.
 
 Run 22 is `make signoff` of v1.0 itself from a fresh clone with build/
-empty, on 8 threads. Its final database, netlist and DEF are byte-identical
-to those of run 21 (runs/20-final-eco.rst, section 8).
+empty, on 8 threads, in 4 h 12 min. Its final database, netlist and DEF
+are byte-identical to those of run 21, its sign-off printed ``SIGNOFF PASS
+concentrator: 31 passed; not applicable: frozen, levels, record`` with the
+recorded figures of run 20 and left runs/signoff.csv and views/ unchanged,
+and its project scripts gave run 21's results, check-clocks failing on
+the insertion at ss alone (runs/20-final-eco.rst, section 8).
 
 3 Release bars
 ==============

@@ -227,5 +227,14 @@ declared on it, since run 20 did not start from an empty build/.
   bytes; a dump of both (every instance with master, place and status,
   every net with its pins, type and rule, every route guide and wire
   length) is equal, and the ECO detailed route that reads it
-  (5_2_eco.odb) is byte-identical. Its sign-off was running when this was
-  written.
+  (5_2_eco.odb) is byte-identical. Its complete sign-off (with --record)
+  printed "SIGNOFF PASS concentrator: 31 passed; not applicable: frozen,
+  levels, record" with the figures of run 20, and left runs/signoff.csv
+  and views/ unchanged; its GDS equals run 21's record by record, time
+  stamps left out. Its project scripts gave the results of section 6:
+  check-clocks failed on insertion at ss alone (3.914 and 4.053 ns), and
+  the view checks, four-state checks, scan shift, check-hold (+0.096 ns in
+  func, +0.175 ns in shift), check-hold-area (0.56%) and
+  check-utilization (47.0%) passed. make signoff took 15,118 s (4 h 12
+  min) and ended with an error from check-clocks, as the pending row
+  states.

@@ -92,13 +92,14 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               identical to
               run 20's;
               SIGNOFF PASS
-22   ebe901a  GDS, make        not yet read  not yet    not yet     0         0      not yet read
-     (v1.0)   signoff from a                 read       read
-              fresh clone of
+22   ebe901a  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
+     (v1.0)   signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+              fresh clone of   extracted)                                            left out)
               the release;
               final database
               identical to
-              run 21's
+              run 21's;
+              SIGNOFF PASS
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

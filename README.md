@@ -36,9 +36,11 @@ pending list and the views that run 20 wrote (doc/release.rst, section 1).
 `signoff run --release` on run 21's build printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
 v1.0 from a fresh clone (36 minutes).
-Run 22, `make signoff` of v1.0 itself from a fresh clone, wrote a final
-database, netlist and DEF byte-identical to run 21's; its sign-off was
-still running at this commit. Every figure in the table below comes from
+Run 22, `make signoff` of v1.0 itself from a fresh clone (4 h 12 min on
+8 threads), wrote a final database, netlist and DEF byte-identical to run
+21's, printed SIGNOFF PASS (31 checks) with the same recorded figures and
+left runs/signoff.csv and views/ unchanged; its project scripts gave the
+same results (check-clocks fails on insertion at ss alone). Every figure in the table below comes from
 run 20 unless its row names another run; run 21 gave the same.
 
 ## Targets and measured figures
@@ -165,8 +167,9 @@ fresh clone of v1.0 (ebe901a) with build/ empty, beside a make signoff on
 the machine. Later commits change only documents and run records. .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
-fresh clone took 5 h 45 min on 8 threads (run 21), most of it in detailed
-routing.
+fresh clone took 4 h 12 min on 8 threads with the machine otherwise idle
+but for CI in its first 36 minutes (run 22), and 5 h 45 min beside other
+runs (run 21), most of it in detailed routing and the ECO.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
