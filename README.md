@@ -167,9 +167,9 @@ fresh clone of v1.0 (ebe901a) with build/ empty, beside a make signoff on
 the machine. Later commits change only documents and run records. .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
-fresh clone took 4 h 12 min on 8 threads with the machine otherwise idle
-but for CI in its first 36 minutes (run 22), and 5 h 45 min beside other
-runs (run 21), most of it in detailed routing and the ECO.
+fresh clone took 4 h 12 min on 8 threads, beside CI in its first 36
+minutes (run 22), and 5 h 45 min beside other runs (run 21), most of it in
+detailed routing and the ECO.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
