@@ -40,8 +40,9 @@ Run 22, `make signoff` of v1.0 itself from a fresh clone (4 h 12 min on
 8 threads), wrote a final database, netlist and DEF byte-identical to run
 21's, printed SIGNOFF PASS (31 checks) with the same recorded figures and
 left runs/signoff.csv and views/ unchanged; its project scripts gave the
-same results (check-clocks fails on insertion at ss alone). Every figure in the table below comes from
-run 20 unless its row names another run; run 21 gave the same.
+same results (check-clocks fails on insertion at ss alone). Every figure
+in the table below comes from run 20 unless its row names another run;
+runs 21 and 22 gave the same.
 
 ## Targets and measured figures
 
