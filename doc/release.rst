@@ -122,7 +122,10 @@ observed by no test that the interface specification allows, and survivor
 the clock-gate testbench, an extra bench that the release bars do not
 count, catches it. Both are described in runs/runs.rst.
 
-On run 20's build, the same command (with -j 6) had printed
+On run 22's build, the make signoff of v1.0 itself, the same command
+(-j 8, in 26 minutes) printed ``SIGNOFF PASS concentrator: 32 passed; not
+applicable: frozen, levels``, with the same figures line and no check
+failed. On run 20's build, the same command (with -j 6) had printed
 ``SIGNOFF PASS concentrator: 32 passed; not applicable: frozen, levels``
 (runs/20-final-eco.rst, section 7).
 

@@ -237,4 +237,7 @@ declared on it, since run 20 did not start from an empty build/.
   func, +0.175 ns in shift), check-hold-area (0.56%) and
   check-utilization (47.0%) passed. make signoff took 15,118 s (4 h 12
   min) and ended with an error from check-clocks, as the pending row
-  states.
+  states. `signoff run signoff/concentrator.toml --release --out
+  build/signoff-release -j 8` on its build then printed "SIGNOFF PASS
+  concentrator: 32 passed; not applicable: frozen, levels" in 26 minutes,
+  with the figures line of run 21's release run.

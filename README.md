@@ -35,7 +35,8 @@ the same at the release commit, apart from one Makefile comment, the
 pending list and the views that run 20 wrote (doc/release.rst, section 1).
 `signoff run --release` on run 21's build printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
-v1.0 from a fresh clone (36 minutes).
+v1.0 from a fresh clone (36 minutes). On run 22's build (below) the
+release bars printed the same verdict.
 Run 22, `make signoff` of v1.0 itself from a fresh clone (4 h 12 min on
 8 threads), wrote a final database, netlist and DEF byte-identical to run
 21's, printed SIGNOFF PASS (31 checks) with the same recorded figures and
