@@ -436,12 +436,14 @@ the design or the reason for none.
        up to 1,469 um, and nodes whose channels form a chain share one
        channel driver that feeds 27 branch drivers (0.29 pF).
      - high
-     - Open. A lone node's rib is repeated in segments within the reach
+     - Fixed. A lone node's rib is repeated in segments within the reach
        (9d4d62b), a passage driver feeds at most eight branches (db05543),
        ribs that cross a row take lanes in turn and distribution guides are
        kept on met3 and met4 (dafc93e). Run 14 left 21 tree pins over at
-       ss and run 15 15, on ribs that the router takes out of their lane
-       (runs/15-rib-lanes.rst). Listed in signoff/pending.
+       ss and run 15 15 (runs/15-rib-lanes.rst). After the last ECO round
+       run 20 left none at ss in either mode (worst 0.207 ns, sign-off
+       extraction, runs/20-final-eco.rst, section 5), and signoff/pending
+       holds no row for it.
      - make check-clocks, sign-off electrical
    * - K2
      - Padding clk_tx to the latest of clk_bc made clk_tx miss 3.5 ns at ss

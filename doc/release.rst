@@ -9,8 +9,16 @@ Concentrator release 1.0
 1 Release
 =========
 
-Release 1.0 is the commit tagged v1.0 in the repository. Its layout, views and figures come from the flow of commit
-d5d1de5 (the last ECO round on the final routes, runs/20-final-eco.rst).
+Release 1.0 is commit ebe901a. Its layout, views and figures come from
+the flow of commit d5d1de5 (the last ECO round on the final routes,
+runs/20-final-eco.rst). A clone of the repository carries no release tag,
+so every release is named by its commit.
+
+Release 1.0 is not signed off. Its sign-off command prints SIGNOFF PASS,
+but the project's clock check (make check-clocks) fails on the clock
+insertion at ss_100C_1v60, clk_core 3.91 ns and clk_bc 4.05 ns against
+3.5 ns, so make signoff ends with an error, and signoff/pending lists the
+miss (section 5).
 Between d5d1de5 and the release commit, the files that make and the
 sign-off command read changed as listed below, and in no other way:
 
@@ -28,7 +36,7 @@ runs/signoff.csv            run 20's figures (the record check reads them)
 ==========================  ==================================================
 
 Every other change after d5d1de5 is in README.md, doc/ and runs/, which no
-stage reads. ``git diff --stat d5d1de5 v1.0 -- . ':!README.md' ':!doc'
+stage reads. ``git diff --stat d5d1de5 ebe901a -- . ':!README.md' ':!doc'
 ':!runs'`` lists the Makefile, the pending list, the views and .ci/run.
 
 2 Reproduction
@@ -60,7 +68,7 @@ check-hold-area and check-utilization pass, and check-clocks fails on the
 clock insertion at ss alone (section 5), so make signoff ends with an
 error, as the pending row states.
 
-Run 22 is `make signoff` of v1.0 itself from a fresh clone with build/
+Run 22 is `make signoff` of the release commit (ebe901a) itself from a fresh clone with build/
 empty, on 8 threads, in 4 h 12 min. Its final database, netlist and DEF
 are byte-identical to those of run 21, its sign-off printed ``SIGNOFF PASS
 concentrator: 31 passed; not applicable: frozen, levels, record`` with the
@@ -122,7 +130,7 @@ observed by no test that the interface specification allows, and survivor
 the clock-gate testbench, an extra bench that the release bars do not
 count, catches it. Both are described in runs/runs.rst.
 
-On run 22's build, the make signoff of v1.0 itself, the same command
+On run 22's build, the make signoff of the release commit itself, the same command
 (-j 8, in 26 minutes) printed ``SIGNOFF PASS concentrator: 32 passed; not
 applicable: frozen, levels``, with the same figures line and no check
 failed. On run 20's build, the same command (with -j 6) had printed
@@ -198,10 +206,10 @@ chip's top level.
 make ci, the README's test command: the four-state check, lock, design,
 bench, coverage and mutants, the flow to a placed and stitched database,
 the floorplan check, the scan shift and the early sign-off. From a fresh
-clone of v1.0 (ebe901a) with HOME unset and build/ empty,
+clone of the release commit (ebe901a) with HOME unset and build/ empty,
 ``env -u HOME .ci/run`` passed in 2,152 s (36 minutes) on 8 threads, beside
 a make signoff on the same machine; its early sign-off and its
 ``--only lock,design,bench,coverage,mutants`` run each printed SIGNOFF
 PARTIAL with 5 checks passed and none failed, as those partial runs do,
 and its exit status was 0. This result is recorded in a commit after the
-tag.
+release commit.

@@ -218,7 +218,7 @@ declared on it, since run 20 did not start from an empty build/.
   concentrator: 32 passed; not applicable: frozen, levels" in 41 minutes,
   with the figures of run 20 (doc/release.rst, section 3). Release 1.0 is
   declared on the commit that records it.
-- Run 22 is `make signoff` of v1.0 (ebe901a) from a fresh clone with
+- Run 22 is `make signoff` of release 1.0 (ebe901a) from a fresh clone with
   build/ empty, on 8 threads, started at 14:45 on the development
   machine. Its placement, clock tree, global route, first detailed route
   (16:54), ECO detailed route and final database, netlist and DEF (18:01)

@@ -34,31 +34,31 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
                                before
                                repair
 09   77ad368  GDS, full        -3.550        -200.4     -0.004      0         0      48.9% of 5.89 mm2
-              sign-off         (ss, func,    (ss)       (ff, func)                     (fill and decap
+              sign-off         (ss, func,    (ss)       (ff, func)                   (fill and decap
                                extracted)                                            left out)
 10   cf4da8f  GDS, sign-off    -0.872        -2.894     -0.020      0         0      48.8% of 5.89 mm2
-              without drc,     (ss, func,    (ss)       (ff, func)                     (fill and decap
+              without drc,     (ss, func,    (ss)       (ff, func)                   (fill and decap
               equiv, rtl       extracted)                                            left out)
 11   e960def  GDS, full        +0.002        0.000      -0.043      120,      0      46.7% of 6.40 mm2
-              sign-off, no     (ss, func,    (ss)       (ff,        cleared              (fill and decap
-              ECO              extracted)               shift)      in                   left out)
+              sign-off, no     (ss, func,    (ss)       (ff,        cleared          (fill and decap
+              ECO              extracted)               shift)      in               left out)
                                                                     routing
 12   3684efb  GDS, make        +0.230        0.000      +0.042      70,       0      46.8% of 6.40 mm2
-              signoff from a   (ss, func,    (ss)       (ff,        cleared              (fill and decap
-              clean checkout,  extracted)               shift)      in                   left out)
+              signoff from a   (ss, func,    (ss)       (ff,        cleared          (fill and decap
+              clean checkout,  extracted)               shift)      in               left out)
               ECO                                                   routing
 13   10180b1  GDS, sign-off    -0.504        -0.549     +0.043      81,       0      46.9% of 6.40 mm2
-              from a clean     (ss, func,    (ss)                   cleared              (fill and decap
-              checkout, ECO    extracted)                           in                   left out)
+              from a clean     (ss, func,    (ss)                   cleared          (fill and decap
+              checkout, ECO    extracted)                           in               left out)
                                                                     routing
 14   1c9f4c7  GDS, make        +0.211        0.000      +0.047      cleared   0      47.0% of 6.40 mm2
-              signoff from a   (ss, func,    (ss)       (ff)        in 4                 (fill and decap
-              clean checkout,  extracted)                           rounds               left out)
+              signoff from a   (ss, func,    (ss)       (ff)        in 4             (fill and decap
+              clean checkout,  extracted)                           rounds           left out)
               resumed at the
               global route
 15   f3996cd  GDS, make        +0.172        0.000      +0.055      cleared   0      47.0% of 6.40 mm2
-              signoff from     (ss, func,    (ss)       (ff)        in                   (fill and decap
-              run 14's         extracted)                           routing              left out)
+              signoff from     (ss, func,    (ss)       (ff)        in               (fill and decap
+              run 14's         extracted)                           routing          left out)
               placement
 16   cf894d3  first detailed   not read      not read   not read    cleared   0      not read
               route (stopped                                        in
@@ -67,8 +67,8 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               electrical       (electrical                          in
               check only       passes)                              routing
 17   3676c2a  GDS, make        +0.020        0.000      +0.054      cleared   0      47.0% of 6.40 mm2
-              signoff from     (ss, func,    (ss)       (ff)        in                   (fill and decap
-              run 15's clock   extracted)                           routing              left out)
+              signoff from     (ss, func,    (ss)       (ff)        in               (fill and decap
+              run 15's clock   extracted)                           routing          left out)
               tree; corridors
               of a06fdf5 in
               its ECO route
@@ -77,15 +77,15 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               in the ECO's                                          routing
               detailed route
 19   4794796  GDS, make        -0.171        -1.077     +0.045      0         0      47.0% of 6.40 mm2
-              signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+              signoff from a   (ss, func,    (ss)       (ff)                         (fill and decap
               clean clone      extracted)                                            left out)
 20   d5d1de5  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
-              signoff from     (ss, func,    (ss)       (ff)                             (fill and decap
+              signoff from     (ss, func,    (ss)       (ff)                         (fill and decap
               run 19's ECO     extracted)                                            left out)
               detailed route;
               SIGNOFF PASS
 21   d5d1de5  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
-              signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+              signoff from a   (ss, func,    (ss)       (ff)                         (fill and decap
               fresh clone,     extracted)                                            left out)
               build/ empty;
               final database
@@ -93,7 +93,7 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               run 20's;
               SIGNOFF PASS
 22   ebe901a  GDS, make        +0.080        0.000      +0.044      0         0      47.0% of 6.40 mm2
-     (v1.0)   signoff from a   (ss, func,    (ss)       (ff)                             (fill and decap
+     (1.0)    signoff from a   (ss, func,    (ss)       (ff)                         (fill and decap
               fresh clone of   extracted)                                            left out)
               the release;
               final database

@@ -21,6 +21,16 @@ module shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
+  logic [255:0] tdc_data   = '0;
+  logic [7:0]   tdc_valid  = '0;
+  logic [31:0]  link_data  = '0;
+  logic         link_valid = 1'b0;
+  logic         tx_suspend = 1'b0;
+  logic         reg_req    = 1'b0;
+  logic         reg_write  = 1'b0;
+  logic [4:0]   reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+
   concentrator dut (
     .clk_core   (clock),
     .clk_bc     (clock),
@@ -34,15 +44,15 @@ module shift_tb;
     .test_mode  (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .tdc_data   ('0),
-    .tdc_valid  ('0),
-    .link_data  ('0),
-    .link_valid (1'b0),
-    .tx_suspend (1'b0),
-    .reg_req    (1'b0),
-    .reg_write  (1'b0),
-    .reg_addr   ('0),
-    .reg_wdata  ('0),
+    .tdc_data   (tdc_data),
+    .tdc_valid  (tdc_valid),
+    .link_data  (link_data),
+    .link_valid (link_valid),
+    .tx_suspend (tx_suspend),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .tx_data    (),
     .tx_valid   (),
     .reg_ack    (),
@@ -64,6 +74,38 @@ module shift_tb;
     if (cycle < half) return logic'((cycle + chain) % 2);
     return logic'(cycle == half + 3 * chain + 1);
   endfunction
+
+  // ----------------------------------------------------------------------------
+  // Functional inputs
+  // ----------------------------------------------------------------------------
+
+  // The shift exceptions rest on SCE selecting SCD, so the functional inputs
+  // are not held here. Each one flips a random, nonzero set of its bits on
+  // every shift cycle, which makes every D path differ from one cycle to the
+  // next. A single bit therefore toggles.
+  localparam int SEED = 23;
+  int seed = SEED;
+
+  function automatic logic [255:0] flips(int width);
+    logic [255:0] bits;
+    do begin
+      for (int word = 0; word < 8; word++) bits[32*word +: 32] = $random(seed);
+      if (width < 256) bits &= (256'd1 << width) - 1;
+    end while (bits == '0);
+    return bits;
+  endfunction
+
+  task automatic change_inputs();
+    tdc_data   ^= flips(256);
+    tdc_valid  ^= flips(8);
+    link_data  ^= flips(32);
+    link_valid ^= flips(1);
+    tx_suspend ^= flips(1);
+    reg_req    ^= flips(1);
+    reg_write  ^= flips(1);
+    reg_addr   ^= flips(5);
+    reg_wdata  ^= flips(32);
+  endtask
 
   // ----------------------------------------------------------------------------
   // Shift and compare
@@ -90,10 +132,11 @@ module shift_tb;
     end
     cycles = 3 * (longest + MARGIN);
 
-    // Scan input changes on the falling edge, and the register before
-    // scan_out has taken cycle - length + 1 by the next one.
+    // Scan and functional inputs change on the falling edge, and the register
+    // before scan_out has taken cycle - length + 1 by the next one.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
+      change_inputs();
       for (int chain = 0; chain < CHAINS; chain++) begin
         taken = cycle - length[chain];
         if (taken >= 0 && scan_out[chain] !== pattern(chain, taken)) begin
@@ -110,6 +153,7 @@ module shift_tb;
       $display("chain %0d: %0d registers, %0d mismatches", chain, length[chain], errors[chain]);
       failed += errors[chain] != 0;
     end
+    $display("functional inputs changed on every cycle, seed %0d", SEED);
     if (failed) $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d cycles at 20 MHz", failed, CHAINS, cycles);
     else $display("SCAN SHIFT PASS: %0d chains, %0d cycles at 20 MHz", CHAINS, cycles);
     $finish;

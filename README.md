@@ -21,9 +21,13 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0; its notes are in doc/release.rst
-(the views delivered with their sizes, the reproduction, the release bars
-and the open items). Its layout and figures come from the flow of commit
+Release 1.0 is commit ebe901a; its notes are in doc/release.rst (the
+views delivered with their sizes, the reproduction, the release bars and
+the open items). Releases are named by commit, since a clone carries no
+tag. **Release 1.0 is not signed off.** The sign-off command passes on it,
+but the project's clock check fails on the insertion at ss (clk_core
+3.91 ns and clk_bc 4.05 ns against 3.5 ns), so make signoff ends with an
+error, and signoff/pending lists that miss. Its layout and figures come from the flow of commit
 d5d1de5. Run 20 is `make signoff` of d5d1de5 in a clone whose build/ held
 run 19's databases up to the ECO's detailed route (runs/20-final-eco.rst).
 Run 21 is `make signoff` of d5d1de5 from a fresh clone with build/ empty:
@@ -35,9 +39,9 @@ the same at the release commit, apart from one Makefile comment, the
 pending list and the views that run 20 wrote (doc/release.rst, section 1).
 `signoff run --release` on run 21's build printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
-v1.0 from a fresh clone (36 minutes). On run 22's build (below) the
+ebe901a from a fresh clone (36 minutes). On run 22's build (below) the
 release bars printed the same verdict.
-Run 22, `make signoff` of v1.0 itself from a fresh clone (4 h 12 min on
+Run 22, `make signoff` of ebe901a itself from a fresh clone (4 h 12 min on
 8 threads), wrote a final database, netlist and DEF byte-identical to run
 21's, printed SIGNOFF PASS (31 checks) with the same recorded figures and
 left runs/signoff.csv and views/ unchanged; its project scripts gave the
@@ -104,7 +108,8 @@ slew and load at every corner, and the slew on every tree pin, through the
 last ECO round on the final routes (flow/eco_final.tcl). Run 20
 (runs/20-final-eco.rst) printed **SIGNOFF PASS**: 31 checks passed, and
 frozen, levels and record were not applicable; run 21 printed the same.
-Release 1.0 is declared (doc/release.rst).
+Release 1.0 is declared (doc/release.rst) without sign-off, since
+check-clocks fails on the insertion at ss.
 
 Open:
 
@@ -165,7 +170,7 @@ sign-off verdict.
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
 `env -u HOME .ci/run` passed in 36 minutes (2,152 s) on 8 threads from a
-fresh clone of v1.0 (ebe901a) with build/ empty, beside a make signoff on
+fresh clone of release 1.0 (ebe901a) with build/ empty, beside a make signoff on
 the machine. Later commits change only documents and run records. .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
