@@ -126,6 +126,45 @@ proc run_checks {} {
   }
 
   # ============================================================================
+  # Clock polarity
+  # ============================================================================
+
+  # Every sink takes each transition from the same edge of its source clock.
+  # Both transitions are judged, so the active edge of each cell is covered
+  # whatever it is (flip-flops, SRAM clocks, clock gates and the dlxtn
+  # lockup latches). A gate on an inverted clock would latch its enable on
+  # the wrong edge, which a setup check on its registers alone would pass.
+  set sink_pins [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+    lappend sink_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  set judged   0
+  set wrong    {}
+  set unjudged {}
+  foreach pin $sink_pins {
+    foreach transition {rise fall} mark {^ v} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
+      if {$path eq "NULL" || ![regexp {\S+ ([v^]) \(clock prop} [$path tag] -> source]} {
+        lappend unjudged "[get_full_name $pin] $transition"
+        continue
+      }
+      incr judged
+      if {$source ne $mark} {
+        lappend wrong "[get_full_name $pin] $transition"
+      }
+    }
+  }
+  foreach item [lrange $wrong 0 9] {
+    puts "INFO  clock_polarity/$mode/$corner  wrong source edge at $item"
+  }
+  foreach item [lrange $unjudged 0 9] {
+    puts "INFO  clock_polarity/$mode/$corner  no propagated clock arrival at $item"
+  }
+  check clock_polarity/$mode/$corner [expr {$judged > 0 && ![llength $wrong] && ![llength $unjudged]}] \
+    [format "%d of %d sink transitions from the wrong source edge and %d without a clock arrival, over %d sink pins" \
+       [llength $wrong] $judged [llength $unjudged] [llength $sink_pins]]
+
+  # ============================================================================
   # Clock slew
   # ============================================================================
 

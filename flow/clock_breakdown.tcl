@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Run from the project root as:
-#   DATABASE=final.odb CORNER=ss_100C_1v60 SPEF=ss.spef openroad -exit this file
-# One corner a session. Exits non-zero when the breakdown cannot be made.
+#   DATABASE=final.odb CORNER=ss_100C_1v60 [SPEF=ss.spef] openroad -exit this file
+# One corner a session. Without SPEF the parasitics are estimated. Exits non-zero when the breakdown cannot be made.
 
 set corner     $::env(CORNER)
 set clocks     [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "clk_core clk_bc clk_tx clk_cfg"}]
@@ -44,8 +44,8 @@ proc report_stages {title sink} {
   set pins  [lreverse [$path pins]]
   puts ""
   puts "$title [get_full_name $sink], late arrival [format %.3f [arrival $sink]] ns"
-  puts [format "%-3s %-44s %-10s %5s %7s %7s  %-40s %7s %7s %7s %7s %8s" \
-          # Instance Master Loads Load Wire Layers "Slew in" "Slew" Cell Net Arrival]
+  puts [format "%-3s %-44s %-10s %15s %5s %7s %7s  %-40s %7s %7s %7s %7s %8s" \
+          # Instance Master Location Loads Load Wire Layers "Slew in" "Slew" Cell Net Arrival]
   set stage 0
   set input_slew ""
   set input_arrival 0.0
@@ -76,15 +76,20 @@ proc report_stages {title sink} {
       set name [get_full_name $pin]
       set master port
       set cell   $out_arrival
+      set box    [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
     } else {
       set name   [get_full_name [$pin instance]]
       set master [string map {sky130_fd_sc_hd__ ""} [get_property [$pin instance] ref_name]]
       set cell   [expr {$out_arrival - $input_arrival}]
+      set box    [[$block findInst $name] getBBox]
     }
+    set scale    [$block getDbUnitsPerMicron]
+    set location [format "%.0f,%.0f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
     set shown_slew -
     if {$input_slew ne ""} { set shown_slew [format %.3f $input_slew] }
-    puts [format "%-3d %-44s %-10s %5d %7.3f %7.0f  %-40s %7s %7.3f %7.3f %7.3f %8.3f" \
-            [incr stage] $name $master $loads $load $total [join $layers ", "] \
+    puts [format "%-3d %-44s %-10s %15s %5d %7.3f %7.0f  %-40s %7s %7.3f %7.3f %7.3f %8.3f" \
+            [incr stage] $name $master $location $loads $load $total [join $layers ", "] \
             $shown_slew \
             [get_property $pin slew_max_rise] $cell [expr {[arrival $next] - $out_arrival}] [arrival $next]]
   }
@@ -128,9 +133,16 @@ proc run_breakdown {} {
   # The reader takes the divider from the SPEF header. Setting the STA divider
   # to | beforehand leaves the tree nets of the clock-gate copies without
   # parasitics, because their database names hold an escaped slash.
-  read_spef $::env(SPEF)
-  report_parasitic_annotation
-  puts "clock_breakdown  $corner, parasitics from $::env(SPEF), delays with the SDC derates"
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    report_parasitic_annotation
+    set parasitics "from $::env(SPEF)"
+  } else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (setRC.tcl)"
+  }
+  puts "clock_breakdown  $corner, parasitics $parasitics, delays with the SDC derates"
   sta::worst_slack_cmd max
 
   # ============================================================================

@@ -79,12 +79,10 @@ module shift_tb;
   // Functional inputs
   // ----------------------------------------------------------------------------
 
-  // The shift exceptions rest on SCE selecting SCD, so the functional inputs
-  // are not held here. Each one flips a random, nonzero set of its bits on
-  // every shift cycle, which makes every D path differ from one cycle to the
-  // next. A single bit therefore toggles.
-  localparam int SEED = 23;
-  int seed = SEED;
+  // The inputs are not held, since the shift exceptions rest on SCE alone
+  // keeping their D paths out of the chains. Each input flips a random,
+  // nonzero set of its bits on every shift cycle, so a single bit toggles.
+  int seed = 23;
 
   function automatic logic [255:0] flips(int width);
     logic [255:0] bits;
@@ -153,7 +151,6 @@ module shift_tb;
       $display("chain %0d: %0d registers, %0d mismatches", chain, length[chain], errors[chain]);
       failed += errors[chain] != 0;
     end
-    $display("functional inputs changed on every cycle, seed %0d", SEED);
     if (failed) $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d cycles at 20 MHz", failed, CHAINS, cycles);
     else $display("SCAN SHIFT PASS: %0d chains, %0d cycles at 20 MHz", CHAINS, cycles);
     $finish;
