@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean views check-views
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture fourstate scan-shift check-clocks clock-budget check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean views check-views
 .DELETE_ON_ERROR:
 
 all: place
@@ -173,6 +173,17 @@ check-clocks: flow/check_clocks.tcl
 	    $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO|check_)' $(LOGS)/check_clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Insertion budget of the planned distribution over the grouping of a built
+# tree (the clock tree stage's database unless BUDGET_DATABASE=... is set)
+BUDGET_DATABASE ?= $(RESULTS)/4_cts.odb
+
+clock-budget: $(BUDGET_DATABASE) flow/clock_points.tcl flow/clock_budget.py
+	@mkdir -p $(BUILD)/clock_budget $(LOGS)
+	DATABASE=$(BUDGET_DATABASE) OUT=$(BUILD)/clock_budget/points.txt FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/clock_points.tcl > $(LOGS)/clock_points.log 2>&1 || { tail -3 $(LOGS)/clock_points.log; exit 1; }
+	@python3 flow/clock_budget.py $(BUILD)/clock_budget/points.txt > $(BUILD)/clock_budget/budget.txt; \
+	  status=$$?; cat $(BUILD)/clock_budget/budget.txt; exit $$status
 
 check-hold: flow/check_hold_tt.tcl
 	@mkdir -p $(LOGS); status=0; for mode in func shift; do \

@@ -506,9 +506,13 @@ the design or the reason for none.
    * - K9
      - check_clocks would report an inverted tree as a normal latency.
      - low
-     - No fix in this release. A query of run 11 found that no register clock
-       pin of run 11 takes its rising arrival from a falling source edge.
-     - review of run 11
+     - Fixed. make check-clocks judges every register, SRAM, lockup latch
+       and clock gate clock pin on both transitions and fails where either
+       comes from the other edge of its source clock. Release 1.0's tree
+       passes (0 of 27,092 transitions, clock tree stage, ss). With one gate
+       copy put behind an extra inverter the check fails on 66 transitions
+       (run 24).
+     - make check-clocks; run 24
    * - K10
      - Comments in clock_trunks.tcl and config.mk and section 10 of this
        specification disagree with the scripts (gate copies of two leaves,
@@ -517,3 +521,79 @@ the design or the reason for none.
      - Fixed in the scripts and section 10, after run 11 (the comments
        only, so run 11's layout stands for them).
      - reading
+
+5 Review of the fourth attempt at clock insertion
+=================================================
+
+Release 1.0 misses the insertion limit at ss in clk_core and clk_bc. A
+fourth attempt was planned with four levers: single clkinv_16 stages over
+distance (A), a clock-path slew limit graded by level (B), one fan-out level
+fewer on the farthest bands or no channel driver where the spine can carry
+the branch drivers (C), and the TDC pins packed toward the west (D). The
+plan was reviewed against the kit's ss tables before any build. The
+findings are listed below with their handling. The plan allows a tree to be
+built only when its budget closes. Run 24's budget closes with the wire
+capacitance of release 1.0's routed tree, and the findings that bind a
+built tree are handled in its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The pin driver cannot be a single clkinv_16, since the SDC's buf_4
+       into its 0.038 pF input and 10 fF of wire gives 0.227 ns at ss. A
+       net that carries up to eight branch drivers needs a small inverter
+       ahead of each.
+     - high
+     - In the budget. Its pin driver is a clkinv_8 ahead of the first
+       clkinv_16 stage, and every branch, passage or rib driver that hangs
+       on a shared net starts with a clkinv_4 (flow/clock_budget.py).
+     - run 24 (make clock-budget)
+   * - P2
+     - Single inverters leave about half the passages and ribs inverted. A
+       correcting inverter at a leaf or under a gate breaks the slew limit,
+       and a gate on an inverted clock latches its enable on the wrong edge
+       with half a cycle of setup, which a check of register pins alone
+       would pass.
+     - high
+     - In the budget, the polarity of each rib is set at its rib and node
+       drivers (a single clkinv_16 or a clkinv_4 pair, or one more stage on
+       a rib to one node), never below a node, and each choice is costed.
+       make check-clocks now fails on any register, SRAM, lockup latch or
+       clock gate pin that takes either transition from the other source
+       edge (finding K9).
+     - run 24; make check-clocks
+   * - P3
+     - set_max_transition -clock_path binds a whole clock, not a level of
+       its tree, and check_clocks holds every tree pin to 150 ps at tt,
+       which would fail every trunk pin of lever B.
+     - medium
+     - Open until the tree is built. The budget holds node, tap and
+       gate-copy nets to 0.22 ns at ss and the trunk nets to 0.65 ns. The
+       SDC keeps 0.22 ns on every clock path and check_clocks its limits
+       while release 1.0's tree stands.
+     - run 24
+   * - P4
+     - Lever D reaches clk_bc alone, changes the pin table of release 1.0,
+       was never routed and sends 132 bus bits into channels where the
+       branches have no slew margin.
+     - medium
+     - Not used. clk_bc meets the budget without it (3.27 ns nominal),
+       and it gives clk_core nothing. The pin table is unchanged.
+     - run 24
+   * - P5
+     - Single clkinv_16 stages scale from ss to ff by 2.03 and the old
+       pairs by 2.23, so a far register would arrive about 0.045 ns later
+       at ff for each nanosecond of trunk over the port's reference
+       registers, the size of the +0.044 ns func hold margin at ff.
+     - medium
+     - Open until the tree is built, which is then judged at ss, tt and
+       ff in both modes before routing.
+     - none
+

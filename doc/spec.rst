@@ -570,6 +570,46 @@ limit allows, which caps each stage at about 800 um and each level at a
 fan-out of four to eight. This miss stands as an open item with its figures
 (section 11).
 
+Most of that delay is in the small inverters of the pairs, which restore
+the polarity at every stage. The planned distribution therefore drives
+distance with single clkinv_16 stages, each split so that it carries at
+most 0.55 pF and its far end stays within 0.65 ns at ss (the trunk limit),
+while node, tap and gate-copy nets stay within 0.22 ns. It keeps the
+grouping of section 5.5, hangs the branch drivers on the spine where a
+column has no more than eight branches (the central channel keeps its
+passage drivers for the 28 branches of clk_core), sets the polarity of
+each rib at its rib and node drivers, and leaves out one fan-out level
+where that is faster: a rib of gated nodes then drives the gate copies
+itself, or a node the leaves of its taps. The budget was made over every
+balance point of the built tree (make clock-budget, run 24), from the
+kit's ss tables and the wire capacitance of the routed tree (0.178 fF/um on
+met3, 0.180 on met4, 0.197 on the level nets), before run 11's ratio of
+measured to modelled delay (2.04 / 1.92). The latest point of clk_core, a
+gate copy of input buffer 1 between rows A and B, is given below.
+
+==  ==========================================  ===========  ==========  ========
+#   Element                                     Reach (um)   Delay (ns)  Sum (ns)
+==  ==========================================  ===========  ==========  ========
+1   pin drive, buf_4 of the SDC                 0            0.09        0.09
+2   pin driver, clkinv_8                        0            0.14        0.23
+3   spine, one clkinv_16 stage                  1,130        0.35        0.58
+4   passage driver, clkinv_4 and clkinv_16      50           0.47        1.05
+5   branch driver, clkinv_4                     0            0.19        1.24
+6   branch, one clkinv_16 stage                 1,380        0.44        1.68
+7   rib, clkinv_16 into four nodes              290          0.43        2.11
+8   node, clkinv_16 into eight gate copies      70           0.24        2.35
+9   gate copy, into two leaves                  35           0.41        2.76
+10  leaf, 16 registers                          35           0.31        3.07
+==  ==========================================  ===========  ==========  ========
+
+With run 11's ratio this is 3.26 ns nominal, 3.42 ns with the derate, and
+clk_bc's latest point takes 3.27 ns nominal, so the budget closes with
+0.06 to 0.08 ns to spare. The distance costs 0.34 ns per mm in single
+stages against about 0.5 ns in pairs. With the wire values of the
+extraction rules alone (0.193, 0.230 and 0.224 fF/um) the best combination
+leaves clk_core at 3.42 ns nominal, so the margin rests on the measured
+wires and the tree must be judged as built.
+
 The tree builder would put the SRAM clock pins on a separate macro tree deep
 in the clock network, and a late macro clock would make the SRAM inputs need
 hold repair. The SRAM clock pins are therefore leaves of the planned
@@ -1055,6 +1095,8 @@ utilization and outline    45% of a 1.5:1 core, fill and decap left out         
 trunk delay                each clocked sink within the 3.5 ns budget            placed database with the trunks
 insertion delay and skew   3.5 ns and 0.6 ns in each functional domain, at       final database with extracted
                            every corner                                          parasitics
+clock polarity             every register, SRAM, lockup latch and clock gate     final database with extracted
+                           takes each transition from the same source edge       parasitics
 hold at tt                 met in func and shift                                 sta at tt_025C_1v80, nominal RC
 hold-repair area           under 8% of the standard-cell area, split into        final database
                            crossings, SRAM pins, scan chains and other

@@ -100,6 +100,19 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               identical to
               run 21's;
               SIGNOFF PASS
+23   93941c0  detailed place,  not read      not read   not read    n/a       n/a    not read
+              scan shift with
+              changing
+              functional
+              inputs (bench
+              of dd91a3e)
+24   93941c0  clock tree       not read      not read   not read    n/a       n/a    not read
+              stage, budget
+              of the fourth
+              attempt; first
+              detailed route
+              extracted for
+              wire values
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

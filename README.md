@@ -97,8 +97,12 @@ the four-state check on the final netlist, equivalence, hold in every mode
 and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
 clock checks, the hand-off views and their checks, the integration notes
 (doc/integration.rst), the exit reports (runs/20-exit-reports.rst, run 20,
-the released database), the release notes (doc/release.rst) and the
-review of the clock distribution (doc/design_review.rst, section 4).
+the released database), the release notes (doc/release.rst), the
+review of the clock distribution (doc/design_review.rst, section 4) and of
+the fourth attempt at insertion (section 5), the clock polarity check in
+make check-clocks (finding K9, run 24), and the scan shift with every
+functional input changing, which asserts the reason of the two shift-mode
+exceptions inside clk_scan (run 23).
 Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
 the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
 setup miss, and in the input-buffer clock request (922f98d), for K5.
@@ -118,10 +122,16 @@ Open:
   21 the same; run 19: 3.94 and 4.06 ns; run 14: 4.14 and 4.16 ns). At
   the 0.22 ns slew limit on every tree pin each driver reaches about
   800 um and the farthest sinks sit behind about ten drivers; three
-  attempts, with their figures, are in runs/11-clock-distribution.rst and
-  the budget in doc/spec.rst (section 5.4). make check-clocks fails on
-  this figure alone, so make signoff ends with an error after its other
-  checks pass.
+  attempts, with their figures, are in runs/11-clock-distribution.rst.
+  A fourth attempt, single clkinv_16 stages with a graded slew limit and
+  one fan-out level fewer, was budgeted over every balance point of the
+  tree before any build (make clock-budget, runs/24-clock-budget.rst,
+  doc/spec.rst section 5.4). With the wire capacitance of the routed tree
+  and run 11's ratio of measured to modelled delay, its budget closes:
+  clk_core 3.26 ns and clk_bc 3.27 ns nominal against 3.33 ns. That tree
+  is not built yet, so make check-clocks still fails on release 1.0's
+  insertion, and make signoff ends with an error after its other checks
+  pass. **The block is not signed off.**
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
@@ -161,11 +171,12 @@ sign-off verdict.
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
-| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist (SCAN_DATABASE=... for another) |
+| `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist with every functional input changing (SCAN_DATABASE=... for another) |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, each saved as a database; `final` writes 6_final.odb and 6_final.gds |
 | `make signoff` | rebuilds to GDS, extracts, builds the views, runs the sign-off command with --record and the project's scripts on the final database |
 | `make views`, `make check-views` | the hand-off views in build/views (small ones copied to views/) and their checks |
-| `make check-clocks`, `check-hold`, `check-hold-area`, `check-utilization` | insertion, skew and clock slew per corner, hold at tt in both modes, hold-repair area by cause, utilization and the outline at 45% (CHECK_DATABASE=..., SPEF_DIR=...) |
+| `make check-clocks`, `check-hold`, `check-hold-area`, `check-utilization` | insertion, skew, clock polarity and clock slew per corner, hold at tt in both modes, hold-repair area by cause, utilization and the outline at 45% (CHECK_DATABASE=..., SPEF_DIR=...) |
+| `make clock-budget` | the insertion budget of the planned distribution over every balance point of the clock tree stage's database, for each combination of the levers (BUDGET_DATABASE=...); fails while the budget does not close |
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
