@@ -61,10 +61,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # the cells' own 1.5 ns, holds those pins and every other net instead.
 set_max_transition 0.75 [current_design]
 
-# Clock pins must see at most 150 ps at tt_025C_1v80. The clock buffers'
-# output slew at the slow corner is about 1.5 times that at tt, so the clock
-# paths are held to 0.22 ns here, where the flow and sign-off time them.
-set_max_transition -clock_path 0.220 [all_clocks]
+# The clock distribution drives distance in single clkinv_16 stages whose
+# far ends reach up to 0.65 ns at ss (design specification, section 5.4),
+# so the clock paths are held to that trunk limit here. The levels below
+# the ribs must stay within 0.22 ns at ss, which keeps the clock pins within
+# their 150 ps at tt_025C_1v80. A clock-path limit binds every pin of a
+# clock, so make check-clocks holds those levels to their own limits.
+set_max_transition -clock_path 0.650 [all_clocks]
 
 # ==============================================================================
 # North edge, TDC ports (clk_bc)

@@ -533,8 +533,8 @@ the branch drivers (C), and the TDC pins packed toward the west (D). The
 plan was reviewed against the kit's ss tables before any build. The
 findings are listed below with their handling. The plan allows a tree to be
 built only when its budget closes. Run 24's budget closes with the wire
-capacitance of release 1.0's routed tree, and the findings that bind a
-built tree are handled in its build.
+capacitance of release 1.0's routed tree, and run 25 built the tree and
+judged it at the clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -574,11 +574,13 @@ built tree are handled in its build.
        its tree, and check_clocks holds every tree pin to 150 ps at tt,
        which would fail every trunk pin of lever B.
      - medium
-     - Open until the tree is built. The budget holds node, tap and
-       gate-copy nets to 0.22 ns at ss and the trunk nets to 0.65 ns. The
-       SDC keeps 0.22 ns on every clock path and check_clocks its limits
-       while release 1.0's tree stands.
-     - run 24
+     - Fixed. The SDCs' clock-path limit is the 0.65 ns trunk figure, with
+       its reason, and make check-clocks holds node, tap, gate-copy, pad and
+       leaf nets to 0.22 ns, register and SRAM clock pins also to 150 ps at
+       tt, and every other tree pin to the SDC's limit. With one leaf moved
+       1,500 um away the check fails on 16 pins under the trunk limit
+       (run 25). The integration notes change with the views of this tree.
+     - run 24; run 25; make check-clocks
    * - P4
      - Lever D reaches clk_bc alone, changes the pin table of release 1.0,
        was never routed and sends 132 bus bits into channels where the
@@ -593,7 +595,10 @@ built tree are handled in its build.
        at ff for each nanosecond of trunk over the port's reference
        registers, the size of the +0.044 ns func hold margin at ff.
      - medium
-     - Open until the tree is built, which is then judged at ss, tt and
-       ff in both modes before routing.
-     - none
+     - Partly handled. The placed tree was judged at ss, tt and ff in both
+       modes before routing (run 25): skew at most 0.274 ns, and the clock
+       tree stage's hold repair inserted 303 buffers against release 1.0's
+       325. Port hold on extracted parasitics and hold repair by cause
+       follow the route.
+     - run 25
 

@@ -507,15 +507,18 @@ within 150 um of the south-west corner, and the farthest clocked sink lies
 3.5 ns leaves 3.33 ns of nominal delay at ss_100C_1v60.
 
 The output slew of a clock buffer at ss_100C_1v60 is about 1.5 times that at
-tt_025C_1v80, so both SDCs hold every clock path to 0.22 ns
-(set_max_transition -clock_path). This binds every pin of the tree, the
-trunks included, and so sets the load of each driver. OpenSTA, in the flow
+tt_025C_1v80, so the nets of the levels below the ribs (node, tap, gate
+copy, pad and leaf nets) are held to 0.22 ns at ss, which keeps the clock
+pins within their 150 ps at tt. The trunks (pin, spine, passage, branch and
+rib nets) may reach 0.65 ns at ss. That is the clock-path limit of both
+SDCs (set_max_transition -clock_path), which binds every pin of a clock, so
+make check-clocks holds the levels to their own limit. OpenSTA, in the flow
 and in sign-off, gives each of several paralleled buffers on one net the
 whole load of that net, so paralleling does not lower a stage's delay or
-slew as timed. Each driver of the distribution is therefore one strong
-stage, a clkinv_16, behind a clkinv_8 (or a clkinv_4 where many drivers hang
-on one net) that restores the polarity. The kit's figures at ss_100C_1v60,
-for an input slew of 0.15 to 0.2 ns, are given below.
+slew as timed. Each driver of the levels is therefore one strong stage, a
+clkinv_16, behind a clkinv_4 that restores the polarity, and the distance
+is driven by single clkinv_16 stages with the polarity set once at each rib.
+The kit's figures at ss_100C_1v60, for an input slew of 0.15 to 0.2 ns, are given below.
 
 ==============  ==========  =======================  =======================
 Cell            Input (pF)  Delay, slew at 0.10 pF   Delay, slew at 0.20 pF
@@ -540,9 +543,10 @@ two leaves within 60 um, and a gate whose registers spread wider is copied.
 A clkbuf_16 leaf reaches 150 ps at tt_025C_1v80 into about 0.13 pF, so a leaf
 takes at most 16 registers within 80 um of half perimeter.
 
-The budget of the farthest sink at ss_100C_1v60 is given below, in nominal
-delay, for a sink at the north edge about 4 mm from its pin. The stage
-figures are those of the built tree at ss (run 11, estimated parasitics).
+Release 1.0 held every clock path to 0.22 ns and drove every stage with a
+pair. The budget of its farthest sink at ss_100C_1v60 is given below, in
+nominal delay, for a sink at the north edge about 4 mm from its pin. The
+stage figures are those of that tree at ss (run 11, estimated parasitics).
 The distance is covered by the spine and the branch, and the fan-out from
 one pin to about 1,750 leaves by the levels below them, each held to
 0.2 pF.
@@ -635,16 +639,31 @@ Level      Grouping                                                     Driver
 leaf       up to 16 registers within 80 um, or one SRAM clock pin       clkbuf_16
 tap        up to six leaves of ungated registers within 250 um          clkinv_4 and clkinv_16
 gate copy  up to two leaves of one gate's registers within 60 um        sdlclkp_4 (the gate itself)
-node       up to eight taps and gate copies within 250 um               clkinv_4 and clkinv_16
-rib        up to four nodes of one band within 650 um of the channel;   clkinv_4 and clkinv_16, with
-           a single node farther away is reached in segments within     clkinv_8 and clkinv_16 at
-           650 um                                                       each segment
-branch     up to four ribs, north in the channel from the south lane    clkinv_8 and clkinv_16, every
-                                                                        700 um
-passage    up to eight branches of one channel                          clkinv_4 and clkinv_16
-spine      east along a lane 30 um above the core's south edge          clkinv_8 and clkinv_16, every
-                                                                        800 um (700 um for clk_core)
+node       up to eight taps and gate copies within 250 um               clkinv_16, or clkinv_4 and
+                                                                        clkinv_16, by polarity
+rib        up to four nodes of one band within 650 um of the channel;   clkinv_16, with single
+           a single node farther away is reached by single stages       clkinv_16 stages to a lone
+                                                                        far node
+branch     up to four ribs, north in the channel from the south lane    clkinv_4 and clkinv_16, then
+                                                                        single clkinv_16 stages
+passage    up to eight branches, only in a channel of more than eight   clkinv_4 and clkinv_16
+spine      east along a lane 30 um above the core's south edge          clkinv_8 and clkinv_16 at the
+                                                                        pin, then single clkinv_16
+                                                                        stages
 =========  ===========================================================  ==============================
+
+A single stage ends where the wire from its driver (0.178 fF/um, run 24)
+and the pins hung on it would pass 0.55 pF, which keeps its far end within
+the 0.65 ns trunk limit, and a channel 500 um or more from the last spine
+driver also ends a spine stage (run 25). The branch drivers of a channel
+hang on the spine unless it has more than eight branches, as clk_core's
+central channel has. The count of inverters from the pin to each node's
+output must be even, so a node is a single clkinv_16 where its rib leaves
+the clock inverted and a pair where it does not, and nothing below a node
+corrects the polarity. make check-clocks fails where any register, SRAM,
+lockup latch or clock gate takes either transition from the other edge of
+its source clock. In release 1.0 every driver was a pair, every 700 to
+800 um, as the following paragraphs describe.
 
 A branch stage is 700 um, shorter than a spine stage, since its far end
 also carries the inputs of up to four ribs. Nodes whose channels lie close

@@ -12,6 +12,7 @@
 set insertion_limit 3.5
 set skew_limit      0.6
 set tt_slew_limit   0.150
+set level_slew_limit 0.220
 set clocks          {clk_core clk_bc clk_tx clk_cfg}
 
 set failures 0
@@ -39,7 +40,7 @@ proc latency {pin side} {
 }
 
 proc run_checks {} {
-  global insertion_limit skew_limit tt_slew_limit clocks
+  global insertion_limit skew_limit tt_slew_limit level_slew_limit clocks
   set corner $::env(CORNER)
   set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
   if {$mode ni {func shift}} {
@@ -168,48 +169,65 @@ proc run_checks {} {
   # Clock slew
   # ============================================================================
 
-  # A limit on the design or on clock paths binds the tree; -data_path does
-  # not. Every pin of the tree counts: buffers, gates and clock pins. At tt
-  # the clock pins' own limit of 150 ps applies as well.
+  # A limit on the design or on clock paths binds the whole tree; -data_path
+  # does not. It is the trunk limit, and it binds every tree pin. The nets
+  # of the levels (node, tap, gate copy, pad and leaf) are held to the
+  # 0.22 ns that keeps the clock pins within 150 ps at tt, and at tt the
+  # register and SRAM clock pins to those 150 ps.
   set limit ""
   foreach arguments $::transition_limits {
     if {"-data_path" in $arguments} continue
     set value [lindex [lsearch -inline -all -not -glob $arguments -*] 0]
     if {$limit eq "" || $value < $limit} { set limit $value }
   }
-  if {$corner eq "tt_025C_1v80" && ($limit eq "" || $tt_slew_limit < $limit)} {
-    set limit $tt_slew_limit
+  if {$limit eq ""} {
+    error "the SDC sets no transition limit on the clock paths"
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
   }
   set tree  0
-  set worst {0 ""}
+  set worst {0.0 "" 0.0}
   set over  0
   set kinds {}
   foreach cell [get_cells *] {
     foreach pin [get_pins -of_objects $cell] {
       if {![sta::is_clock $pin]} continue
       incr tree
+      set name [get_full_name $pin]
+      set pin_limit $limit
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        set source [get_full_name [$driver instance]]
+        set master [get_property [$driver instance] ref_name]
+        if {[regexp {(^clock_leaf_|^clock_pad_|_tap_|_node_)} $source] || [string match *sdlclkp* $master]} {
+          set pin_limit [expr {min($pin_limit, $level_slew_limit)}]
+        }
+      }
+      if {[dict exists $sinks $name]} {
+        set pin_limit [expr {min($pin_limit, $level_slew_limit)}]
+        if {$corner eq "tt_025C_1v80"} { set pin_limit [expr {min($pin_limit, $tt_slew_limit)}] }
+      }
       set slew [get_property $pin slew_max]
-      if {$slew > [lindex $worst 0]} { set worst [list $slew $pin] }
-      if {$limit ne "" && $slew > $limit} {
+      if {[lindex $worst 1] eq "" || $slew - $pin_limit > [lindex $worst 0] - [lindex $worst 2]} {
+        set worst [list $slew $pin $pin_limit]
+      }
+      if {$slew > $pin_limit} {
         incr over
         set kind "[regsub -all {[0-9]+} [get_full_name $cell] N]/[get_property $pin lib_pin_name]"
         dict incr kinds $kind
       }
     }
   }
-  # The pins over the limit, by the kind of tree element that they belong to
+  # The pins over their limits, by the kind of tree element that they belong to
   foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
     puts [format "INFO  clock_slew/$mode/$corner  %4d pins over at %s" $count $kind]
   }
-  lassign $worst slew pin
-  if {$limit eq ""} {
-    check clock_slew/$mode/$corner 0 \
-      [format "%.3f ns at %s over %d tree pins; the SDC sets no limit" $slew [get_full_name $pin] $tree]
-  } else {
-    check clock_slew/$mode/$corner [expr {$over == 0 && $tree > 0}] \
-      [format "%.3f ns (limit %.3f) at %s, %d of %d tree pins over" \
-         $slew $limit [get_full_name $pin] $over $tree]
-  }
+  lassign $worst slew pin pin_limit
+  check clock_slew/$mode/$corner [expr {$over == 0 && $tree > 0}] \
+    [format "%.3f ns (its limit %.3f, trunk limit %.3f) at %s, %d of %d tree pins over" \
+       $slew $pin_limit $limit [get_full_name $pin] $over $tree]
 }
 
 if {[catch run_checks message]} {

@@ -9,8 +9,6 @@ set ::light_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
 set ::drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # Geometry (um) and sizes
-set ::stage_length    [dict create clk_core 700.0 clk_bc 800.0 clk_tx 800.0 clk_cfg 800.0]
-set ::branch_stage    700.0
 set ::node_limit      8
 set ::node_span       250.0
 set ::node_height     500.0
@@ -338,7 +336,10 @@ proc trunk_prune {} {
       if {$loads == 0 && [llength [$output getBTerms]] == 0} {
         [output_iterm $inst] disconnect
         odb::dbInst_destroy $inst
-        if {[llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+        if {[llength [$output getITerms]] == 0} {
+          set ::trunk_nets [lsearch -all -inline -exact -not $::trunk_nets $output]
+          odb::dbNet_destroy $output
+        }
         incr pruned
       } else {
         lappend kept $inst
@@ -435,23 +436,64 @@ puts "clock_trunks: $::leaf_count leaves, $::tap_count taps, $::clock_gate_copie
 # perimeter from their centroid, and node rows follow the bands between the
 # macro rows. A rib driver feeds up to four nodes of one band that lie
 # within 650 um of the channel where their branch runs north from the south
-# lane. Each branch carries up to four ribs, and the branches of one channel
-# start together from one driver on the spine, which runs east along the
-# lane from the pin. Spines are repeated every 800 um, and every 700 um for
-# clk_core, whose first stage carries the four passage drivers of the
-# central channel (run 14: 0.228 ns at ss on that 794 um stage; the other
-# spines met the limit, and a shorter stage adds one to their eastern
-# branches, 0.12 to 0.22 ns of insertion at ss on clk_bc, clk_tx and
-# clk_cfg with placement parasitics). Branches
-# are repeated every 700 um, since a
-# branch also carries its ribs' inputs at the far end (run 12: 0.241 ns at
-# ss on an 803 um branch stage with three ribs). A rib to a
-# single node beyond the reach is repeated in segments within it (run 12:
-# ribs of up to 1,117 um to one node, 0.31 ns at ss). This keeps each
-# driver's load near 0.2 pF and its far-end slew within 0.22 ns at the slow
-# corner, where OpenSTA gives paralleled drivers no credit.
+# lane. Each branch carries up to four ribs, and the spine runs east along
+# the lane from the pin.
+#
+# Distance is driven by single clkinv_16 stages. A pair loses its small
+# inverter's delay at every stage, about 0.15 ns, and the polarity is set
+# once for each rib instead (below). A stage ends where its load would pass
+# 0.55 pF, which keeps its far end within the 0.6 ns trunk limit at ss
+# (design specification, section 5.4). The branch drivers of a channel hang
+# on the spine itself unless the channel has more than eight branches, as
+# the central one has for clk_core, where passage drivers of eight branches
+# each hang on it. Every driver hung on a shared net starts with a clkinv_4.
+set ::stage_load  0.55
+set ::wire_cap    0.000178
+set ::strong_cap  0.041
+set ::small_cap   0.011
+
+proc trunk_single {name input x y} {
+  set drive [odb::dbInst_create $::trunk_block $::drive_master $name]
+  $drive setLocation [trunk_dbu $x] [trunk_dbu $y]
+  $drive setPlacementStatus PLACED
+  [$drive findITerm A] connect $input
+  set output [trunk_net ${name}_out]
+  [$drive findITerm Y] connect $output
+  lappend ::trunk_buffers $drive
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# A run of single stages along one line, kept as {net inversions
+# driver_position pins}. run_reach carries it on to `to`, adding a stage
+# wherever the wire from the last driver and the pins on its net would pass
+# the load limit with `pins` more, and run_hang adds those pins.
+proc run_reach {state to pins prefix axis fixed} {
+  lassign $state net inversions from load
+  while {($::stage_load - $load - $pins - $::strong_cap) / $::wire_cap < abs($to - $from)} {
+    set step [expr {max(20.0, ($::stage_load - $load - $::strong_cap) / $::wire_cap)}]
+    set step [expr {min($step, abs($to - $from))}]
+    set from [expr {$from + ($to >= $from ? $step : -$step)}]
+    set name ${prefix}_[incr ::stage_count]
+    if {$axis eq "x"} {
+      set net [trunk_single $name $net $from $fixed]
+    } else {
+      set net [trunk_single $name $net $fixed $from]
+    }
+    incr inversions
+    set load 0.0
+  }
+  return [list $net $inversions $from $load]
+}
+
+proc run_hang {state pins} {
+  lassign $state net inversions from load
+  return [list $net $inversions $from [expr {$load + $pins}]]
+}
+
 set rows [node_rows]
 set ::trunk_nets {}
+set ::stage_count 0
 foreach clock {clk_core clk_bc clk_tx clk_cfg} {
   set clock_drivers [dict get $drivers $clock]
   if {![llength $clock_drivers]} continue
@@ -489,24 +531,21 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
     lappend branches [list $passage [lindex $top 2] [lsort -real -index 2 $group]]
   }
 
+  # Pin driver: a clkinv_8 ahead of the first clkinv_16, since the SDC's
+  # buf_4 into a clkinv_16 alone would give 0.23 ns at ss
   set pin_box [[lindex [[$::trunk_block findBTerm $clock] getBPins] 0] getBBox]
   set pin_x  [trunk_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set root   [[$::trunk_block findBTerm $clock] getNet]
   set spine  [trunk_driver ${clock}_trunk_pin $root $pin_x $lane_y]
   lappend ::trunk_nets $spine
-  set x $pin_x
-  set stage 0
+  set spine_state [list $spine 2 $pin_x 0.0]
   set rib_index 0
   set branch_count 0
-  foreach branch [lsort -real -index 0 $branches] {
+  set ordered [lsort -real -index 0 $branches]
+  foreach branch $ordered {
     lassign $branch branch_x top nodes
-    set spine_stage [dict get $::stage_length $clock]
-    while {$branch_x - $x > $spine_stage} {
-      set x [expr {$x + $spine_stage}]
-      set spine [trunk_driver ${clock}_spine_[incr stage] $spine $x $lane_y]
-      lappend ::trunk_nets $spine
-    }
     set column [expr {int($branch_x)}]
+    set beyond [expr {$branch ne [lindex $ordered end]}]
 
     set bands {}
     foreach node $nodes {
@@ -525,19 +564,12 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
       }
     }
 
-    # Each run of up to four ribs gets a branch of its own, so that a far rib
-    # is reached over its distance alone. The branches of one channel start
-    # together from drivers on the spine, each of which feeds up to eight
-    # branches: one driver for all of them carried 29 inputs in run 14's
-    # first tree, 0.33 ns at ss on placement parasitics. These drivers start
-    # with a clkinv_4, since several of them hang on one spine net.
-    #
     # The branches of one channel are spread evenly over its free width, one
-    # column each, those of the next clock half a column aside. Run 17 started
-    # all 35 branches of the central channel (clk_core and clk_bc) at the
-    # passage's x, and the router ran them as one bundle on met4 over their
-    # first 700 um: each had a neighbour on both sides for its whole length,
-    # its coupling rose to 0.090 of 0.150 pF at ss
+    # column each, those of the next clock half a column aside. Run 17
+    # started all 35 branches of the central channel (clk_core and clk_bc)
+    # at the passage's x, and the router ran them as one bundle on met4 over
+    # their first 700 um: each had a neighbour on both sides for its whole
+    # length, its coupling rose to 0.090 of 0.150 pF at ss
     # (clk_core_branch_1194_25_1_out), and 12 of the 16 tree pins over
     # 0.22 ns at sign-off were far ends of those branches.
     set ribs [lsort -real -index 0 $ribs]
@@ -545,48 +577,77 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
     set top_rib [expr {[llength $ribs] ? [lindex $ribs end 0] : $lane_y}]
     lassign [passage_span $branch_x $lane_y $top_rib] span_left span_right
     set phase [dict get {clk_core 0.25 clk_bc 0.75 clk_tx 0.5 clk_cfg 0.5} $clock]
+
+    # Spine to the channel, and the channel's drivers hung on it
+    set passages [expr {$branch_total > $::passage_limit ? int(ceil(double($branch_total) / $::passage_limit)) : 0}]
+    set hung [expr {($passages ? $passages : $branch_total) * $::small_cap}]
+    set spine_state [run_reach $spine_state $branch_x $hung ${clock}_spine x $lane_y]
+    set spine_state [run_hang $spine_state $hung]
+    set feed_net [lindex $spine_state 0]
+    set feed_inversions [lindex $spine_state 1]
+
+    # A channel 500 um or more from the last spine driver ends its stage,
+    # so that its drivers do not wait on the far end of a stage that runs
+    # on past them (trial 1: 0.63 ns at the central channel on a 2,600 um
+    # first stage of clk_core)
+    if {$beyond && abs($branch_x - [lindex $spine_state 2]) >= 500.0} {
+      set name ${clock}_spine_[incr ::stage_count]
+      set spine_state [list [trunk_single $name $feed_net $branch_x $lane_y] [expr {$feed_inversions + 1}] $branch_x 0.0]
+    }
+
     set branch_slot 0
     set passage_count 0
     set passage_fed $::passage_limit
     for {set first 0} {$first < [llength $ribs]} {incr first $::branch_limit} {
-      if {$passage_fed >= $::passage_limit} {
-        set passage_name ${clock}_passage_$column
-        if {[incr passage_count] > 1} { append passage_name _$passage_count }
-        set passage_net [trunk_driver $passage_name $spine $branch_x $lane_y $::light_master]
-        lappend ::trunk_nets $passage_net
-        set passage_fed 0
+      set source_net $feed_net
+      set inversions $feed_inversions
+      if {$passages} {
+        if {$passage_fed >= $::passage_limit} {
+          set passage_name ${clock}_passage_$column
+          if {[incr passage_count] > 1} { append passage_name _$passage_count }
+          set passage_net [trunk_driver $passage_name $feed_net $branch_x $lane_y $::light_master]
+          lappend ::trunk_nets $passage_net
+          set passage_fed 0
+        }
+        incr passage_fed
+        set source_net $passage_net
+        incr inversions 2
       }
-      incr passage_fed
-      set level 0
       set branch_name ${clock}_branch_${column}_[incr branch_count]
       set column_x [expr {$span_left + ($span_right - $span_left) * ($branch_slot + $phase) / max(1, $branch_total)}]
       incr branch_slot
-      set branch_net [trunk_driver ${branch_name}_0 $passage_net $column_x $lane_y $::light_master]
+      set branch_net [trunk_driver ${branch_name}_0 $source_net $column_x $lane_y $::light_master]
       lappend ::trunk_nets $branch_net
-      set y $lane_y
-      foreach rib [lrange $ribs $first [expr {$first + $::branch_limit - 1}]] {
+      set branch_state [list $branch_net [expr {$inversions + 2}] $lane_y 0.0]
+      set group_ribs [lrange $ribs $first [expr {$first + $::branch_limit - 1}]]
+
+      # Polarity: the node outputs must carry the clock's own edge. Each rib
+      # takes a single clkinv_16 driver and single-stage nodes where the
+      # count of inverters is even that way, and otherwise a clkinv_4 ahead
+      # of each node driver, never anything below a node.
+      foreach rib $group_ribs {
         lassign $rib rib_y row rib_nodes
-        while {$rib_y - $y > $::branch_stage} {
-          set y [expr {$y + $::branch_stage}]
-          set branch_net [trunk_driver ${branch_name}_[incr level] $branch_net $column_x $y]
-          lappend ::trunk_nets $branch_net
-        }
         set rib_name ${clock}_rib_${column}_[incr rib_index]
-        set rib_net [trunk_driver $rib_name $branch_net $column_x $rib_y $::light_master]
-        lappend ::trunk_nets $rib_net
-        # A rib to a single node beyond the reach is repeated along its
-        # length, in segments no longer than the reach.
+        set branch_state [run_reach $branch_state $rib_y $::strong_cap ${branch_name} y $column_x]
+        set branch_state [run_hang $branch_state $::strong_cap]
+        set rib_in [lindex $branch_state 0]
+        set rib_net [trunk_single $rib_name $rib_in $column_x $rib_y]
+        set rib_state [list $rib_net [expr {[lindex $branch_state 1] + 1}] $column_x 0.0]
+
+        # A rib to a single node is repeated along its length by load
         if {[llength $rib_nodes] == 1} {
-          set distance [expr {[lindex $rib_nodes 0 1] - $column_x}]
-          set segments [expr {int(ceil(abs($distance) / $::rib_reach))}]
-          for {set segment 1} {$segment < $segments} {incr segment} {
-            set rib_net [trunk_driver ${rib_name}_$segment $rib_net [expr {$column_x + $distance * $segment / $segments}] $rib_y]
-            lappend ::trunk_nets $rib_net
-          }
+          set node_x [lindex $rib_nodes 0 1]
+          set rib_state [run_reach $rib_state $node_x $::strong_cap ${rib_name} x $rib_y]
         }
+        set node_single [expr {([lindex $rib_state 1] + 1) % 2 == 0}]
         foreach node $rib_nodes {
           lassign $node cell node_x node_y members
-          set node_net [trunk_driver ${clock}_node_[join $cell _] $rib_net $node_x $node_y $::light_master]
+          if {$node_single} {
+            set node_net [trunk_single ${clock}_node_[join $cell _] [lindex $rib_state 0] $node_x $node_y]
+            set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+          } else {
+            set node_net [trunk_driver ${clock}_node_[join $cell _] [lindex $rib_state 0] $node_x $node_y $::light_master]
+          }
           foreach member $members {
             set input [lindex $member 0]
             foreach iterm [$input getITerms] {
@@ -599,7 +660,7 @@ foreach clock {clk_core clk_bc clk_tx clk_cfg} {
       }
     }
   }
-  puts "clock_trunks: $clock [dict size $cells] nodes on [llength $branches] branches"
+  puts "clock_trunks: $clock [dict size $cells] nodes on [llength $branches] channels"
 }
 
 # ==============================================================================

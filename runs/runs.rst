@@ -113,6 +113,15 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               detailed route
               extracted for
               wire values
+25   fc7b737  clock tree       not read      not read   not read    n/a       n/a    not read
+     and      stage of the
+     working  single-stage
+     tree     tree, two
+              trials;
+              insertion at
+              ss 3.375 and
+              3.450 ns on
+              estimate
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

@@ -1,0 +1,98 @@
+.. ============================================================================
+.. 25-single-stage-tree.rst  Fourth attempt at insertion, the placed tree
+.. ============================================================================
+
+Run 25: the single-stage tree at the clock tree stage
+=====================================================
+
+Run 24's budget closed, so the chosen structure was built: the tree's own
+grouping and spine, single clkinv_16 stages over distance, the polarity set
+at each rib and node, and a 0.65 ns trunk limit. flow/clock_trunks.tcl now
+builds it, and the clock tree stage (make cts) ran on the placed database of
+release 1.0's flow with 6 threads. Each tree was judged with
+flow/check_clocks.tcl at ss, tt and ff in both modes, on estimated
+parasitics, before any routing.
+
+Changes to the builder
+----------------------
+
+- The spine, branch and rib repeaters are single clkinv_16 stages. A stage
+  ends where its wire from the last driver (0.178 fF/um, run 24) and the
+  pins hung on it would pass 0.55 pF.
+- The branch drivers of a channel hang on the spine unless the channel has
+  more than eight branches. Only clk_core's central channel, with 28, keeps
+  passage drivers.
+- Each rib driver is a single clkinv_16. Its nodes are single clkinv_16
+  stages where the count of inverters from the pin to the node output is
+  then even, and clkinv_4 and clkinv_16 pairs otherwise. Nothing below a
+  node changes (finding P2).
+- The pin driver stays a clkinv_8 and clkinv_16 pair, and every branch and
+  passage driver starts with a clkinv_4 (P1).
+
+Trial 1 and the spine stage at a channel
+----------------------------------------
+
+The first tree let the first spine stage of clk_core run past the central
+channel to 2,656 um, as far as its load allowed. The central channel's
+passage drivers then hung on a net of 0.650 pF with 0.632 ns of slew at
+their inputs, and clk_core's insertion read 3.743 ns at ss (clk_bc 3.463
+ns). A channel 500 um or more from the last spine driver now ends the
+stage, and a new spine stage starts there when channels lie beyond it.
+
+Trial 2
+-------
+
+check_clocks on the clock tree stage's database of trial 2, estimated
+parasitics, judged with the SDC's clock-path limit at the 0.65 ns trunk
+figure. The stage itself ran with the former 0.22 ns limit in the SDC, and
+runs again with 0.65 ns ahead of the route:
+
+========  ============================  ==========  ==========  ==========
+Clock     Figure                        ss          tt          ff
+========  ============================  ==========  ==========  ==========
+clk_core  insertion / skew (ns)         3.375 /     1.982 /     1.405 /
+                                        0.274       0.178       0.146
+clk_bc    insertion / skew (ns)         3.450 /     2.053 /     1.479 /
+                                        0.248       0.184       0.173
+clk_tx    insertion / skew (ns)         2.552 /     1.508 /     1.073 /
+                                        0.168       0.093       0.065
+clk_cfg   insertion / skew (ns)         2.356 /     1.349 /     0.942 /
+                                        0.053       0.033       0.025
+all       polarity, wrong transitions   0 of        0 of        0 of
+                                        27,092      27,092      27,092
+all       tree pins over their limit    0 of        0 of        0 of
+                                        22,606      22,606      22,606
+========  ============================  ==========  ==========  ==========
+
+The worst trunk pin is clk_bc_branch_1194_6_3/A at 0.632 ns at ss against
+0.65 ns; the register clock pins reach 0.085 ns at tt against 150 ps. Shift
+mode gives the same polarity and slew figures at each corner. Release 1.0's
+tree read 4.122 ns (clk_core) and 4.320 ns (clk_bc) at the same stage, and
+3.914 and 4.053 ns on sign-off's extraction of the final database, so the
+estimate has read 0.21 to 0.27 ns above the extraction, and insertion at ss
+meets 3.5 ns on the estimate without a margin. The stage's hold repair
+inserted 303 buffers (release 1.0's: 325), most on the TDC capture
+registers.
+
+The padding target of each clock is set by its latest unpadded balance
+point: clk_core 3.231 ns at a gate copy of u_gate_merge east of input
+buffer 7, clk_bc 3.321 ns at clk_bc_tap_221 near the north edge. The stage
+added 1,431 pad stages (release 1.0's: 2,088).
+
+Checks seen to fail
+-------------------
+
+- The level limit of check_clocks: with one leaf of a register tap moved
+  1,500 um away in a copy of trial 2, the check failed at ss on 16 pins
+  over their 0.22 ns limit while under the 0.65 ns trunk limit (worst
+  0.558 ns).
+- The polarity check failed on a copy of release 1.0's tree with one gate
+  copy behind an extra inverter (run 24).
+
+Not done
+--------
+
+The routed tree, its extraction, the per-corner timing and hold on
+extracted parasitics, the ECO rounds, sign-off and the views have not been
+run on this tree. Routing of the tree with the SDC change was started in
+the development build after this record.

@@ -51,6 +51,10 @@ runs 21 and 22 gave the same.
 
 ## Targets and measured figures
 
+The figures below are those of release 1.0's layout. Since commit fc7b737
+the flow builds the clock distribution of the fourth attempt at insertion
+instead, whose routed figures are still to come (section Closed and open).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 20 sign-off, bench |
@@ -124,14 +128,18 @@ Open:
   800 um and the farthest sinks sit behind about ten drivers; three
   attempts, with their figures, are in runs/11-clock-distribution.rst.
   A fourth attempt, single clkinv_16 stages with a graded slew limit and
-  one fan-out level fewer, was budgeted over every balance point of the
-  tree before any build (make clock-budget, runs/24-clock-budget.rst,
+  the polarity set at each rib, was budgeted over every balance point of
+  the tree before any build (make clock-budget, runs/24-clock-budget.rst,
   doc/spec.rst section 5.4). With the wire capacitance of the routed tree
-  and run 11's ratio of measured to modelled delay, its budget closes:
-  clk_core 3.26 ns and clk_bc 3.27 ns nominal against 3.33 ns. That tree
-  is not built yet, so make check-clocks still fails on release 1.0's
-  insertion, and make signoff ends with an error after its other checks
-  pass. **The block is not signed off.**
+  and run 11's ratio of measured to modelled delay, its budget closes
+  (clk_core 3.26 ns and clk_bc 3.27 ns nominal against 3.33 ns). The flow
+  now builds that tree (runs/25-single-stage-tree.rst): at the clock tree
+  stage, on estimated parasitics, insertion at ss is 3.375 ns (clk_core)
+  and 3.450 ns (clk_bc), skew at most 0.274 ns, no clock pin of the wrong
+  polarity and no tree pin over its limit, at ss, tt and ff in both modes.
+  The new tree is not yet routed or signed off, so the figures above stay
+  those of release 1.0, whose make check-clocks fails on the insertion at
+  ss. **The block is not signed off.**
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
