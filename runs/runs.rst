@@ -113,10 +113,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               detailed route
               extracted for
               wire values
-25   fc7b737  clock tree       not read      not read   not read    n/a       n/a    not read
-     and      stage of the
-     working  single-stage
-     tree     tree, two
+25   ab10f16  clock tree       not read      not read   not read    n/a       n/a    not read
+              stage of the
+              single-stage
+              tree, two
               trials;
               insertion at
               ss 3.375 and

@@ -51,7 +51,7 @@ runs 21 and 22 gave the same.
 
 ## Targets and measured figures
 
-The figures below are those of release 1.0's layout. Since commit fc7b737
+The figures below are those of release 1.0's layout. Since commit ab10f16
 the flow builds the clock distribution of the fourth attempt at insertion
 instead, whose routed figures are still to come (section Closed and open).
 
