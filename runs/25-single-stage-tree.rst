@@ -44,8 +44,9 @@ Trial 2
 
 check_clocks on the clock tree stage's database of trial 2, estimated
 parasitics, judged with the SDC's clock-path limit at the 0.65 ns trunk
-figure. The stage itself ran with the former 0.22 ns limit in the SDC, and
-runs again with 0.65 ns ahead of the route:
+figure. The stage itself ran with the former 0.22 ns limit in the SDC. Run
+again with the 0.65 ns limit (commit ab10f16) ahead of the route, it wrote
+a database byte-identical to trial 2's:
 
 ========  ============================  ==========  ==========  ==========
 Clock     Figure                        ss          tt          ff
@@ -94,5 +95,7 @@ Not done
 
 The routed tree, its extraction, the per-corner timing and hold on
 extracted parasitics, the ECO rounds, sign-off and the views have not been
-run on this tree. Routing of the tree with the SDC change was started in
-the development build after this record.
+run on this tree yet. The make signoff of 93941c0 whose placement, clock
+tree stage and first detailed route served runs 23 to 25 was stopped in
+the ECO's detailed route, so release 1.0's reproduction on this machine
+was not completed.
