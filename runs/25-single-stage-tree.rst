@@ -80,6 +80,34 @@ point: clk_core 3.231 ns at a gate copy of u_gate_merge east of input
 buffer 7, clk_bc 3.321 ns at clk_bc_tap_221 near the north edge. The stage
 added 1,431 pad stages (release 1.0's: 2,088).
 
+Global route
+------------
+
+make route then ran the global route stage on this tree (6 threads): no
+overflow on any layer, 4,920,431 um of wire against release 1.0's
+5,030,693 um. check_clocks on the routed-guide database before the stage's
+repair, with the parasitics that the stage writes from its guides
+(5_1_grt_slow, _typ and _fast), func mode:
+
+========  ============================  ==========  ==========  ==========
+Clock     Figure                        ss          tt          ff
+========  ============================  ==========  ==========  ==========
+clk_core  insertion / skew (ns)         3.398 /     1.974 /     1.387 /
+                                        0.417       0.218       0.155
+clk_bc    insertion / skew (ns)         3.393 /     2.010 /     1.443 /
+                                        0.354       0.237       0.201
+clk_tx    insertion / skew (ns)         2.590 /     1.534 /     1.094 /
+                                        0.166       0.091       0.073
+clk_cfg   insertion / skew (ns)         2.370 /     1.359 /     0.951 /
+                                        0.063       0.039       0.030
+all       polarity, wrong transitions   none        none        none
+all       tree pins over their limit    none        none        none
+========  ============================  ==========  ==========  ==========
+
+The worst tree pin at ss is now a leaf input at 0.204 ns against 0.22 ns,
+and the worst clock pin at tt 0.087 ns. Skew rose to 0.417 ns in clk_core
+at ss, within 0.6 ns.
+
 Checks seen to fail
 -------------------
 
@@ -93,9 +121,10 @@ Checks seen to fail
 Not done
 --------
 
-The routed tree, its extraction, the per-corner timing and hold on
+The detailed route, its extraction, the per-corner timing and hold on
 extracted parasitics, the ECO rounds, sign-off and the views have not been
-run on this tree yet. The make signoff of 93941c0 whose placement, clock
+run on this tree yet; the detailed route was running when this was
+written. The make signoff of 93941c0 whose placement, clock
 tree stage and first detailed route served runs 23 to 25 was stopped in
 the ECO's detailed route, so release 1.0's reproduction on this machine
 was not completed.

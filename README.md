@@ -136,8 +136,10 @@ Open:
   now builds that tree (runs/25-single-stage-tree.rst): at the clock tree
   stage, on estimated parasitics, insertion at ss is 3.375 ns (clk_core)
   and 3.450 ns (clk_bc), skew at most 0.274 ns, no clock pin of the wrong
-  polarity and no tree pin over its limit, at ss, tt and ff in both modes.
-  The new tree is not yet routed or signed off, so the figures above stay
+  polarity and no tree pin over its limit, at ss, tt and ff in both modes;
+  after global route (no overflow), on the route's own parasitics, 3.398
+  and 3.393 ns with skew at most 0.417 ns. The new tree is not yet through
+  detailed routing, the ECO or sign-off, so the figures above stay
   those of release 1.0, whose make check-clocks fails on the insertion at
   ss. **The block is not signed off.**
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
@@ -188,9 +190,13 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`env -u HOME .ci/run` passed in 36 minutes (2,152 s) on 8 threads from a
-fresh clone of release 1.0 (ebe901a) with build/ empty, beside a make signoff on
-the machine. Later commits change only documents and run records. .ci/run
+`env -u HOME .ci/run` passed in 47 minutes (2,807 s) on 8 threads from a
+fresh clone of 0a72b24 (the single-stage tree, the scan shift with changing
+inputs) with build/ empty, beside a route of 6 threads on the machine; its
+early sign-off and its run of lock, design, bench, coverage and mutants
+printed SIGNOFF PARTIAL with no check failed. Later commits change only
+documents and run records. On release 1.0 (ebe901a) it passed in 36
+minutes (2,152 s). .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
 fresh clone took 4 h 12 min on 8 threads, beside CI in its first 36
