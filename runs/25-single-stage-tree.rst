@@ -104,6 +104,10 @@ all       polarity, wrong transitions   none        none        none
 all       tree pins over their limit    none        none        none
 ========  ============================  ==========  ==========  ==========
 
+runs/tree25.png shows this database (make picture with
+PICTURE_DATABASE set to it): 12 pin, spine and passage drivers and 44
+branch drivers against release 1.0's 26 and 80.
+
 The worst tree pin at ss is now a leaf input at 0.204 ns against 0.22 ns,
 and the worst clock pin at tt 0.087 ns. Skew rose to 0.417 ns in clk_core
 at ss, within 0.6 ns.
