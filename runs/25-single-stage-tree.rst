@@ -112,6 +112,38 @@ The worst tree pin at ss is now a leaf input at 0.204 ns against 0.22 ns,
 and the worst clock pin at tt 0.087 ns. Skew rose to 0.417 ns in clk_core
 at ss, within 0.6 ns.
 
+Detailed route
+--------------
+
+The stage's detailed route (5_2_drt.odb, 09:00) ended with no router
+violation and no antenna violation after its repair rounds. It was
+extracted at each corner with the kit's rules as the ECO's last round does
+it (flow/eco_extract.tcl), and check_clocks read it, func mode:
+
+========  ============================  ==========  ==========  ==========
+Clock     Figure                        ss          tt          ff
+========  ============================  ==========  ==========  ==========
+clk_core  insertion / skew (ns)         3.210 /     1.828 /     1.253 /
+                                        0.374       0.221       0.161
+clk_bc    insertion / skew (ns)         3.283 /     1.881 /     1.284 /
+                                        0.503       0.276       0.182
+clk_tx    insertion / skew (ns)         2.369 /     1.344 /     0.924 /
+                                        0.256       0.129       0.085
+clk_cfg   insertion / skew (ns)         2.237 /     1.269 /     0.875 /
+                                        0.080       0.048       0.035
+all       polarity, wrong transitions   none        none        none
+all       tree pins over their limit    8           none        none
+========  ============================  ==========  ==========  ==========
+
+Insertion at ss meets 3.5 ns in every clock on extracted parasitics, where
+release 1.0 read 3.914 and 4.053 ns. The clock slew check fails at ss on 8
+trunk pins over the 0.65 ns limit, the inputs of four clk_core ribs, three
+clk_bc ribs and one clk_bc branch stage (worst 0.669 ns at
+clk_core_rib_1194_112/A), so check-clocks fails on this database. These
+are the far ends of the longest branch stages; the ECO rounds, which run
+next, have not yet been judged on them. clk_bc's skew reached 0.503 ns at
+ss against 0.6 ns.
+
 Checks seen to fail
 -------------------
 
@@ -125,10 +157,12 @@ Checks seen to fail
 Not done
 --------
 
-The detailed route, its extraction, the per-corner timing and hold on
-extracted parasitics, the ECO rounds, sign-off and the views have not been
-run on this tree yet; the detailed route was running when this was
-written. The make signoff of 93941c0 whose placement, clock
+The per-corner setup and hold on extracted parasitics, the ECO rounds,
+sign-off and the views have not been run on this tree yet; the ECO was
+running when this was written. The stage count of the builder is greedy by
+load and its polarity choice counts inverters, where the budget chose both
+by timing, and the review of the changed distribution by someone with no
+part in it has not been made. The make signoff of 93941c0 whose placement, clock
 tree stage and first detailed route served runs 23 to 25 was stopped in
 the ECO's detailed route, so release 1.0's reproduction on this machine
 was not completed.

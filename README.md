@@ -138,8 +138,10 @@ Open:
   and 3.450 ns (clk_bc), skew at most 0.274 ns, no clock pin of the wrong
   polarity and no tree pin over its limit, at ss, tt and ff in both modes;
   after global route (no overflow), on the route's own parasitics, 3.398
-  and 3.393 ns with skew at most 0.417 ns. The new tree is not yet through
-  detailed routing, the ECO or sign-off, so the figures above stay
+  and 3.393 ns with skew at most 0.417 ns; after detailed route (no router
+  or antenna violation), on the kit's extraction, 3.210 and 3.283 ns with
+  skew at most 0.503 ns, but 8 trunk pins over the 0.65 ns slew limit at
+  ss. The new tree is not yet through the ECO or sign-off, so the figures above stay
   those of release 1.0, whose make check-clocks fails on the insertion at
   ss. **The block is not signed off.**
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
