@@ -144,6 +144,28 @@ are the far ends of the longest branch stages; the ECO rounds, which run
 next, have not yet been judged on them. clk_bc's skew reached 0.503 ns at
 ss against 0.6 ns.
 
+After the ECO's detailed route
+------------------------------
+
+The ECO's rounds (shift and functional repair, global and detailed route)
+then wrote 5_2_eco.odb, and the last round's extraction at ss with the
+kit's max rules (5_8_eco_slow.spef) was read by check_clocks, func mode,
+ss only:
+
+========  ====================  ==========
+Clock     Insertion (ns)        Skew (ns)
+========  ====================  ==========
+clk_core  3.213                 0.379
+clk_bc    3.269                 0.499
+clk_tx    2.375                 0.246
+clk_cfg   2.245                 0.072
+========  ====================  ==========
+
+No clock pin takes the wrong edge, and no tree pin is over its limit
+(worst 0.622 ns at clk_bc_rib_1194_18/A against 0.65 ns), so every check
+of check-clocks at ss passes on this database. tt, ff, shift mode, setup
+and hold were not read on it.
+
 Checks seen to fail
 -------------------
 
@@ -157,9 +179,10 @@ Checks seen to fail
 Not done
 --------
 
-The per-corner setup and hold on extracted parasitics, the ECO rounds,
-sign-off and the views have not been run on this tree yet; the ECO was
-running when this was written. The stage count of the builder is greedy by
+The per-corner setup and hold on extracted parasitics, the ECO's last
+round on the final routes, fill, sign-off and the views have not been
+judged on this tree yet; the last round was running when this was
+written. The stage count of the builder is greedy by
 load and its polarity choice counts inverters, where the budget chose both
 by timing, and the review of the changed distribution by someone with no
 part in it has not been made. The make signoff of 93941c0 whose placement, clock

@@ -141,7 +141,9 @@ Open:
   and 3.393 ns with skew at most 0.417 ns; after detailed route (no router
   or antenna violation), on the kit's extraction, 3.210 and 3.283 ns with
   skew at most 0.503 ns, but 8 trunk pins over the 0.65 ns slew limit at
-  ss. The new tree is not yet through the ECO or sign-off, so the figures above stay
+  ss; after the ECO's detailed route 3.213 and 3.269 ns with every clock
+  check at ss met (tt, ff and timing not read there). The new tree is not
+  yet through the last ECO round, fill or sign-off, so the figures above stay
   those of release 1.0, whose make check-clocks fails on the insertion at
   ss. **The block is not signed off.**
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
