@@ -25,9 +25,3 @@ proc held_clock_pins {clock} {
   }
   return $pins
 }
-
-# Enable pins of every clock gate. All of them are in clk_core.
-proc clock_gate_enables {} {
-  set cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
-  return [get_pins -of_objects $cells -filter "lib_pin_name == GATE"]
-}

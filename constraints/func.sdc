@@ -163,13 +163,13 @@ set_false_path -hold -to $first_stages
 
 # Held registers are read in another clock only after a synchronized pointer
 # or handshake shows them stable. The same bound and no hold check apply from
-# the held registers of one clock to the registers of the clock that reads
-# them, and to the clock gate enables, which are all in clk_core.
-set gate_enables [clock_gate_enables]
+# the held registers of one clock to the data pins of the registers of the
+# clock that reads them. No held register reaches a clock gate enable, so the
+# gate latches keep their checks.
 
 # Port and trigger FIFO storage, register shadow snapshot
 set held    [held_clock_pins clk_bc]
-set readers [concat [all_registers -clock clk_core -data_pins] $gate_enables]
+set readers [all_registers -clock clk_core -data_pins]
 set_max_delay $crossing_bound -ignore_clock_latency -from $held -to $readers
 set_false_path -hold -from $held -to $readers
 

@@ -105,11 +105,10 @@ set first_stages [get_pins *first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
-# Held registers feed D pins and clock gate enables in the reading clock, and
-# SCD pins along the chain. Only the D and enable paths are excepted, for the
-# reason above. SCE holds every clock gate open in this mode.
+# Held registers feed D pins in the reading clock, and SCD pins along the
+# chain. Only the D paths are excepted, for the reason above. No held register
+# reaches a clock gate enable.
 set held        [held_clock_pins clk_scan]
-set data_inputs [concat [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"] \
-                   [clock_gate_enables]]
+set data_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"]
 set_max_delay $crossing_bound -ignore_clock_latency -from $held -to $data_inputs
 set_false_path -hold -from $held -to $data_inputs

@@ -150,8 +150,9 @@ discarded without being counted. This includes accepts and TDC words of the
 first 3 clk_bc cycles after rst_core_n falls, which the clk_bc side takes
 before it sees the reset. Event IDs are expected to increase by one from
 accept to accept, also across resets of the block. The event tag of a record
-is bits 7 to 0 of its event ID. Up to four records are taken out of the
-trigger buffer for event building, so up to 20 accepts can be waiting.
+is bits 7 to 0 of its event ID. Up to eight records are taken out of the
+trigger buffer for event building, no more than four of them ahead of any
+port, so up to 24 accepts can be waiting.
 
 5 Event building
 ================

@@ -82,7 +82,7 @@ merge unit (section 5.3).
    * - event_sequencer
      - clk_core
      - 1
-     - Reads trigger records into a four-entry record table, gives each leaf
+     - Reads trigger records into an eight-entry record table, gives each leaf
        its current record, keeps the started flags, the configuration epochs
        and the missing, timeout, unmatched and overflow counters.
    * - time_offset
@@ -184,7 +184,7 @@ last word is stored. The writer stalls on an end-of-event word while the
 event list is full.
 
 The event_sequencer reads trigger records from the trigger FIFO into a record
-table of four entries and gives each leaf its current record and tag. The
+table of eight entries and gives each leaf its current record and tag. The
 leaf compares the tag of the oldest complete stored event with the tag of its
 record and acts as the interface specification gives (section 5.1). A
 matching event is read against credits, its hits first and its end-of-event
@@ -192,7 +192,15 @@ word last. An older event is skipped by moving the read pointer past its end.
 For a newer event, a disabled port or a timeout, the leaf injects an
 end-of-event word with the record's tag, and that word takes a credit like a
 read. The record retires from the table when the event_buffer accepts the
-end-of-event word from the root. No leaf begins a record before the first
+end-of-event word from the root, about 12 clk_core cycles after it enters.
+Eight entries keep enough records in flight for packets of 0 and 1 hits to
+follow each other at n + 2 cycles. A record is read into the table only while
+every leaf has fewer than four records ahead of it, because each such record
+can hold an entry of the leaf's event list (16 entries), and the busy
+thresholds (interface specification, section 8) leave room for four. A leaf
+begins a record with its first action on it, a read, an injected word or a
+discard, and a configuration set applied later leaves that record with the set
+it began with (interface specification, section 5.4). No leaf begins a record before the first
 configuration set after reset has been loaded (section 2.4).
 
 port_capture does not drop an end-of-event word for a full FIFO. It holds one

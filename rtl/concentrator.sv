@@ -96,6 +96,7 @@ module concentrator #(
   logic         leaf_hold;
   logic [7:0]   leaf_advance;
   logic [7:0]   leaf_start;
+  logic [7:0]   leaf_act;
   logic [7:0]   overflow_pulse;
   logic [7:0]   unmatched_pulse;
   logic [7:0]   missing_pulse;
@@ -251,6 +252,8 @@ module concentrator #(
 
   // The bunch counter feeds clk_tx on timed paths, so its reset is asserted
   // synchronously as well and never clears those registers between edges.
+  // It also clears ORBIT_LENGTH, the counter's compare input, so that input
+  // too changes only at clk_bc edges while the counter runs.
   reset_sync u_reset_orbit (
     .clk         (clk_bc),
     .own_rst_n   (1'b1),
@@ -297,6 +300,7 @@ module concentrator #(
   config_registers u_config_registers (
     .clk                (clk_bc),
     .rst_n              (bc_rst_n),
+    .orbit_rst_n        (orbit_rst_n),
     .link_write         (link_write),
     .link_write_address (link_write_address),
     .link_write_data    (link_write_data),
@@ -425,6 +429,7 @@ module concentrator #(
     .leaf_hold         (leaf_hold),
     .leaf_advance      (leaf_advance),
     .leaf_start        (leaf_start),
+    .leaf_act          (leaf_act),
     .merge_stall       (merge_stall),
     .overflow_pulse    (overflow_pulse),
     .unmatched_pulse   (unmatched_pulse),
@@ -499,6 +504,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[0]),
     .leaf_start        (leaf_start[0]),
+    .leaf_act          (leaf_act[0]),
     .out_valid         (buffer_valid[0]),
     .out_data          (buffer_data[31:0]),
     .out_offset        (buffer_offset[20:0]),
@@ -596,6 +602,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[1]),
     .leaf_start        (leaf_start[1]),
+    .leaf_act          (leaf_act[1]),
     .out_valid         (buffer_valid[1]),
     .out_data          (buffer_data[63:32]),
     .out_offset        (buffer_offset[41:21]),
@@ -693,6 +700,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[2]),
     .leaf_start        (leaf_start[2]),
+    .leaf_act          (leaf_act[2]),
     .out_valid         (buffer_valid[2]),
     .out_data          (buffer_data[95:64]),
     .out_offset        (buffer_offset[62:42]),
@@ -790,6 +798,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[3]),
     .leaf_start        (leaf_start[3]),
+    .leaf_act          (leaf_act[3]),
     .out_valid         (buffer_valid[3]),
     .out_data          (buffer_data[127:96]),
     .out_offset        (buffer_offset[83:63]),
@@ -887,6 +896,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[4]),
     .leaf_start        (leaf_start[4]),
+    .leaf_act          (leaf_act[4]),
     .out_valid         (buffer_valid[4]),
     .out_data          (buffer_data[159:128]),
     .out_offset        (buffer_offset[104:84]),
@@ -984,6 +994,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[5]),
     .leaf_start        (leaf_start[5]),
+    .leaf_act          (leaf_act[5]),
     .out_valid         (buffer_valid[5]),
     .out_data          (buffer_data[191:160]),
     .out_offset        (buffer_offset[125:105]),
@@ -1081,6 +1092,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[6]),
     .leaf_start        (leaf_start[6]),
+    .leaf_act          (leaf_act[6]),
     .out_valid         (buffer_valid[6]),
     .out_data          (buffer_data[223:192]),
     .out_offset        (buffer_offset[146:126]),
@@ -1178,6 +1190,7 @@ module concentrator #(
     .event_timeout     (cfg_event_timeout),
     .leaf_advance      (leaf_advance[7]),
     .leaf_start        (leaf_start[7]),
+    .leaf_act          (leaf_act[7]),
     .out_valid         (buffer_valid[7]),
     .out_data          (buffer_data[255:224]),
     .out_offset        (buffer_offset[167:147]),

@@ -5,6 +5,7 @@
 module config_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         orbit_rst_n,
 
   input  logic         link_write,
   input  logic [4:0]   link_write_address,
@@ -97,7 +98,6 @@ module config_registers (
       event_timeout     <= RESET_EVENT_TIMEOUT;
       buffer_threshold  <= RESET_BUFFER_THRESHOLD;
       trigger_threshold <= RESET_TRIGGER_THRESHOLD;
-      orbit_length      <= RESET_ORBIT_LENGTH;
       scratch           <= '0;
       port_offset       <= '0;
     end else if (write_enable) begin
@@ -106,7 +106,6 @@ module config_registers (
         ADDRESS_EVENT_TIMEOUT:     event_timeout     <= write_data[15:0];
         ADDRESS_BUFFER_THRESHOLD:  buffer_threshold  <= write_data[8:0];
         ADDRESS_TRIGGER_THRESHOLD: trigger_threshold <= write_data[4:0];
-        ADDRESS_ORBIT_LENGTH:      orbit_length      <= write_data[11:0];
         ADDRESS_SCRATCH:           scratch           <= write_data;
         default:                   ;
       endcase
@@ -116,6 +115,19 @@ module config_registers (
           port_offset[21*k +: 21] <= write_data[20:0];
         end
       end
+    end
+  end
+
+  // ORBIT_LENGTH is cleared with the bunch counter's own reset, whose
+  // assertion is synchronous, so the counter never reads a value that changes
+  // between clk_bc edges while it runs. A write that the reset pin cuts short
+  // leaves the register a whole clk_bc cycle to settle before the counter
+  // reads it, as a synchronizer's first stage has.
+  always_ff @(posedge clk or negedge orbit_rst_n) begin
+    if (!orbit_rst_n) begin
+      orbit_length <= RESET_ORBIT_LENGTH;
+    end else if (write_enable && write_address == ADDRESS_ORBIT_LENGTH) begin
+      orbit_length <= write_data[11:0];
     end
   end
 

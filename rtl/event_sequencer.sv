@@ -26,6 +26,7 @@ module event_sequencer (
     output logic          leaf_hold,
     input  logic [7:0]    leaf_advance,
     input  logic [7:0]    leaf_start,
+    input  logic [7:0]    leaf_act,
     input  logic          merge_stall,
 
     input  logic [7:0]    overflow_pulse,
@@ -46,13 +47,14 @@ module event_sequencer (
     // Record table
     // --------------------------------------------------------------------------
 
-    logic [28:0] table_record [4];
-    logic [3:0]  table_epoch;
-    logic [3:0]  table_started;
-    logic [2:0]  write_pointer;
-    logic [2:0]  retire_pointer;
-    logic [2:0]  stored;
+    logic [28:0] table_record [8];
+    logic [7:0]  table_epoch;
+    logic [7:0]  table_started;
+    logic [3:0]  write_pointer;
+    logic [3:0]  retire_pointer;
+    logic [3:0]  stored;
     logic        table_full;
+    logic        leaf_lagging;
     logic        arrival;
 
     logic        newest_epoch;
@@ -62,33 +64,40 @@ module event_sequencer (
     logic        arrival_possible;
     logic        update_pending;
 
+    // A record retires when the event buffer takes its end-of-event word, about
+    // 12 clk_core cycles after it enters. Eight entries keep enough records in
+    // flight for empty packets to follow each other every 2 cycles (n + 2).
+    // No more than four of them may lie ahead of any port, as in a table of
+    // four, because each such record can hold an entry of that port's event
+    // list, and the busy thresholds leave the lists room for four.
+    //
     // No record enters between a set reaching the sequencer and its epoch
     // switch, so the switch always finds the state that cfg_accept relied on.
     assign stored           = write_pointer - retire_pointer;
-    assign table_full       = stored[2];
+    assign table_full       = stored[3] || leaf_lagging;
     assign arrival_possible = !rd_empty && !table_full && loaded;
     assign arrival          = arrival_possible && !update_pending;
     assign rd_enable        = arrival;
 
-    assign record_valid = stored != 3'd0;
-    assign record       = table_record[retire_pointer[1:0]];
+    assign record_valid = stored != 4'd0;
+    assign record       = table_record[retire_pointer[2:0]];
 
     always_ff @(posedge clk) begin
         if (arrival) begin
-            table_record[write_pointer[1:0]] <= rd_data;
+            table_record[write_pointer[2:0]] <= rd_data;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer  <= 3'd0;
-            retire_pointer <= 3'd0;
+            write_pointer  <= 4'd0;
+            retire_pointer <= 4'd0;
         end else begin
             if (arrival) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 4'd1;
             end
             if (record_retire) begin
-                retire_pointer <= retire_pointer + 3'd1;
+                retire_pointer <= retire_pointer + 4'd1;
             end
         end
     end
@@ -97,18 +106,20 @@ module event_sequencer (
     // Leaf records
     // --------------------------------------------------------------------------
 
-    logic [2:0]  leaf_pointer  [8];
-    logic [2:0]  available     [8];
-    logic [1:0]  current_index [8];
-    logic [1:0]  next_index    [8];
+    logic [3:0]  leaf_pointer  [8];
+    logic [3:0]  available     [8];
+    logic [2:0]  current_index [8];
+    logic [2:0]  next_index    [8];
 
     always_comb begin
+        leaf_lagging = 1'b0;
         for (int k = 0; k < 8; k++) begin
             available[k]              = write_pointer - leaf_pointer[k];
-            current_index[k]          = leaf_pointer[k][1:0];
-            next_index[k]             = leaf_pointer[k][1:0] + 2'd1;
-            leaf_record_valid[k]      = available[k] != 3'd0;
-            leaf_next_valid[k]        = available[k] > 3'd1;
+            leaf_lagging              = leaf_lagging || available[k] >= 4'd4;
+            current_index[k]          = leaf_pointer[k][2:0];
+            next_index[k]             = leaf_pointer[k][2:0] + 3'd1;
+            leaf_record_valid[k]      = available[k] != 4'd0;
+            leaf_next_valid[k]        = available[k] > 4'd1;
             leaf_record_tag[8*k +: 8] = table_record[current_index[k]][7:0];
             leaf_next_tag[8*k +: 8]   = table_record[next_index[k]][7:0];
             leaf_timer_run[k]         = leaf_record_valid[k] && table_started[current_index[k]] && !merge_stall;
@@ -118,12 +129,12 @@ module event_sequencer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < 8; k++) begin
-                leaf_pointer[k] <= 3'd0;
+                leaf_pointer[k] <= 4'd0;
             end
         end else begin
             for (int k = 0; k < 8; k++) begin
                 if (leaf_advance[k]) begin
-                    leaf_pointer[k] <= leaf_pointer[k] + 3'd1;
+                    leaf_pointer[k] <= leaf_pointer[k] + 4'd1;
                 end
             end
         end
@@ -132,10 +143,10 @@ module event_sequencer (
     // Started flags drive the timeouts of the ports still waiting on a record.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            table_started <= 4'b0;
+            table_started <= 8'b0;
         end else begin
-            for (int i = 0; i < 4; i++) begin
-                if (arrival && write_pointer[1:0] == 2'(i)) begin
+            for (int i = 0; i < 8; i++) begin
+                if (arrival && write_pointer[2:0] == 3'(i)) begin
                     table_started[i] <= 1'b0;
                 end
             end
@@ -165,8 +176,8 @@ module event_sequencer (
     logic [7:0]  begin_record;
     logic [7:0]  begin_epoch;
     logic [7:0]  reload;
-    logic [3:0]  entry_valid;
-    logic [3:0]  entry_begun;
+    logic [7:0]  entry_valid;
+    logic [7:0]  entry_begun;
     logic [7:0]  acted;
     logic        epoch_next;
 
@@ -178,7 +189,7 @@ module event_sequencer (
 
     assign all_taken      = &taken;
     assign none_taken     = ~|taken;
-    assign newest_stored  = |(entry_valid & ~(table_epoch ^ {4{newest_epoch}}));
+    assign newest_stored  = |(entry_valid & ~(table_epoch ^ {8{newest_epoch}}));
     assign update_pending = cfg_update || update_waiting;
     assign apply          = hold;
     assign leaf_hold      = hold;
@@ -197,7 +208,7 @@ module event_sequencer (
                 begin_record[k] = 1'b1;
                 begin_epoch[k]  = table_epoch[next_index[k]];
             end else begin
-                begin_record[k] = arrival && (leaf_advance[k] ? available[k] == 3'd1 : available[k] == 3'd0);
+                begin_record[k] = arrival && (leaf_advance[k] ? available[k] == 4'd1 : available[k] == 4'd0);
                 begin_epoch[k]  = newest_epoch;
             end
         end
@@ -221,12 +232,14 @@ module event_sequencer (
         end
     end
 
-    // A port that stands on a record without having sent a word for it has
-    // not begun it, so a set applied now reaches that record too. The port
-    // takes the new set at the apply edge, while every port is held.
+    // A port that stands on a record without having acted on it (a read, an
+    // injected word or a discard) has not begun it, so a set applied now
+    // reaches that record too. The port takes the new set at the apply edge,
+    // while every port is held. A discard counts as an action, since it has
+    // already applied the old set's enable to the record's data.
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            reload[k] = apply && available[k] != 3'd0 && !entry_begun[current_index[k]];
+            reload[k] = apply && available[k] != 4'd0 && !entry_begun[current_index[k]];
         end
     end
 
@@ -234,7 +247,7 @@ module event_sequencer (
         if (!rst_n) begin
             acted <= 8'b0;
         end else begin
-            acted <= (acted | leaf_start) & ~leaf_advance;
+            acted <= (acted | leaf_act) & ~leaf_advance;
         end
     end
 
@@ -267,7 +280,7 @@ module event_sequencer (
     // Epoch switching
     // --------------------------------------------------------------------------
 
-    logic [2:0] leaf_position [8];
+    logic [3:0] leaf_position [8];
 
     // The newest epoch flips only when every port holds it. When no port holds
     // it yet, a later set simply replaces its values.
@@ -277,14 +290,14 @@ module event_sequencer (
         for (int k = 0; k < 8; k++) begin
             leaf_position[k] = leaf_pointer[k] - retire_pointer;
         end
-        for (int i = 0; i < 4; i++) begin
-            entry_valid[i] = {1'b0, 2'(i) - retire_pointer[1:0]} < stored;
+        for (int i = 0; i < 8; i++) begin
+            entry_valid[i] = {1'b0, 3'(i) - retire_pointer[2:0]} < stored;
             entry_begun[i] = 1'b0;
             for (int k = 0; k < 8; k++) begin
-                if ({1'b0, 2'(i) - retire_pointer[1:0]} < leaf_position[k]) begin
+                if ({1'b0, 3'(i) - retire_pointer[2:0]} < leaf_position[k]) begin
                     entry_begun[i] = 1'b1;
                 end
-                if ({1'b0, 2'(i) - retire_pointer[1:0]} == leaf_position[k] && (acted[k] || leaf_start[k])) begin
+                if ({1'b0, 3'(i) - retire_pointer[2:0]} == leaf_position[k] && (acted[k] || leaf_act[k])) begin
                     entry_begun[i] = 1'b1;
                 end
             end
@@ -293,14 +306,14 @@ module event_sequencer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            table_epoch    <= 4'b0;
+            table_epoch    <= 8'b0;
             newest_epoch   <= 1'b0;
             update_waiting <= 1'b0;
             hold           <= 1'b0;
             loaded         <= 1'b0;
         end else begin
-            for (int i = 0; i < 4; i++) begin
-                if (arrival && write_pointer[1:0] == 2'(i)) begin
+            for (int i = 0; i < 8; i++) begin
+                if (arrival && write_pointer[2:0] == 3'(i)) begin
                     table_epoch[i] <= newest_epoch;
                 end else if (apply && entry_valid[i] && !entry_begun[i]) begin
                     table_epoch[i] <= epoch_next;

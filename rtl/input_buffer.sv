@@ -27,6 +27,7 @@ module input_buffer #(
     input  logic [15:0]   event_timeout,
     output logic          leaf_advance,
     output logic          leaf_start,
+    output logic          leaf_act,
 
     output logic          out_valid,
     output logic [31:0]   out_data,
@@ -230,6 +231,7 @@ module input_buffer #(
     assign list_pop     = read_last || discard;
     assign leaf_advance = read_last || inject;
     assign leaf_start   = enable && (read_issue || inject);
+    assign leaf_act     = read_issue || inject || discard;
 
     assign overflow_pulse  = hit_drop;
     assign unmatched_pulse = discard && enable;
