@@ -196,8 +196,8 @@ end-of-event word from the root, about 12 clk_core cycles after it enters.
 Eight entries keep enough records in flight for packets of 0 and 1 hits to
 follow each other at n + 2 cycles. A record is read into the table only while
 every leaf has fewer than four records ahead of it, because each such record
-can hold an entry of the leaf's event list (16 entries), and the busy
-thresholds (interface specification, section 8) leave room for four. A leaf
+can hold an entry of the leaf's event list (16 entries), which also holds
+the events of the records still in the trigger FIFO. A leaf
 begins a record with its first action on it, a read, an injected word or a
 discard, and a configuration set applied later leaves that record with the set
 it began with (interface specification, section 5.4). No leaf begins a record before the first
