@@ -340,7 +340,10 @@ shift    1        1          registers shift, clock gates open, synchronized
 =======  =======  =========  ===============================================
 
 Both pins must be held for the whole of a mode, and the shift SDC gives the
-timing of the scan ports.
+timing of the scan ports. The four reset pins must be held high for the
+whole of shift. Each pin still clears both registers of its own reset
+synchronizers at once, and those 16 registers are in the chains, so a low
+reset pin stops the chains through them.
 
 9 Power
 =======

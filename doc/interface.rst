@@ -53,10 +53,13 @@ reg_ack            out    1          clk_cfg   register acknowledge
 reg_rdata          out    32         clk_cfg   read data
 busy               out    1          clk_bc    asks the trigger system to hold accepts
 scan_en            in     1          none      scan shift enable, 0 in functional mode
-test_mode          in     1          none      holds every reset inactive, 0 in functional mode
+test_mode          in     1          none      holds every synchronized reset inactive, 0 in functional mode
 scan_in            in     8          none      scan chain inputs
 scan_out           out    8          none      scan chain outputs, 0 in functional mode
 =================  =====  =========  ========  ===========================================
+
+The four reset pins must be held high for the whole of scan shift (section
+10).
 
 2.2 Clocks
 ----------
@@ -94,8 +97,10 @@ order in the packet is undefined.
 3.2 Capture and drops
 ---------------------
 
-Each port has a crossing buffer of 8 entries into clk_core followed by a
-256-word input buffer. A hit word that finds the crossing buffer full, or
+Each port has a crossing buffer into clk_core followed by a 256-word input
+buffer. The crossing buffer has PORT_FIFO_DEPTH entries (design
+specification, sections 1.2 and 1.3), 8 as delivered, and section 8 assumes
+8. A hit word that finds the crossing buffer full, or
 arrives while the hit path is held in reset by rst_core_n, is dropped and
 counted in DROP_COUNTk. An end-of-event word is not dropped for a full
 crossing buffer. It is held and written as soon as an entry is free, and hits
@@ -105,7 +110,8 @@ closes its record as missing (section 5.1).
 
 A hit that finds fewer than two free words in its input buffer is dropped and
 counted in OVERFLOW_COUNT. An end-of-event word is stored whenever one word is
-free. The lost-hits flag of a port's end-of-event word is set when a hit of
+free. An end-of-event word that finds no free word waits in the crossing
+buffer until one is free. The lost-hits flag of a port's end-of-event word is set when a hit of
 that port was dropped after the previous end-of-event word arrived, whether
 that word was stored or dropped. It appears in the trailer of the packet that
 the stored event joins.
@@ -146,9 +152,9 @@ accept that finds the buffer full, or arrives while the hit path is held in
 reset by rst_core_n, is lost. It is counted in TRIGGER_LOST and sets the
 trigger-lost flag in the trailer of the next record that is stored. Records
 and TDC data that are inside the hit path when its reset is asserted are
-discarded without being counted. This includes accepts and TDC words of the
-first 3 clk_bc cycles after rst_core_n falls, which the clk_bc side takes
-before it sees the reset. Event IDs are expected to increase by one from
+discarded without being counted. Accepts and TDC words of the first 3 clk_bc
+cycles after rst_core_n falls are either discarded uncounted or lost and
+counted, and later ones are lost and counted. Event IDs are expected to increase by one from
 accept to accept, also across resets of the block. The event tag of a record
 is bits 7 to 0 of its event ID. Up to eight records are taken out of the
 trigger buffer for event building, no more than four of them ahead of any
@@ -235,14 +241,17 @@ incremented. A single port can contribute at most 255 hits to one event
 
 A write to PORT_ENABLE, PORT_OFFSETk, EVENT_TIMEOUT or BUFFER_THRESHOLD
 sends all of these registers to clk_core in one transfer. One transfer is in
-progress at a time. A write made during a transfer is sent by the next one,
-which starts when the first is complete and carries every value written
-before its start. The steps of a transfer are listed below, each counted in
+progress at a time. A write made during a transfer is sent by the next one.
+Each transfer carries every value written before it starts. The steps of a transfer are listed below, each counted in
 rising edges of the clock named from the step above.
 
 ==================  ===========================================================
 Step                Edge
 ==================  ===========================================================
+start               clk_bc edge after the edge that applies the write (for a
+                    link write, the second edge after the edge that samples
+                    its data word), or the third clk_bc edge after the
+                    previous transfer completes, whichever is later
 set taken           third clk_core edge after the start
 transfer complete   the edge that takes the set, or the fourth clk_core edge
                     after it for a set that has to wait for the ports (section
@@ -318,8 +327,12 @@ The bunch counter counts clk_bc cycles from 0 to ORBIT_LENGTH and then
 restarts at 0, and the orbit number counts these restarts. On each restart an
 orbit word carrying the new orbit number is sent once. If an orbit word is
 still waiting when the next restart comes, it is replaced by the newer one.
-After rst_bc_n the first orbit word carries orbit number 1 and is sent
-ORBIT_LENGTH + 1 clk_bc cycles after release. An orbit word that is waiting
+After rst_bc_n the first orbit word carries orbit number 1. With tx_suspend
+low it appears on tx_data ORBIT_LENGTH + 3.5 to ORBIT_LENGTH + 4.5 clk_bc
+cycles after rst_bc_n rises, because the bunch counter leaves reset 2 clk_bc
+edges after the pin and the word reaches tx_data 1.5 clk_bc cycles after the
+restart edge. If ORBIT_LENGTH is written at or below the running count, the
+counter restarts at the next clk_bc edge. An orbit word that is waiting
 when rst_bc_n is asserted can still leave.
 
 7 Registers
@@ -375,7 +388,8 @@ access are listed below.
    when link writes hold the register write path. For a read, reg_rdata is
    valid while reg_ack is high. A write leaves reg_rdata unchanged.
 3. The host lowers reg_req after it sees reg_ack high.
-4. The block lowers reg_ack after 3 to 6 clk_cfg cycles. The host waits for
+4. The block lowers reg_ack 3 to 6 clk_cfg cycles after the edge that
+   samples reg_req low. The host waits for
    reg_ack low before the next request.
 
 A write is applied to the register before reg_ack rises.
@@ -454,11 +468,12 @@ Reset       Cleared                                   Kept                      
 ==========  ========================================  ===============================  ==========================================
 rst_bc_n    command decoder, registers (to reset      transmitter                      busy high, link and TDC words ignored,
             values), counters, bunch counter,                                          reg_ack low, tx_valid low once the output
-            register port handshake, hit path,                                         buffer is cleared
-            output buffer
+            register port handshake, hit path,                                         buffer is cleared, apart from an orbit
+            output buffer                                                              word that was waiting (section 6.5)
 rst_core_n  hit path, configuration copy in           registers, DROP_COUNTk,          busy high, TDC words dropped and counted,
-            clk_core, output buffer, counters         TRIGGER_LOST, bunch counter,     trigger accepts lost and counted, tx_valid
-            0x19 to 0x1D                              transmitter, register port       low once the output buffer is cleared
+            clk_core, output buffer, counters         TRIGGER_LOST, bunch counter,     trigger accepts lost and counted, no
+            0x19 to 0x1D                              transmitter, register port       packet word once the output buffer is
+                                                                                       cleared, orbit words go on
 rst_tx_n    transmitter, output buffer                the rest. Packets with a word    tx_valid low, tx_data 0
                                                       in the output buffer or the
                                                       framer are discarded
@@ -512,4 +527,6 @@ rst_cfg_n   clk_cfg, clk_bc                400 ns
 In functional mode scan_en and test_mode are 0 and scan_out is 0. With
 test_mode at 1 every synchronized reset is held inactive. With scan_en at 1
 every register shifts from scan_in to scan_out along eight chains, and the
-clock gates are open.
+clock gates are open. The four reset pins must be held high for the whole of
+shift, because each pin still clears the two registers of its own reset
+synchronizers at once, and those 16 registers are in the chains.
