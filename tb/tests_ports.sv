@@ -1,5 +1,5 @@
 // ==============================================================================
-// tests_ports.sv  Offsets, enables, timeouts and mismatched ports
+// tests_ports.sv  Offsets, enables, timeouts, mismatched ports, orbit length
 // ==============================================================================
 
 package test_ports_pkg;
@@ -14,6 +14,16 @@ package test_ports_pkg;
 
   localparam bit [31:0] MISSING_BIT = 32'h1000_0000;
   localparam bit [31:0] FLAG_BITS   = 32'h3C00_0000;
+
+  // Changes of the bunch counter's orbit_length input, filled by the module
+  // orbit_length_watch at the end of this file
+  class orbit_length_changes;
+    static bit  built         = 0;
+    static bit  armed         = 0;
+    static int  seen          = 0;
+    static int  between_edges = 0;
+    static real first_between = -1.0;
+  endclass
 
   class test_ports;
     bench_env env;
@@ -32,6 +42,11 @@ package test_ports_pkg;
     endfunction
 
     task run();
+      string part;
+      if ($value$plusargs("part=%s", part)) begin
+        run_part(part);
+        return;
+      end
       env.limit_ns = 900000.0;
       env.startup();
       time_wrap_and_offsets();
@@ -56,6 +71,18 @@ package test_ports_pkg;
       first_event_after_reset();
       configuration_boundaries();
       tag_distance();
+      env.final_checks();
+    endtask
+
+    // Parts that make a run of their own, selected by +part=NAME
+    task run_part(string part);
+      env.limit_ns = 300000.0;
+      env.startup();
+      case (part)
+        "enable_at_record_entry": enable_at_record_entry();
+        "orbit_length_reset":     orbit_length_reset();
+        default:                  bench_log::error($sformatf("ports: no part named %s", part));
+      endcase
       env.final_checks();
     endtask
 
@@ -674,6 +701,70 @@ package test_ports_pkg;
       bench_log::end_check("offset with a port behind", check);
     endtask
 
+    // PORT_ENABLE is 0x01 and port 0 has no data, so ports 1 to 7 run ahead
+    // and discard their event of each record as soon as it enters the record
+    // table. Port 0's event of the first record lets the fifth one in, and
+    // PORT_ENABLE 0x09 is written with its data word from 1 clk_bc cycle
+    // before to 12 after that event's end-of-event word. The set can meet a
+    // disabled port between its discard and its end of the record in a
+    // window of two clk_core cycles only, so the offset steps by one clk_bc
+    // cycle and the sweep is made twice, at other clock phases. Every packet
+    // must match one set (5.4). Port 3 holds a sixth event, so a record built
+    // with both sets shows as a missing-port flag and MISSING_COUNT, not as
+    // a hang.
+    task enable_at_record_entry();
+      localparam int PASSES       = 2;
+      localparam int FIRST_OFFSET = -1;
+      localparam int LAST_OFFSET  = 12;
+      int check;
+      bench_log::test("ports: PORT_ENABLE changed as a record enters the table, after disabled ports discarded their data");
+      check = bench_log::begin_check("enable at record entry");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      for (int pass = 0; pass < PASSES; pass++)
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+          event_data events[6];
+          env.wait_idle();
+          env.link_write(REG_PORT_ENABLE, 32'h01);
+          env.wait_config();
+
+          // Ports 1 to 7 store all six events before the accepts
+          foreach (events[i]) begin
+            events[i] = everywhere(1);
+            for (int k = 0; k < 8; k++) events[i].send_port[k] = (k != 0);
+            env.tdc.push_event(events[i]);
+          end
+          env.wait_tdc_idle();
+          foreach (events[i]) env.send_accept(events[i]);
+          env.wait_link_idle();
+          env.bc_cycles(20);
+
+          // Port 0's first event against the write
+          for (int k = 0; k < 8; k++) events[0].send_port[k] = (k == 0);
+          env.tdc.push_event(events[0], (offset < 0) ? -offset : 0);
+          env.link.write(REG_PORT_ENABLE, 32'h09, (offset < 0) ? 0 : offset);
+          env.wait_link_idle();
+          env.bc_cycles(40);
+
+          // Port 0 catches up
+          for (int i = 1; i < 6; i++) begin
+            for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 0);
+            env.tdc.push_event(events[i]);
+          end
+          env.wait_idle(20000.0);
+          if (!env.monitor.trailers.exists(events[5].event_id)) begin
+            bench_log::error($sformatf("event 0x%04h never left, with PORT_ENABLE written %0d clk_bc cycles after port 0's data",
+                                       events[5].event_id, offset));
+            bench_log::end_check("enable at record entry", check);
+            return;
+          end
+        end
+      env.link_write(REG_PORT_ENABLE, 32'hFF);
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      bench_log::end_check("enable at record entry", check);
+    endtask
+
     // ============================================================================
     // Resets and configuration changes
     // ============================================================================
@@ -736,6 +827,105 @@ package test_ports_pkg;
       env.expect_trailer(ev.event_id, FLAG_BITS | 32'h03FF_0000, 32'd16 << 16, "tag 128 behind");
       bench_log::end_check("tag distance 128", check);
     endtask
+
+    // ============================================================================
+    // Orbit length under rst_bc_n
+    // ============================================================================
+
+    // rst_bc_n clears the registers at once, while the bunch counter takes it
+    // through two clk_bc registers and keeps counting meanwhile. With
+    // ORBIT_LENGTH away from its reset value and rst_bc_n falling at phases
+    // spread over the clk_bc period, the counter's orbit_length may change
+    // only at a clk_bc edge while its own reset is high (9.1). The watch
+    // reaches inside the design, so it is built only with BENCH_RTL_PROBES,
+    // and without it this part fails.
+    //
+    // rst_bc_n falls well inside an orbit, away from any restart, because
+    // the output monitor judges a waiting orbit word by ORBIT_LENGTH, which
+    // the reset has already set back to 0xDEB. It falls after an even number
+    // of orbits, with orbit_toggle low, since the reset of a high toggle
+    // makes the transmitter send an orbit word numbered 0.
+    task orbit_length_reset();
+      localparam int ROUNDS = 8;
+      int check;
+      bench_log::test("ports: the bunch counter's orbit_length changes only at clk_bc edges when rst_bc_n falls between them");
+      check = bench_log::begin_check("orbit length under rst_bc_n");
+      if (!orbit_length_changes::built) begin
+        bench_log::error("the orbit_length watch is not in this build; build the bench with +define+BENCH_RTL_PROBES");
+        bench_log::end_check("orbit length under rst_bc_n", check);
+        return;
+      end
+      orbit_length_changes::armed = 1;
+      for (int round = 0; round < ROUNDS; round++) begin
+        real delay  = 2.0 + (BC_PERIOD_NS - 4.0) * (real'(round) + 0.5) / ROUNDS;
+        int  orbits;
+        env.write(REG_ORBIT_LENGTH, (round % 2) ? 32'h100 : 32'h0A0);
+        orbits = env.monitor.orbit_times.size();
+        for (int i = 0; i < 800 && env.monitor.orbit_times.size() < orbits + 2; i++) env.bc_cycles(1);
+        if (env.monitor.orbit_times.size() < orbits + 2) bench_log::error("fewer than two orbit words after ORBIT_LENGTH was written");
+        env.bc_cycles(20 + 8 * round);
+        #(delay);
+        env.reset_assert(RESET_BC);
+        #(MIN_RESET_NS[RESET_BC] + 10.0 * round);
+        env.reset_release(RESET_BC);
+        env.bc_cycles(6);
+        env.wait_config(1);
+      end
+      orbit_length_changes::armed = 0;
+      if (orbit_length_changes::seen < ROUNDS)
+        bench_log::error($sformatf("orbit_length changed %0d times in %0d rounds", orbit_length_changes::seen, ROUNDS));
+      if (orbit_length_changes::between_edges > 0)
+        bench_log::error($sformatf("orbit_length changed %0d times between clk_bc edges with the bunch counter running, first at %0.3f ns",
+                                   orbit_length_changes::between_edges, orbit_length_changes::first_between));
+      bench_log::end_check("orbit length under rst_bc_n", check);
+    endtask
   endclass
 
 endpackage
+
+// ==============================================================================
+// Orbit length watch
+// ==============================================================================
+
+// Sign-off builds the bench also on netlists, where bunch_counter is
+// flattened away, and keeps the bench out of the design. The watch is
+// therefore compiled only where BENCH_RTL_PROBES is defined.
+
+`ifdef BENCH_RTL_PROBES
+
+module orbit_length_watch (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [11:0] orbit_length
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import test_ports_pkg::*;
+
+  realtime last_edge = -1.0;
+
+  initial orbit_length_changes::built = 1;
+
+  always @(posedge clk) last_edge = $realtime;
+
+  always @(orbit_length) begin
+    if (orbit_length_changes::armed && rst_n === 1'b1) begin
+      orbit_length_changes::seen++;
+      if ($realtime != last_edge) begin
+        orbit_length_changes::between_edges++;
+        if (orbit_length_changes::first_between < 0.0) orbit_length_changes::first_between = $realtime;
+      end
+    end
+  end
+
+endmodule
+
+bind bunch_counter orbit_length_watch u_orbit_length_watch (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .orbit_length (orbit_length)
+);
+
+`endif

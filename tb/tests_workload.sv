@@ -1,5 +1,5 @@
 // ==============================================================================
-// tests_workload.sv  Sustained 64-hit workload and the event_cycles figure
+// tests_workload.sv  Sustained 64-hit workload, the event_cycles figure, packet rate
 // ==============================================================================
 
 package test_workload_pkg;
@@ -53,7 +53,12 @@ package test_workload_pkg;
       int        generated = 0;
       int        first;
       int        check;
+      string     part;
 
+      if ($value$plusargs("part=%s", part)) begin
+        run_part(part);
+        return;
+      end
       bench_log::test("workload: R1 sustained 64-hit events, uniform, runs of eight, two ports and one port");
       env.limit_ns = 500000.0;
       env.startup();
@@ -105,6 +110,90 @@ package test_workload_pkg;
       bench_log::note($sformatf("clk_core cycles per event by pattern, events %0d to %0d:%s", first, first + WINDOW, text));
       cycles = (env.monitor.header_times[first + WINDOW] - env.monitor.header_times[first]) / (WINDOW * env.core_period_ns);
       $display("FIGURE event_cycles %0.2f", cycles);
+    endtask
+
+    // ============================================================================
+    // Parts
+    // ============================================================================
+
+    // Parts that make a run of their own, selected by +part=NAME
+    task run_part(string part);
+      env.limit_ns = 200000.0;
+      env.startup();
+      case (part)
+        "packet_rate": packet_rate();
+        default:       bench_log::error($sformatf("workload: no part named %s", part));
+      endcase
+      env.final_checks();
+    endtask
+
+    // Records and data of RATE_RECORDS events wait in the block for port 7,
+    // which then sends its empty events one per clk_bc cycle, faster than
+    // the smallest packet is built. Each event has one hit on each port below
+    // n, and the packets must follow each other at n + 2 clk_core cycles
+    // (6.3). The output runs at clk_tx and is never the bottleneck, so the
+    // headers are timed at tx_data. The output crossing moves each header by
+    // up to two clk_tx periods, and an orbit word inside the run adds one,
+    // which the limit allows for.
+    task packet_rate();
+      localparam int RATE_RECORDS = 14;
+      localparam int SIZES[6]     = '{0, 1, 2, 3, 4, 6};
+      string text = "";
+      int    check;
+      bench_log::test("workload: packets of 0 to 6 hits built in n + 2 clk_core cycles");
+      check = bench_log::begin_check("packet rate");
+      env.write(REG_ORBIT_LENGTH, 32'hFFF);
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      foreach (SIZES[s]) begin
+        event_data events[RATE_RECORDS];
+        int        first_header;
+        int        intervals = RATE_RECORDS - 1;
+        real       span;
+        real       cycles;
+        real       crossing;
+        real       limit;
+        env.wait_idle();
+
+        // Ports 0 to 6 and the records wait for port 7
+        foreach (events[i]) begin
+          events[i] = env.new_event();
+          env.patterns.spread_over(events[i], 8'((1 << SIZES[s]) - 1), 1, 1000);
+          for (int k = 0; k < 8; k++) events[i].send_port[k] = (k != 7);
+          env.tdc.push_event(events[i]);
+        end
+        env.wait_tdc_idle();
+        foreach (events[i]) env.send_accept(events[i]);
+        env.wait_link_idle();
+        env.bc_cycles(20);
+
+        first_header = env.monitor.header_times.size();
+        foreach (events[i]) begin
+          for (int k = 0; k < 8; k++) events[i].send_port[k] = (k == 7);
+          env.tdc.push_event(events[i]);
+        end
+        env.wait_idle();
+
+        // Spacing from the first header of the run to the last
+        if (env.monitor.header_times.size() != first_header + RATE_RECORDS ||
+            env.monitor.header_ids[first_header] != events[0].event_id) begin
+          bench_log::error($sformatf("%0d-hit packets: %0d headers, expected %0d", SIZES[s],
+                                     env.monitor.header_times.size() - first_header, RATE_RECORDS));
+          continue;
+        end
+        span     = env.monitor.header_times[first_header + intervals] - env.monitor.header_times[first_header];
+        cycles   = span / (intervals * env.core_period_ns);
+        crossing = 2.0 * TX_PERIOD_NS;
+        if (env.monitor.orbit_between(env.monitor.header_times[first_header], env.monitor.header_times[first_header + intervals]))
+          crossing += TX_PERIOD_NS;
+        limit = SIZES[s] + 2 + crossing / (intervals * env.core_period_ns);
+        text  = {text, $sformatf(" %0d hits %0.2f", SIZES[s], cycles)};
+        if (cycles > limit)
+          bench_log::error($sformatf("%0d-hit packets %0.2f clk_core cycles apart over %0d packets, expected %0d, at most %0.2f",
+                                     SIZES[s], cycles, RATE_RECORDS, SIZES[s] + 2, limit));
+      end
+      bench_log::note($sformatf("clk_core cycles per packet, runs of %0d:%s", RATE_RECORDS, text));
+      bench_log::end_check("packet rate", check);
     endtask
   endclass
 
