@@ -103,7 +103,9 @@
       "+test=suspend +seed=5",
       "+test=overflow +seed=6",
       "+test=ports +seed=7",
-      "+test=reset_lengths +seed=8"
+      "+test=reset_lengths +seed=8",
+      "+test=ports +part=enable_at_record_entry +seed=9",
+      "+test=workload +part=packet_rate +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

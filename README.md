@@ -181,10 +181,11 @@ sign-off verdict.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the four-state check, lock, design, bench, coverage and mutants, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
+| `make ci` | the test command: the four-state check, the RTL watches, lock, design, bench, coverage and mutants, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
+| `make probes` | the bench parts that watch signals inside the RTL (the bunch counter's ORBIT_LENGTH input under rst_bc_n), in a Verilator build of their own |
 | `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist with every functional input changing (SCAN_DATABASE=... for another) |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, each saved as a database; `final` writes 6_final.odb and 6_final.gds |
 | `make signoff` | rebuilds to GDS, extracts, builds the views, runs the sign-off command with --record and the project's scripts on the final database |
