@@ -589,10 +589,13 @@ most 0.55 pF and its far end stays within 0.65 ns at ss (the trunk limit),
 while node, tap and gate-copy nets stay within 0.22 ns. It keeps the
 grouping of section 5.5, hangs the branch drivers on the spine where a
 column has no more than eight branches (the central channel keeps its
-passage drivers for the 28 branches of clk_core), sets the polarity of
-each rib at its rib and node drivers, and leaves out one fan-out level
-where that is faster: a rib of gated nodes then drives the gate copies
-itself, or a node the leaves of its taps. The budget was made over every
+passage drivers for the 28 branches of clk_core), and sets the polarity of
+each rib at its rib and node drivers. The budget also left out one fan-out
+level where that is faster (a rib of gated nodes driving the gate copies
+itself, or a node the leaves of its taps), but the builder keeps every
+level, and it fills each stage to 0.55 pF in turn where the budget split a
+run evenly. The built tree is therefore judged on its own extracted
+figures (make check-clocks), not by the budget. The budget was made over every
 balance point of the built tree (make clock-budget, run 24), from the
 kit's ss tables and the wire capacitance of the routed tree (0.178 fF/um on
 met3, 0.180 on met4, 0.197 on the level nets), before run 11's ratio of

@@ -83,6 +83,28 @@ proc run_checks {} {
     # without parasitics.
     read_spef $spef
     set parasitics "extracted, from $spef"
+
+    # A clock net that the SPEF misses is timed on pin loads alone and reads
+    # fast, so any unannotated or partly annotated clock net stops the check.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set counts [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation]
+    if {[llength $counts] != 6} {
+      error "report_parasitic_annotation printed no driver counts"
+    }
+    set clock_drivers {}
+    foreach cell [get_cells *] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} { dict set clock_drivers [get_full_name $pin] 1 }
+      }
+    }
+    set missing {}
+    foreach line [split $annotation "\n"] {
+      set name [string trim $line]
+      if {[dict exists $clock_drivers $name]} { lappend missing $name }
+    }
+    if {[llength $missing]} {
+      error "[llength $missing] clock nets without full parasitics in $spef, first [lindex $missing 0]"
+    }
   } else {
     # Guides read back from a database give no global route estimate (EST-0005).
     estimate_parasitics -placement

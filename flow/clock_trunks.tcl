@@ -442,8 +442,9 @@ puts "clock_trunks: $::leaf_count leaves, $::tap_count taps, $::clock_gate_copie
 # Distance is driven by single clkinv_16 stages. A pair loses its small
 # inverter's delay at every stage, about 0.15 ns, and the polarity is set
 # once for each rib instead (below). A stage ends where its load would pass
-# 0.55 pF, which keeps its far end within the 0.6 ns trunk limit at ss
-# (design specification, section 5.4). The branch drivers of a channel hang
+# 0.55 pF, which aims at the 0.65 ns trunk limit at ss (design
+# specification, section 5.4). The builder times no stage, so make
+# check-clocks judges the far ends on extracted parasitics. The branch drivers of a channel hang
 # on the spine itself unless the channel has more than eight branches, as
 # the central one has for clk_core, where passage drivers of eight branches
 # each hang on it. Every driver hung on a shared net starts with a clkinv_4.
