@@ -602,3 +602,89 @@ judged it at the clock tree stage.
        follow the route.
      - run 25
 
+
+6 Review of the single-stage distribution as built
+==================================================
+
+The builder, its checks, the budget and the clock constraints of the fourth
+attempt (flow/clock_trunks.tcl, flow/check_clocks.tcl, flow/clock_points.tcl,
+flow/clock_budget.py and the SDCs) were reviewed after run 25 by reading and
+by scratch runs of the budget's Liberty model, the builder's geometry
+procedures and check_clocks on a small database. Routing, the clock layer
+script and the ECO scripts other than the last round's slew split were not
+reviewed. No polarity error was found in either mode. The findings are
+listed below with their handling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Every stage but the last is filled to 0.55 pF with wire costed at
+       0.178 fF/um, and the builder times nothing. By the budget's own ss
+       model a wire-only stage reaches 0.647 ns at its far end with a
+       0.3 ns input and 0.668 ns with 0.6 ns, and more on a crowded met4
+       channel. Run 25 read 0.669 ns on 8 trunk pins before the ECO.
+     - high
+     - Open. The stage rule is unchanged in run 26, whose final database is
+       judged by make check-clocks on the sign-off extraction. A lower stage
+       load adds stages and needs a new budget. The builder's comment no
+       longer claims the limit.
+     - run 26 (make check-clocks)
+   * - R2
+     - make check-clocks read a SPEF without confirming that the clock nets
+       were in it. A tree whose clock nets were missing from the SPEF passed
+       with its insertion read at 0.842 ns instead of 2.025 ns.
+     - high
+     - Fixed. The check stops (exit 2) when any clock net is unannotated or
+       partly annotated.
+     - run 26
+   * - R3
+     - The budget models a tree that is not built. It drops a fan-out level
+       (lever C) and splits runs evenly, while the builder keeps every level
+       and fills stages in turn. Its rib drivers on a shared net start with a
+       clkinv_4 (P1), the builder's are single clkinv_16. make clock-budget
+       also stops with an error on a database whose passages exist only in
+       clk_core's central channel.
+     - medium
+     - The design specification (section 5.4) now says that the builder
+       keeps every level and that the built tree is judged on its own
+       figures. The budget script is not changed.
+     - none
+   * - R4
+     - The last ECO round splits loads for slew against 0.9 of the 0.75 ns
+       design limit, so a clock pin between 0.65 and 0.675 ns is left alone,
+       and one above gets a buf_8 inside the tree without the clock nets'
+       spacing rule or layers.
+     - medium
+     - Open. Run 26's final database is read for trunk pins over 0.65 ns.
+     - run 26 (make check-clocks)
+   * - R5
+     - The builder does not clamp channel columns to the core, so drivers
+       of the west-margin channel and of one channel east of bank 1 are
+       planned at x below 0 or above 3,110 um before legalization, and the
+       spine lane is not checked against a macro near the core edge.
+     - medium
+     - Open. Where the legalizer puts those drivers, and whether they then
+       run bundled, was not checked.
+     - none
+   * - R6
+     - A rib that needs a clkinv_4 and clkinv_16 pair at its node, after a
+       full 0.55 pF stage of 2,300 um or more, can put 0.21 to 0.24 ns on
+       the pair's inner net, which check-clocks holds to 0.22 ns.
+     - low
+     - Open. Not seen in run 25.
+     - make check-clocks
+   * - R7
+     - Channel slots are counted per branch with a fixed phase per clock,
+       so two node groups snapped to one channel, or clk_tx and clk_cfg,
+       can share one column, and two channels of more than eight branches
+       would create one passage name twice.
+     - low
+     - Open. Only clk_core's central channel has more than eight branches.
+     - none
