@@ -6,9 +6,12 @@
 #   DATABASE=final.odb openroad -exit this file
 # A hold buffer is a cell that repair_timing -hold inserted: its name begins
 # with hold and its master is a delay cell or a buffer, which later repair may
-# have resized. Each is put under the endpoint that it protects, found
-# forward through the buffer chain. Exits non-zero when the total reaches 8%
-# of the standard-cell area or the check cannot run.
+# have resized. A buffer that drives an SRAM pin or a scan input (SCD or a
+# lockup latch) is put under those. Any other is put under crossings when a
+# functional-mode hold path through it is launched and captured by different
+# clocks, and under other when its hold paths stay in one clock. Exits
+# non-zero when the total reaches 8% of the standard-cell area or the check
+# cannot run.
 
 set area_limit 8.0
 set causes     {crossings "SRAM pins" "scan chains" other}
@@ -61,7 +64,7 @@ proc run_checks {} {
   set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
   # ============================================================================
-  # Design and clock domains
+  # Design and functional constraints
   # ============================================================================
 
   suppress_message STA 1212
@@ -73,22 +76,6 @@ proc run_checks {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   read_sdc constraints/func.sdc
-
-  set domain {}
-  set held   {}
-  foreach clock {clk_core clk_bc clk_tx clk_cfg} {
-    foreach register [all_registers -clock $clock -cells] {
-      dict set domain [get_full_name $register] $clock
-    }
-    # held_clock_pins is the crossing SDC's own lookup; clk_tx holds none.
-    if {[catch {held_clock_pins $clock} pins]} continue
-    foreach pin $pins {
-      dict set held [get_full_name [$pin instance]] $clock
-    }
-  }
-  if {![dict size $held]} {
-    error "no held_ register found"
-  }
 
   # ============================================================================
   # Standard-cell area
@@ -111,8 +98,10 @@ proc run_checks {} {
     dict set buffers $cause 0
     dict set area    $cause 0.0
   }
-  set masters {}
-  set mixed   0
+  set masters        {}
+  set mixed          0
+  set untimed        0
+  set crossing_pairs {}
   foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*" *] {
     set name [get_full_name $cell]
     if {![regexp {(^|/)hold[0-9]+$} $name]} continue
@@ -122,38 +111,41 @@ proc run_checks {} {
     }
     dict incr masters [string map {sky130_fd_sc_hd__ ""} $master]
 
+    set sinks [sink_pins $cell]
+    if {![llength $sinks]} {
+      error "$name drives no pin"
+    }
     set found {}
-    foreach pin [sink_pins $cell] {
-      if {$pin eq "port"} {
-        lappend found other
-        continue
-      }
-      set sink      [$pin instance]
-      set sink_name [get_full_name $sink]
-      set ref       [get_property $sink ref_name]
+    foreach pin $sinks {
+      if {$pin eq "port"} continue
+      set ref [get_property [$pin instance] ref_name]
       if {[string match sky130_sram_* $ref]} {
         lappend found "SRAM pins"
       } elseif {[get_property $pin lib_pin_name] eq "SCD" || [string match *__dlxtn_* $ref]} {
         lappend found "scan chains"
-      } elseif {[string match *first_stage* $sink_name]} {
-        lappend found crossings
-      } elseif {[dict exists $domain $sink_name]} {
-        set cause other
-        foreach start [get_fanin -to $pin -startpoints_only -only_cells -flat] {
-          set start_name [get_full_name $start]
-          if {[dict exists $held $start_name]
-              && [dict get $held $start_name] ne [dict get $domain $sink_name]} {
-            set cause crossings
-            break
-          }
-        }
-        lappend found $cause
-      } else {
-        lappend found other
       }
     }
+
+    # Clocks of the functional hold paths through the buffer
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set paths [find_timing_paths -through $input -path_delay min -group_path_count 1000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set timed 0
+    foreach path $paths {
+      set launch  [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      if {$launch eq "" || $capture eq ""} continue
+      incr timed
+      if {[get_name $launch] ne [get_name $capture]} {
+        lappend found crossings
+        dict set crossing_pairs "[get_name $launch] to [get_name $capture]" 1
+      }
+    }
+    if {!$timed} {
+      incr untimed
+    }
     if {![llength $found]} {
-      error "$name drives no pin"
+      lappend found other
     }
 
     # A chain that reaches several causes goes under the first in this order.
@@ -185,6 +177,8 @@ proc run_checks {} {
   set percent [expr {100.0 * $total / $cell_area}]
   puts [format "%-12s %8d %11.1f %8.2f%%" total $count $total $percent]
   puts "hold buffers by master: $masters; $mixed reach more than one cause"
+  puts "crossing hold paths: [join [dict keys $crossing_pairs] {, }]"
+  puts "$untimed buffers carry no functional hold path and go under their sinks or other"
   check hold_repair_area [expr {$percent < $area_limit}] \
     [format "%.2f%% of %.0f um2 standard-cell area (limit %.0f%%)" $percent $cell_area $area_limit]
 }
