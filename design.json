@@ -105,7 +105,9 @@
       "+test=ports +seed=7",
       "+test=reset_lengths +seed=8",
       "+test=ports +part=enable_at_record_entry +seed=9",
-      "+test=workload +part=packet_rate +seed=10"
+      "+test=workload +part=packet_rate +seed=10",
+      "+test=ports +part=port_closes +seed=11",
+      "+test=ports +part=offset_writes +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,6 +81,11 @@ package test_ports_pkg;
       case (part)
         "enable_at_record_entry": enable_at_record_entry();
         "orbit_length_reset":     orbit_length_reset();
+        "port_closes":            port_closes();
+        "offset_writes": begin
+          port_offset_meets_link();
+          offset_in_every_entry();
+        end
         default:                  bench_log::error($sformatf("ports: no part named %s", part));
       endcase
       env.final_checks();
@@ -371,6 +376,60 @@ package test_ports_pkg;
         env.expect_trailer(events[i].event_id, MISSING_BIT | 32'h03FF_0000,
                            (i > 0 && i < 9) ? (MISSING_BIT | (32'd14 << 16)) : (32'd16 << 16), "port ahead in the queue");
       bench_log::end_check("ports ahead in the queue", check);
+    endtask
+
+    // The counters are copies at most 2 us old
+    task expect_close_counts(int missing, int timeouts, string what);
+      #(2500.0);
+      env.expect_read(REG_MISSING_COUNT, 32'(missing), {"MISSING_COUNT ", what});
+      env.expect_read(REG_TIMEOUT_COUNT, 32'(timeouts), {"TIMEOUT_COUNT ", what});
+    endtask
+
+    // Each port in turn closes one record as missing, with a newer event
+    // stored, and one by timeout, with nothing stored. The counters are read
+    // after each close, so that a close counted in the wrong counter cannot
+    // be made up by the next one.
+    task port_closes();
+      int missing  = 0;
+      int timeouts = 0;
+      int check;
+      bench_log::test("ports: every port counts a missing close in MISSING_COUNT and a timeout in TIMEOUT_COUNT");
+      check = bench_log::begin_check("missing and timeout counts by port");
+      env.write(REG_EVENT_TIMEOUT, 32'd200);
+      env.wait_config();
+      for (int port = 0; port < 8; port++) begin
+        event_data skipped = everywhere(2);
+        event_data stored  = everywhere(2);
+        event_data silent  = everywhere(2);
+        env.wait_idle();
+
+        // Newer event stored ahead of both accepts
+        skipped.send_port[port] = 0;
+        env.send(skipped, ACCEPT_NONE);
+        env.send(stored, ACCEPT_NONE);
+        env.wait_tdc_idle();
+        env.send_accept(skipped);
+        env.send_accept(stored);
+        env.wait_idle();
+        env.expect_trailer(skipped.event_id, FLAG_BITS | 32'h03FF_0000, MISSING_BIT | (32'd14 << 16),
+                           $sformatf("port %0d with a newer event", port));
+        env.expect_trailer(stored.event_id, FLAG_BITS | 32'h03FF_0000, 32'd16 << 16,
+                           $sformatf("port %0d on its stored event", port));
+        missing++;
+        expect_close_counts(missing, timeouts, $sformatf("after port %0d closed as missing", port));
+
+        // Nothing stored, the other ports decide
+        silent.send_port[port] = 0;
+        env.send(silent);
+        env.wait_idle();
+        env.expect_trailer(silent.event_id, FLAG_BITS | 32'h03FF_0000, MISSING_BIT | (32'd14 << 16),
+                           $sformatf("port %0d timed out", port));
+        timeouts++;
+        expect_close_counts(missing, timeouts, $sformatf("after port %0d timed out", port));
+      end
+      env.write(REG_EVENT_TIMEOUT, 32'h400);
+      env.wait_config();
+      bench_log::end_check("missing and timeout counts by port", check);
     endtask
 
     // ============================================================================
@@ -699,6 +758,106 @@ package test_ports_pkg;
       env.write(REG_EVENT_TIMEOUT, 32'd200);
       env.wait_config();
       bench_log::end_check("offset with a port behind", check);
+    endtask
+
+    // The register port writes one port's offset while the link writes
+    // another's, sent 1 to 16 clk_bc cycles after the clk_cfg edge that
+    // samples reg_req. The link write lands in every cycle from before the
+    // port write to after it, so the two meet in the write path once, and
+    // both values must still stand. Each delay is tried twice, at clk_cfg
+    // phases a few ns apart, because a clk_bc edge close to a clk_cfg edge
+    // moves the port write by one cycle.
+    task port_offset_meets_link();
+      localparam int STEPS = 32;
+      bit [20:0] zero[8]    = '{default: 21'h0};
+      bit [20:0] offsets[8] = zero;
+      event_data ev;
+      int        check;
+      bench_log::test("ports: an offset written at the register port stands when a link write meets it");
+      check = bench_log::begin_check("port offset meeting a link write");
+      for (int step = 0; step < STEPS; step++) begin
+        int        delay      = 1 + step / 2;
+        int        port_side  = step % 8;
+        int        link_side  = (step + 1 + step / 8) % 8;
+        bit [20:0] port_value = 21'h4000 | 21'(env.random.below(32'h4000));
+        bit [20:0] link_value = 21'h8000 | 21'(env.random.below(32'h4000));
+        fork
+          env.write(REG_PORT_OFFSET + 5'(port_side), 32'(port_value));
+          begin
+            while (!env.host.in_access) #1.0;
+            @(posedge env.bus.clk_cfg);
+            env.bc_cycles(delay);
+            env.link.write(REG_PORT_OFFSET + 5'(link_side), 32'(link_value));
+          end
+        join
+        env.wait_link_idle();
+        offsets[port_side] = port_value;
+        offsets[link_side] = link_value;
+        env.expect_read(REG_PORT_OFFSET + 5'(port_side), 32'(port_value),
+                        $sformatf("port write, link write sent %0d clk_bc cycles after reg_req was sampled", delay));
+        env.expect_read(REG_PORT_OFFSET + 5'(link_side), 32'(link_value),
+                        $sformatf("link write sent %0d clk_bc cycles after reg_req was sampled", delay));
+      end
+      env.wait_config();
+      ev = everywhere(2);
+      env.send(ev);
+      env.wait_idle();
+      expect_offsets(ev, offsets, "offsets from both write paths");
+      set_offsets(zero);
+      bench_log::end_check("port offset meeting a link write", check);
+    endtask
+
+    // As in offset_with_port_behind, the other ports wait on a record that no
+    // port has started while the late port holds the previous one open, and
+    // the late port's offset changes then. Port k is late in round k. Eight
+    // rounds of three records put the waiting record into each of the eight
+    // table entries, whatever entry the first round starts at.
+    task offset_in_every_entry();
+      bit [20:0] zero[8] = '{default: 21'h0};
+      int        check;
+      bench_log::test("ports: a waiting record in any table entry takes an offset written while one port is behind");
+      check = bench_log::begin_check("offset in every table entry");
+      env.write(REG_EVENT_TIMEOUT, 32'h0);
+      env.wait_config();
+      for (int round = 0; round < 8; round++) begin
+        bit [20:0] offsets[8] = zero;
+        event_data started;
+        event_data waiting;
+        event_data next;
+        env.wait_idle();
+        started = everywhere(2);
+        waiting = everywhere(2);
+        next    = everywhere(2);
+
+        // Late port one record behind
+        started.send_port[round] = 0;
+        env.send(started);
+        env.send_accept(waiting);
+        env.wait_link_idle();
+        env.wait_tdc_idle();
+        #(2000.0);
+
+        // Offset of the late port
+        offsets[round] = 21'h4000 | 21'(env.random.below(32'h4000));
+        env.link_write(REG_PORT_OFFSET + 5'(round), 32'(offsets[round]));
+        env.wait_config();
+
+        // Data of all three records
+        for (int k = 0; k < 8; k++) started.send_port[k] = (k == round);
+        env.tdc.push_event(started);
+        env.tdc.push_event(waiting);
+        env.send(next);
+        env.wait_idle();
+        expect_offsets(started, zero, $sformatf("round %0d, started record", round));
+        expect_offsets(waiting, offsets, $sformatf("round %0d, record the other ports wait on", round));
+        expect_offsets(next, offsets, $sformatf("round %0d, record after the new offset", round));
+
+        env.link_write(REG_PORT_OFFSET + 5'(round), 32'h0);
+        env.wait_config();
+      end
+      env.write(REG_EVENT_TIMEOUT, 32'h400);
+      env.wait_config();
+      bench_log::end_check("offset in every table entry", check);
     endtask
 
     // PORT_ENABLE is 0x01 and port 0 has no data, so ports 1 to 7 run ahead
