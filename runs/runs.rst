@@ -153,7 +153,45 @@ c823653   mutants, coverage                    20 of 30 and 17 of 20 caught, cov
           input-buffer request change (K5)     28 of 30 by the bench alone (survivor 10 as
                                                before, mutant 7 equivalent) and 20 of 20;
                                                coverage 100.0% lines, 99.7% branches
+5b24713   bench, record table of eight with    suspend fails: a 64-hit packet loses 9 hits
+          no limit per port                    and an accept is lost with busy obeyed
+7f3ab55   bench, mutants, coverage, table of   bench 14 of 14 items pass, event_cycles 66.01;
+          eight with at most four records      25 of 30 and 19 of 20 (survivors 3, 10, 13,
+          ahead of a port                      30 and 109); coverage passes
+1f04ed2   bench with the enable and packet     16 of 16 items pass; both new runs fail on the
+          rate runs; make probes               RTL of da80663, as does the ORBIT_LENGTH watch
+a2724bb   bench, mutants, coverage with the    18 of 18 items pass; 28 of 30 and 19 of 20
+          port_closes and offset_writes runs   (survivors 10 and 109); coverage 100.0% lines,
+                                               99.7% branches
 ========  ===================================  =================================================
+
+The record table of commit 5b24713 holds eight records so that packets of
+0 and 1 hits can follow at n + 2 cycles. With nothing else changed, the
+suspend run lost hits under a long tx_suspend: the table took eight records
+out of the trigger FIFO, busy still let 11 more in, and the event list of
+each port (16 entries) filled, so end-of-event words stalled in the
+crossing buffers and hits were dropped at capture. Commit 7f3ab55 lets a
+record in only while every port has fewer than four records ahead of it,
+which gives the event lists the same bound as the table of four did, and
+the suspend run passes. In that run the lists of ports 0 and 1 reached all
+16 entries (13 and 14 with the table of four) and no hit was dropped. The
+bound, four records ahead and up to 13 in the trigger FIFO under busy,
+allows 17 events, one over the list, with either table, so a long suspend
+can stall an end-of-event word in the crossing buffer with either.
+
+The new table draws new mutants. Survivors 3 (the epoch term of table entry
+0 stuck at begun), 13 (a port write accepted in a link write's cycle) and 30
+(port 3's timeout count taken from a non-empty list) are caught by the
+ports runs port_closes and offset_writes of commit a2724bb, each on 20 of 20
+seeds with the mutant and none without. Survivor 109 holds none_taken at 1
+in cfg_accept, as an earlier draw did. It changes cfg_accept only while some
+ports hold the newest set and others do not and no stored record carries the
+newest epoch. That state cannot arise, because a port takes the newest epoch
+only from a record that carries it, every record from there on carries it,
+and a record leaves the table only once all eight ports have passed it. A
+watch on a scratch build over every bench run saw 4,688 clk_core cycles of
+split sets, none without such a record, and the mutant's cfg_accept never
+differed. No formal proof was made.
 
 Commit 922f98d takes the FIFO term of each input buffer's clock request
 from the synchronized empty flag alone (review finding K5), a reason from
