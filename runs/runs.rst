@@ -175,9 +175,12 @@ record in only while every port has fewer than four records ahead of it,
 which gives the event lists the same bound as the table of four did, and
 the suspend run passes. In that run the lists of ports 0 and 1 reached all
 16 entries (13 and 14 with the table of four) and no hit was dropped. The
-bound, four records ahead and up to 13 in the trigger FIFO under busy,
-allows 17 events, one over the list, with either table, so a long suspend
-can stall an end-of-event word in the crossing buffer with either.
+bound, four records ahead of a port and up to 15 in the trigger FIFO under
+busy (the threshold of 11 and the 4 clk_bc cycles of the interface
+specification, section 8), allows 19 stored events against the list's 16
+with either table. A long suspend with accepts at the full rate can then
+stall an end-of-event word in the crossing buffer, where the hits behind it
+are dropped once the buffer fills. This weakness is listed in the README.
 
 The new table draws new mutants. Survivors 3 (the epoch term of table entry
 0 stuck at begun), 13 (a port write accepted in a link write's cycle) and 30
