@@ -53,7 +53,14 @@ runs 21 and 22 gave the same.
 
 The figures below are those of release 1.0's layout. Since commit ab10f16
 the flow builds the clock distribution of the fourth attempt at insertion
-instead, whose routed figures are still to come (section Closed and open).
+instead, and since commits 5b24713 and 7f3ab55 the RTL mends five faults of
+event building and of the constraints (a configuration set applied to a
+record that a disabled port had already discarded its data for, packets of
+0 and 1 hits slower than n + 2 cycles, ORBIT_LENGTH cleared between clk_bc
+edges, the hold-repair split, and two crossing exceptions wider than their
+reasons). Run 26 lays out that RTL with the new distribution
+(runs/26-event-building-layout.rst); its figures replace these once its
+sign-off has run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -151,10 +158,24 @@ Open:
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
   route clock distribution nets again outside their comb; the last round
   lays them again (two nets in run 20).
-- Mutant survivor 10 (the first stage of u_reset_port_bc without reset)
-  is observable by no stimulus that the interface specification allows
-  (runs/runs.rst); under the release bars the bench alone catches 28 of
-  30.
+- Mutant survivors 10 (the first stage of u_reset_port_bc without reset)
+  and 109 (none_taken held at 1 in the event sequencer's cfg_accept) are
+  observable by no stimulus that the interface specification allows
+  (runs/runs.rst, where the reasoning for 109 rests on the epoch rules and
+  a simulation watch, not a proof); under the release bars the bench alone
+  catches 28 of 30 and 19 of 20 (commit a2724bb).
+- After rst_bc_n falls with orbit_toggle at 1, tx_data carries an orbit
+  word numbered 0, because the synchronous reset of the bunch counter
+  flips the toggle and the transmitter, which rst_bc_n does not reset,
+  takes that as a restart. The interface specification (section 6.5)
+  allows no such word. The bench's orbit watch waits for two orbit words
+  before each reset, so it does not meet this case. Not mended.
+- Each port's event list holds 16 events. Four records ahead of a port and
+  up to 15 in the trigger FIFO under busy allow 19, so a long tx_suspend
+  with accepts at the full rate can stall an end-of-event word in the
+  crossing buffer, where hits behind it are dropped although busy is
+  obeyed. This holds with the record table of four as well. The suspend
+  run fills the lists of ports 0 and 1 without a loss. Not mended.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
