@@ -64,3 +64,51 @@ buffers, none on a path between clocks, the clk_bc to clk_tx paths into
 marker_previous found at +0.386 ns) and on a copy of it with one delay cell,
 named as hold repair names its cells, put ahead of marker_previous's D pin.
 The copy printed one buffer under crossings and the pair clk_bc to clk_tx.
+
+The clock check now stops when a clock net lacks parasitics in the SPEF
+that it reads (design review, finding R2). On the global route stage's
+routed-guide database, with one clk_core rib's net taken out of the ss
+SPEF, make check-clocks's script printed `FAIL check_clocks could not
+run: 1 clock nets without full parasitics ..., first
+clk_core_rib_1194_13/Y` and exited 2. With the full SPEF it passed.
+
+Layout
+------
+
+Synthesis gave 49,441 cells (release 1.0: 47,388). Placement reached 44% utilization, the clock
+tree stage 46%. The builder placed 2,768 clock buffers: 1,773 leaves, 235
+taps and 554 gate copies under 248 nodes. The clock tree stage's hold
+repair inserted 236 buffers (run 25: 303).
+
+make check-clocks at the clock tree stage (estimated parasitics) and on
+the global route stage's routed-guide database (the stage's own
+parasitics), func mode:
+
+========  ======================  ==============  ==============  ==============
+Clock     Figure                  ss              tt              ff
+========  ======================  ==============  ==============  ==============
+clk_core  insertion / skew (ns)   3.295 / 0.266   1.937 / 0.182   1.366 / 0.144
+          after global route      3.363 / 0.414   1.984 / 0.266   1.410 / 0.201
+clk_bc    insertion / skew (ns)   3.499 / 0.261   2.100 / 0.211   1.512 / 0.188
+          after global route      3.452 / 0.331   2.029 / 0.208   1.466 / 0.196
+clk_tx    insertion / skew (ns)   2.471 / 0.199   1.422 / 0.074   1.003 / 0.040
+          after global route      2.505 / 0.201   1.445 / 0.074   1.020 / 0.038
+clk_cfg   insertion / skew (ns)   2.466 / 0.210   1.425 / 0.123   0.994 / 0.083
+          after global route      2.423 / 0.203   1.400 / 0.116   0.979 / 0.080
+========  ======================  ==============  ==============  ==============
+
+No clock pin took a transition from the wrong source edge and no tree pin
+was over its limit at either stage, at every corner in both modes. The
+worst trunk pin at the clock tree stage was clk_bc_rib_1194_25/A at
+0.627 ns against 0.65 ns at ss.
+
+Global route ended with no overflow (5,119,951 um). After the stage's
+repair, whose setup repair left u_input_buffer_6.u_memory/read_data[1] at
+-0.066 ns on the route's parasitics, the incremental route left 16
+overflows in 11 cells of the central channel, which detailed routing
+cleared. Detailed route took 1 h 51 min on 8 threads and ended with no
+violation, 3,881,179 um of wire and one antenna net, which the ECO
+repairs. The ECO's shift-mode round inserted 14 hold buffers, and its
+functional round 180 slew and load buffers and 7 hold buffers (worst
+slack after it +0.105 ns setup, +0.028 ns hold, on the ECO's own
+extraction of the detailed route).
