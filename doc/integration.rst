@@ -19,6 +19,11 @@ interface specification and its internal design in the Concentrator design
 specification. The outline is derived again at RTL freeze (design
 specification, section 9.1), and the views carry the outline as built.
 
+The RTL has changed since release 1.0 (event building, the reset of
+ORBIT_LENGTH), and run 26 lays it out (runs/26-event-building-layout.rst).
+Its views are not yet built, so the views in views/ and the figures below
+remain those of release 1.0, unless a section names run 26.
+
 Every figure in these notes that the layout decides is taken from run 20,
 the latest complete sign-off (make signoff of commit d5d1de5 from run 19's
 ECO detailed route, runs/20-final-eco.rst), and is marked so, except where
@@ -426,12 +431,20 @@ or reaches the endpoint, and counts the items that it passed so.
 12 Hold repair
 ==============
 
-flow/hold_repair_area.tcl reports the area of the hold buffers of the final
-database by the endpoint that each protects. On run 20 hold repair took
-0.56% of the standard-cell area (213 buffers on scan chains, 301 others,
-none at crossings or SRAM pins); runs/20-exit-reports.rst gives the split
-by cause on the released database. The limit is 8% (design specification,
-section 11).
+flow/hold_repair_area.tcl reports the area of the hold buffers of a
+database by cause. A buffer that drives an SRAM pin or a scan input goes
+under those. Any other goes under crossings when a functional hold path
+through it is launched and captured by different clocks, and under other
+when its hold paths stay in one clock. In func mode only the timed clk_bc
+to clk_tx paths into the transmitter carry a hold check between clocks.
+The limit is 8% (design specification, section 11).
+
+On the detailed route of run 26, the layout of the current RTL before its
+ECO rounds, hold repair took 0.28% of 885,554 um2 (28 buffers on scan
+chains, 219 others, none at crossings or SRAM pins). The split of its final
+database is not yet read. Run 20's released database gave 0.56% (213 on
+scan chains and 301 others) under an earlier split that could not report
+a crossing (runs/20-exit-reports.rst).
 
 13 SRAM models
 ==============
