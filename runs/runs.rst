@@ -122,6 +122,12 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               ss 3.375 and
               3.450 ns on
               estimate
+26   7f3ab55  ECO detailed     -0.066 at     -0.1 at    +0.028      0 after   0      46% after the tree
+              route, running;  global        global     (ECO's      global           (fill and decap in)
+              RTL of the       route;        route      own         route,
+              event-building   +0.105 after             extract)    16 after
+              changes          the ECO's                            its
+                               repair                               repair
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
