@@ -115,8 +115,14 @@ make check-clocks (finding K9, run 24), and the scan shift with every
 functional input changing, which asserts the reason of the two shift-mode
 exceptions inside clk_scan (run 23).
 Review finding K5 is fixed in the RTL (922f98d). RTL freeze is declared;
-the RTL changed since only in the merge gate enable (1b2dc52), for run 10's
-setup miss, and in the input-buffer clock request (922f98d), for K5.
+the RTL changed since in the merge gate enable (1b2dc52), for run 10's
+setup miss, in the input-buffer clock request (922f98d), for K5, and in
+event building and the reset of ORBIT_LENGTH (5b24713 and 7f3ab55), for
+five faults whose tests (the bench runs enable_at_record_entry and
+packet_rate, and make probes) fail on the RTL before and pass after
+(runs/26-event-building-layout.rst). The hold-repair split now classifies
+each buffer by the launch and capture clocks of its hold paths, and the
+held-register exceptions no longer reach the clock gate enables.
 
 Closed in run 20 as well: setup and hold in every clock, mode and corner,
 slew and load at every corner, and the slew on every tree pin, through the
@@ -153,6 +159,16 @@ Open:
   yet through the last ECO round, fill or sign-off, so the figures above stay
   those of release 1.0, whose make check-clocks fails on the insertion at
   ss. **The block is not signed off.**
+- Run 26, the layout of the current RTL with that tree
+  (runs/26-event-building-layout.rst), reached the ECO's detailed route:
+  insertion at ss 3.363 ns (clk_core) and 3.452 ns (clk_bc) after global
+  route with every clock check met at ss, tt and ff in both modes, and a
+  detailed route with no violation. Its last ECO round, fill, sign-off,
+  views, exit reports and make signoff's project checks have not run, so
+  whether the new layout passes sign-off is not known, and release 1.1 is
+  not declared.
+- The clock distribution review (doc/design_review.rst, section 6) leaves
+  R1 and R3 to R7 open; R2 is fixed.
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
