@@ -112,3 +112,17 @@ repairs. The ECO's shift-mode round inserted 14 hold buffers, and its
 functional round 180 slew and load buffers and 7 hold buffers (worst
 slack after it +0.105 ns setup, +0.028 ns hold, on the ECO's own
 extraction of the detailed route).
+
+On the placed database (3_place.odb), flow/check_floorplan.tcl passed all
+72 items (13,078 scan registers, none without scan), and the scan shift
+with every functional input changing passed through all eight chains
+(1,634 or 1,635 registers each, 4,953 cycles at 20 MHz). The early
+sign-off on the same database passed lock, placement, sdc, constrained and
+exceptions (32 exceptions; the two shift-mode exceptions inside clk_scan
+rest on the scan shift's assertion, run 23).
+
+After the ECO's detailed route, its antenna repair took 88 nets to 7 in the
+first round and 3 in the second. The later rounds, the last ECO round on
+the final routes, fill, sign-off, the views, the exit reports and the
+project checks of make signoff had not run when this record was written,
+so none of their figures exist for run 26.
