@@ -126,3 +126,7 @@ first round and 3 in the second. The later rounds, the last ECO round on
 the final routes, fill, sign-off, the views, the exit reports and the
 project checks of make signoff had not run when this record was written,
 so none of their figures exist for run 26.
+
+runs/route26.png shows the detailed route's database (5_2_drt.odb), drawn by
+flow/layout_domains.tcl and flow/layout_picture.py as make picture draws
+them.
