@@ -441,8 +441,10 @@ The limit is 8% (design specification, section 11).
 
 On the detailed route of run 26, the layout of the current RTL before its
 ECO rounds, hold repair took 0.28% of 885,554 um2 (28 buffers on scan
-chains, 219 others, none at crossings or SRAM pins). The split of its final
-database is not yet read. Run 20's released database gave 0.56% (213 on
+chains, 219 others, none at crossings or SRAM pins), and after the ECO's
+detailed route 0.45% of 898,749 um2 (170 on scan chains, 230 others, none
+at crossings or SRAM pins). The split of its final database is not yet
+read. Run 20's released database gave 0.56% (213 on
 scan chains and 301 others) under an earlier split that could not report
 a crossing (runs/20-exit-reports.rst).
 

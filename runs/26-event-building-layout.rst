@@ -130,3 +130,9 @@ so none of their figures exist for run 26.
 runs/route26.png shows the detailed route's database (5_2_drt.odb), drawn by
 flow/layout_domains.tcl and flow/layout_picture.py as make picture draws
 them.
+
+On the ECO's output (5_2_eco.odb, after its detailed route and four antenna
+rounds, one antenna net left for the last round), make check-hold-area's
+script gave 0.45% of 898,749 um2: 170 hold buffers on scan chains, 230
+others, none at crossings or SRAM pins, one buffer with no functional hold
+path.
