@@ -382,11 +382,11 @@ cases T1 to T7 are listed below with the fix now in the design.
      - Up to 20 records can wait for a port while its event list holds 16
        events.
      - medium
-     - No fix. The leaf always works on its oldest stored event, so a full
-       event list only stalls the writer until the merge takes that event.
-       Loss of hits needs more than 16 stored events at one port, which the
-       trigger threshold of 11 keeps away under busy.
-     - overflow, event list full
+     - The event list holds 20 entries, one for each record that can wait
+       for a port (16 in the trigger buffer and four ahead of the port in
+       the record table), so no end-of-event word stalls in the crossing
+       buffer while busy is obeyed.
+     - overflow, event list full, busy_event_lists
    * - T5
      - The timer can expire in the cycle in which the port's own end-of-event
        word is stored.

@@ -179,9 +179,11 @@ Each port aligns itself with the trigger records at its leaf, so a fault on
 one port affects only that port. The writer of an input buffer moves words
 from the port FIFO into the SRAM. When it stores an end-of-event word, it
 pushes the end address, the tag and the lost flag of the event into the event
-list, which holds 16 entries in flops. An event can be decided only once its
-last word is stored. The writer stalls on an end-of-event word while the
-event list is full.
+list, which holds 20 entries in flops. That is one for each record that can
+wait for the port, the 16 that the trigger FIFO holds and the four that may
+lie ahead of the port in the record table, so the list is never full while
+busy is obeyed. An event can be decided only once its last word is stored.
+The writer stalls on an end-of-event word while the event list is full.
 
 The event_sequencer reads trigger records from the trigger FIFO into a record
 table of eight entries and gives each leaf its current record and tag. The
@@ -195,9 +197,8 @@ read. The record retires from the table when the event_buffer accepts the
 end-of-event word from the root, about 12 clk_core cycles after it enters.
 Eight entries keep enough records in flight for packets of 0 and 1 hits to
 follow each other at n + 2 cycles. A record is read into the table only while
-every leaf has fewer than four records ahead of it, because each such record
-can hold an entry of the leaf's event list (16 entries), which also holds
-the events of the records still in the trigger FIFO. A leaf
+every leaf has fewer than four records ahead of it, which bounds the events
+that its event list must hold. A leaf
 begins a record with its first action on it, a read, an injected word or a
 discard, and a configuration set applied later leaves that record with the set
 it began with (interface specification, section 5.4). No leaf begins a record before the first
@@ -819,7 +820,9 @@ take are listed below.
      - none
      - rst_bc_n
      - bunch_counter, whose registers feed clk_tx on timed paths and must
-       not be cleared between edges
+       not be cleared between edges. They are cleared one edge after the
+       synchronized reset falls, and the transmitter takes no restart from
+       the fall of that reset on
    * - hit path, clk_bc side
      - clk_bc
      - rst_bc_n

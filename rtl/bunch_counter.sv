@@ -17,7 +17,10 @@ module bunch_counter (
   // written mid-orbit then takes effect without a wrap through 4095.
   assign restart = (bunch >= orbit_length);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clear is synchronous, one edge after rst_n falls. The transmitter
+  // ignores toggle changes from the fall of rst_n on, so the clear of the
+  // toggle is never taken for a restart.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bunch        <= '0;
       orbit_number <= '0;

@@ -253,7 +253,8 @@ module concentrator #(
   // The bunch counter feeds clk_tx on timed paths, so its reset is asserted
   // synchronously as well and never clears those registers between edges.
   // It also clears ORBIT_LENGTH, the counter's compare input, so that input
-  // too changes only at clk_bc edges while the counter runs.
+  // too changes only at clk_bc edges while the counter runs. The transmitter
+  // takes it on a timed path and ignores the clear of the orbit toggle.
   reset_sync u_reset_orbit (
     .clk         (clk_bc),
     .own_rst_n   (1'b1),
@@ -1456,16 +1457,17 @@ module concentrator #(
   );
 
   transmitter u_transmitter (
-    .clk          (clk_tx),
-    .rst_n        (tx_rst_n),
-    .fifo_read    (output_read),
-    .fifo_data    (output_head),
-    .fifo_empty   (output_empty),
-    .tx_suspend   (tx_suspend),
-    .orbit_toggle (orbit_toggle),
-    .orbit_number (orbit_number),
-    .tx_data      (tx_data),
-    .tx_valid     (tx_valid)
+    .clk           (clk_tx),
+    .rst_n         (tx_rst_n),
+    .fifo_read     (output_read),
+    .fifo_data     (output_head),
+    .fifo_empty    (output_empty),
+    .tx_suspend    (tx_suspend),
+    .orbit_toggle  (orbit_toggle),
+    .orbit_number  (orbit_number),
+    .orbit_running (orbit_rst_n),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid)
   );
 
   /* verilator lint_on PINCONNECTEMPTY */

@@ -67,9 +67,9 @@ module event_sequencer (
     // A record retires when the event buffer takes its end-of-event word, about
     // 12 clk_core cycles after it enters. Eight entries keep enough records in
     // flight for empty packets to follow each other every 2 cycles (n + 2).
-    // No more than four of them may lie ahead of any port, because each such
-    // record can hold an entry of that port's event list of 16, which also
-    // holds the events of the records still in the trigger FIFO.
+    // No more than four of them may lie ahead of any port. The port's event
+    // list of 20 then holds an event for each of them and for each of the 16
+    // records that the trigger FIFO can hold.
     //
     // No record enters between a set reaching the sequencer and its epoch
     // switch, so the switch always finds the state that cfg_accept relied on.

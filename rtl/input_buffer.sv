@@ -75,8 +75,12 @@ module input_buffer #(
     logic [8:0]  read_next;
     logic        lost_pending;
 
-    logic [8:0]  list_start [16];
-    logic [7:0]  list_tag   [16];
+    // One entry for each record that can wait for this port: the 16 of the
+    // trigger FIFO and the four that the sequencer lets run ahead of it.
+    localparam int LIST_DEPTH = 20;
+
+    logic [8:0]  list_start [LIST_DEPTH];
+    logic [7:0]  list_tag   [LIST_DEPTH];
     logic [4:0]  list_count;
 
     logic        decision_valid;
@@ -115,7 +119,7 @@ module input_buffer #(
     assign fifo_is_end      = fifo_data[31];
     assign buffer_full      = (write_pointer ^ read_pointer) == RING_SPAN;
     assign buffer_last_word = (write_next ^ read_pointer) == RING_SPAN;
-    assign list_full        = list_count[4];
+    assign list_full        = list_count == 5'(LIST_DEPTH);
 
     assign fifo_read = !fifo_empty && (!fifo_is_end || (!buffer_full && !list_full));
     assign store     = fifo_read && (fifo_is_end || (!buffer_full && !buffer_last_word));
@@ -157,11 +161,11 @@ module input_buffer #(
 
     // Entry 0 is always the head, so a pop shifts the list down by one.
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < LIST_DEPTH; i++) begin
             if (list_push && (list_pop ? (i + 1 == int'(list_count)) : (i == int'(list_count)))) begin
                 list_start[i] <= write_next;
                 list_tag[i]   <= fifo_data[7:0];
-            end else if (list_pop && i < 15) begin
+            end else if (list_pop && i < LIST_DEPTH - 1) begin
                 list_start[i] <= list_start[i + 1];
                 list_tag[i]   <= list_tag[i + 1];
             end

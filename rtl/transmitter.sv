@@ -13,6 +13,7 @@ module transmitter (
   input  logic        tx_suspend,
   input  logic        orbit_toggle,
   input  logic [23:0] orbit_number,
+  input  logic        orbit_running,
   output logic [31:0] tx_data,
   output logic        tx_valid
 );
@@ -26,6 +27,7 @@ module transmitter (
 
   logic        marker_previous;
   logic        marker_primed;
+  logic        counter_running;
   logic        marker_rise;
   logic        orbit_waiting;
   logic [23:0] orbit_word;
@@ -51,21 +53,25 @@ module transmitter (
   // Orbit word
   // ----------------------------------------------------------------------------
 
-  // orbit_toggle and orbit_number come from clk_bc on a timed path. The
-  // toggle flips at every restart, so even an orbit of one bunch is seen.
-  // The first cycle after reset only takes its value, so that a reset of this
-  // domain alone sends no orbit word.
-  assign marker_rise = marker_primed & (orbit_toggle ^ marker_previous);
+  // orbit_toggle, orbit_number and orbit_running come from clk_bc on timed
+  // paths. The toggle flips at every restart, so even an orbit of one bunch
+  // is seen. The first cycle after reset only takes its value, so that a
+  // reset of this domain alone sends no orbit word. orbit_running falls one
+  // clk_bc cycle before the bunch counter clears the toggle, so that clear is
+  // not taken for a restart and a waiting word keeps its number.
+  assign marker_rise = marker_primed & counter_running & (orbit_toggle ^ marker_previous);
   assign orbit_take  = read_decision & orbit_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_previous <= 1'b0;
       marker_primed   <= 1'b0;
+      counter_running <= 1'b0;
       orbit_waiting   <= 1'b0;
     end else begin
       marker_previous <= orbit_toggle;
       marker_primed   <= 1'b1;
+      counter_running <= orbit_running;
       orbit_waiting   <= marker_rise | (orbit_waiting & !orbit_take);
     end
   end
