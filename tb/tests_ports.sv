@@ -29,12 +29,17 @@ package test_ports_pkg;
     bench_env env;
     bit       done;
     bit       watching;
+    bit       orbit_watching;
+    int       orbit_numbers[$];
+    real      orbit_edges[$];
     real      busy_rise;
     real      busy_fall;
 
     // Offsets within 0x100 of 0 modulo 2^21
     localparam bit [20:0] WRAP_OFFSETS[8] = '{21'h1FFFF0, 21'h000008, 21'h1FFFFF, 21'h000000,
                                               21'h000001, 21'h1FFFF8, 21'h0000FF, 21'h1FFF00};
+
+    localparam int SHORT_ORBIT_LENGTH = 40;
 
     function new(bench_env env);
       this.env = env;
@@ -82,6 +87,7 @@ package test_ports_pkg;
         "enable_at_record_entry": enable_at_record_entry();
         "orbit_length_reset":     orbit_length_reset();
         "port_closes":            port_closes();
+        "orbit_reset_odd":        orbit_reset_odd();
         "offset_writes": begin
           port_offset_meets_link();
           offset_in_every_entry();
@@ -1037,6 +1043,132 @@ package test_ports_pkg;
         bench_log::error($sformatf("orbit_length changed %0d times between clk_bc edges with the bunch counter running, first at %0.3f ns",
                                    orbit_length_changes::between_edges, orbit_length_changes::first_between));
       bench_log::end_check("orbit length under rst_bc_n", check);
+    endtask
+
+    // ============================================================================
+    // Orbit words across rst_bc_n
+    // ============================================================================
+
+    // rst_bc_n falls 5 clk_bc cycles after orbit word 5 and after orbit word
+    // 6 left, and while word 7 waits under tx_suspend. No orbit word may
+    // leave between the fall and the first word after the release, which
+    // must carry 1, except the waiting word 7, which must leave with its own
+    // number. An odd orbit number leaves the orbit marker high when the
+    // reset falls, so the marker's fall must not count as a restart.
+    task orbit_reset_odd();
+      int check;
+      bench_log::test("ports: no orbit word numbered 0 after rst_bc_n falls with an odd orbit number");
+      check = bench_log::begin_check("orbit words across rst_bc_n");
+      orbit_watching = 1;
+      fork
+        watch_orbit_words();
+      join_none
+      env.write(REG_ORBIT_LENGTH, SHORT_ORBIT_LENGTH);
+      orbit_reset_case(5, 0);
+      orbit_reset_case(6, 0);
+      orbit_reset_case(7, 1);
+      orbit_watching = 0;
+      bench_log::end_check("orbit words across rst_bc_n", check);
+    endtask
+
+    task watch_orbit_words();
+      while (orbit_watching) begin
+        @(posedge env.bus.clk_tx);
+        #1;
+        if (env.bus.tx_valid && env.bus.tx_data[31:30] == 2'b11) begin
+          orbit_numbers.push_back(int'(env.bus.tx_data[23:0]));
+          orbit_edges.push_back($realtime - 1.0);
+        end
+      end
+    endtask
+
+    task wait_orbit_number(int number);
+      int limit = (number + 2) * (SHORT_ORBIT_LENGTH + 1);
+      for (int i = 0; i < limit; i++) begin
+        if (orbit_numbers.size() > 0 && orbit_numbers[$] == number) return;
+        env.bc_cycles(1);
+      end
+      bench_log::error($sformatf("no orbit word %0d within %0d clk_bc cycles", number, limit));
+    endtask
+
+    // With waiting set, tx_suspend rises once word number - 1 has left and
+    // holds word number back over the reset
+    task orbit_reset_case(int number, bit waiting);
+      int        expected[$];
+      string     seen_text     = "";
+      string     expected_text = "";
+      string     state         = waiting ? "waiting" : "left";
+      string     name;
+      bit        matched;
+      int        check;
+      int        first;
+      int        last;
+      real       fall;
+      real       rise;
+      real       earliest;
+      real       latest;
+      name  = $sformatf("orbit word %0d %s at rst_bc_n", number, state);
+      check = bench_log::begin_check(name);
+
+      if (waiting) begin
+        wait_orbit_number(number - 1);
+        env.monitor.suspend = 1;
+        env.bc_cycles(SHORT_ORBIT_LENGTH + 6);
+        expected.push_back(number);
+      end
+      else begin
+        wait_orbit_number(number);
+        env.bc_cycles(5);
+      end
+      expected.push_back(1);
+
+      // Reset away from the clk_bc edges
+      #(8.0);
+      first = orbit_numbers.size();
+      fall  = $realtime;
+      env.reset_assert(RESET_BC);
+      #(500.0);
+      env.reset_release(RESET_BC);
+      rise = $realtime;
+
+      // The counter is still below the short length when the write lands,
+      // so the first orbit keeps its length
+      env.bc_cycles(6);
+      env.link_write(REG_ORBIT_LENGTH, SHORT_ORBIT_LENGTH);
+      env.monitor.suspend = 0;
+
+      // Words up to the first numbered 1
+      earliest = rise + (SHORT_ORBIT_LENGTH + 3.5) * BC_PERIOD_NS;
+      latest   = rise + (SHORT_ORBIT_LENGTH + 4.5) * BC_PERIOD_NS;
+      last     = -1;
+      while ($realtime < latest + 4.0 * BC_PERIOD_NS && last < 0) begin
+        env.bc_cycles(1);
+        for (int i = first; i < orbit_numbers.size(); i++)
+          if (orbit_numbers[i] == 1) begin
+            last = i;
+            break;
+          end
+      end
+      if (last < 0) last = orbit_numbers.size() - 1;
+      for (int i = first; i <= last; i++)
+        seen_text = {seen_text, $sformatf(" %0d at %0.1f ns", orbit_numbers[i], orbit_edges[i])};
+      foreach (expected[i]) expected_text = {expected_text, $sformatf(" %0d", expected[i])};
+      if (seen_text == "") seen_text = " none";
+      bench_log::note($sformatf("orbit word %0d %s when rst_bc_n fell; orbit words after it:%s", number, state, seen_text));
+      matched = last - first + 1 == expected.size();
+      foreach (expected[i]) if (matched && orbit_numbers[first + i] != expected[i]) matched = 0;
+      if (!matched)
+        bench_log::error($sformatf("rst_bc_n from %0.1f to %0.1f ns after orbit word %0d: orbit words%s, expected%s",
+                                   fall, rise, number, seen_text, expected_text));
+
+      // First word after the release
+      if (orbit_numbers.size() > first && orbit_numbers[last] == 1 &&
+          (orbit_edges[last] < earliest - 0.05 || orbit_edges[last] > latest + 0.05))
+        bench_log::error($sformatf("orbit word 1 at %0.1f ns, %0.2f clk_bc cycles after rst_bc_n rose, expected %0.1f to %0.1f",
+                                   orbit_edges[last], (orbit_edges[last] - rise) / BC_PERIOD_NS,
+                                   SHORT_ORBIT_LENGTH + 3.5, SHORT_ORBIT_LENGTH + 4.5));
+      env.wait_config(1);
+      bench_log::end_check(name, check);
     endtask
   endclass
 

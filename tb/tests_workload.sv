@@ -122,6 +122,7 @@ package test_workload_pkg;
       env.startup();
       case (part)
         "packet_rate": packet_rate();
+        "busy_event_lists": busy_event_lists();
         default:       bench_log::error($sformatf("workload: no part named %s", part));
       endcase
       env.final_checks();
@@ -194,6 +195,85 @@ package test_workload_pkg;
       end
       bench_log::note($sformatf("clk_core cycles per packet, runs of %0d:%s", RATE_RECORDS, text));
       bench_log::end_check("packet rate", check);
+    endtask
+
+    // Two 64-hit events fill both event-buffer banks and the output FIFO
+    // under tx_suspend, so the merge stops at the third record. Accepts are
+    // then offered one per clk_bc cycle by a trigger system that holds an
+    // accept when busy was high two cycles before, the slowest reaction that
+    // the default thresholds allow for, and every port answers each accept
+    // taken with 8 or 9 hits. The ports then store about 20 events each
+    // while nothing leaves. With busy obeyed no hit may be dropped, and once
+    // tx_suspend falls every packet must arrive whole.
+    task busy_event_lists();
+      localparam int OFFERS      = 38;
+      localparam int FULL_EVENTS = 2;
+      localparam int FULL_HITS   = 8;
+      event_data events[$];
+      bit        older;
+      bit        previous;
+      int        check;
+      bench_log::test("workload: no hit dropped with accepts held 2 clk_bc cycles after busy and the merge stalled");
+      check = bench_log::begin_check("busy with a stalled merge");
+      env.monitor.suspend = 1;
+
+      // Output path full
+      for (int i = 0; i < FULL_EVENTS; i++) begin
+        event_data ev = env.new_event();
+        env.patterns.spread_over(ev, 8'hFF, FULL_HITS, 2000);
+        env.send(ev);
+        events.push_back(ev);
+      end
+      env.wait_tdc_idle();
+      #(2000.0);
+      if (env.bus.busy) bench_log::error("busy high before the accepts are offered");
+
+      // busy read just after edge n is sampled at edge n + 1, as is an
+      // accept pushed now, so the reading from two edges back decides
+      env.link.obey_busy = 0;
+      @(posedge env.bus.clk_bc);
+      #0.5;
+      older = env.bus.busy;
+      @(posedge env.bus.clk_bc);
+      #0.5;
+      previous = env.bus.busy;
+      for (int offer = 0; offer < OFFERS; offer++) begin
+        @(posedge env.bus.clk_bc);
+        #0.5;
+        if (!older) begin
+          event_data ev   = env.new_event();
+          bit [20:0] base = env.patterns.random_base();
+          for (int k = 0; k < 8; k++) begin
+            int delta[$];
+            repeat (8 + (events.size() + k) % 2) delta.push_back(env.random.below(2000));
+            env.patterns.add_sorted(ev, k, delta, base);
+          end
+          env.send_accept(ev);
+          env.tdc.push_event(ev);
+          events.push_back(ev);
+        end
+        older    = previous;
+        previous = env.bus.busy;
+      end
+      env.wait_link_idle();
+      env.link.obey_busy = 1;
+      bench_log::note($sformatf("%0d of %0d accepts taken, %0d TDC words queued on each port",
+                                events.size() - FULL_EVENTS, OFFERS, env.tdc.backlog()));
+
+      // Drain
+      env.wait_tdc_idle();
+      #(2000.0);
+      env.monitor.suspend = 0;
+      env.wait_idle();
+      #(2500.0);
+      for (int k = 0; k < 8; k++) env.expect_read(REG_DROP_COUNT + 5'(k), 32'h0, $sformatf("DROP_COUNT%0d", k));
+      env.expect_read(REG_OVERFLOW_COUNT, 32'h0, "OVERFLOW_COUNT");
+      foreach (events[i]) begin
+        int hits = 0;
+        for (int k = 0; k < 8; k++) hits += events[i].hits[k].size();
+        env.expect_trailer(events[i].event_id, 32'h2000_0000 | 32'h03FF_0000, 32'(hits) << 16, "stored while the merge stalled");
+      end
+      bench_log::end_check("busy with a stalled merge", check);
     endtask
   endclass
 
