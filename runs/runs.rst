@@ -169,6 +169,10 @@ c823653   mutants, coverage                    20 of 30 and 17 of 20 caught, cov
 a2724bb   bench, mutants, coverage with the    18 of 18 items pass; 28 of 30 and 19 of 20
           port_closes and offset_writes runs   (survivors 10 and 109); coverage 100.0% lines,
                                                99.7% branches
+c0f9ff3   bench with the busy_event_lists and  20 of 20 items pass; both new runs fail on the
+          orbit_reset_odd runs, event list of  RTL of 5da5d6f
+          20, orbit marker held over the
+          bunch counter's clear
 ========  ===================================  =================================================
 
 The record table of commit 5b24713 holds eight records so that packets of
@@ -186,7 +190,24 @@ busy (the threshold of 11 and the 4 clk_bc cycles of the interface
 specification, section 8), allows 19 stored events against the list's 16
 with either table. A long suspend with accepts at the full rate can then
 stall an end-of-event word in the crossing buffer, where the hits behind it
-are dropped once the buffer fills. This weakness is listed in the README.
+are dropped once the buffer fills. Commit 3baeb7d gives each list 20
+entries, one for each record that can wait for a port (16 in the trigger
+FIFO and four ahead of it in the table). The busy_event_lists run of commit
+c0f9ff3 offers accepts at the full rate under tx_suspend with busy obeyed:
+on the RTL before, DROP_COUNT0 to 7 read 1 or 2 (12 hits lost, one packet
+with the lost-hits flag), and on 3baeb7d none is dropped. It also passes
+with PORT_FIFO_DEPTH 16 and 32 in a copy of the RTL, where the overflow run
+fails (37 errors), since that run's expected drops assume depth 8.
+
+In the same commit the bunch counter clears one clk_bc edge after
+orbit_rst_n falls, and the transmitter takes no restart while orbit_rst_n is
+low. Before, the clear of orbit_toggle from 1 to 0 at rst_bc_n was taken for
+a restart, so an orbit word numbered 0 left about 3 clk_bc cycles after the
+fall, and a word waiting under tx_suspend was sent as 0. The orbit_reset_odd
+run of c0f9ff3 fails on the RTL before in both cases and passes on
+3baeb7d, with word 1 at 44.14 clk_bc cycles after the release (ORBIT_LENGTH
+40). The four-state check passes, and fails with the toggle's clear removed
+(tests/faults/orbit_toggle_unreset.patch).
 
 The new table draws new mutants. Survivors 3 (the epoch term of table entry
 0 stuck at begun), 13 (a port write accepted in a link write's cycle) and 30

@@ -120,7 +120,11 @@ setup miss, in the input-buffer clock request (922f98d), for K5, and in
 event building and the reset of ORBIT_LENGTH (5b24713 and 7f3ab55), for
 five faults whose tests (the bench runs enable_at_record_entry and
 packet_rate, and make probes) fail on the RTL before and pass after
-(runs/26-event-building-layout.rst). The hold-repair split now classifies
+(runs/26-event-building-layout.rst), and in the event list and the orbit
+marker (3baeb7d), for hits dropped while busy is obeyed and an orbit word
+numbered 0 after rst_bc_n, whose bench runs busy_event_lists and
+orbit_reset_odd fail on the RTL before and pass after (runs/runs.rst).
+The hold-repair split now classifies
 each buffer by the launch and capture clocks of its hold paths, and the
 held-register exceptions no longer reach the clock gate enables.
 
@@ -180,18 +184,6 @@ Open:
   (runs/runs.rst, where the reasoning for 109 rests on the epoch rules and
   a simulation watch, not a proof); under the release bars the bench alone
   catches 28 of 30 and 19 of 20 (commit a2724bb).
-- After rst_bc_n falls with orbit_toggle at 1, tx_data carries an orbit
-  word numbered 0, because the synchronous reset of the bunch counter
-  flips the toggle and the transmitter, which rst_bc_n does not reset,
-  takes that as a restart. The interface specification (section 6.5)
-  allows no such word. The bench's orbit watch waits for two orbit words
-  before each reset, so it does not meet this case. Not mended.
-- Each port's event list holds 16 events. Four records ahead of a port and
-  up to 15 in the trigger FIFO under busy allow 19, so a long tx_suspend
-  with accepts at the full rate can stall an end-of-event word in the
-  crossing buffer, where hits behind it are dropped although busy is
-  obeyed. This holds with the record table of four as well. The suspend
-  run fills the lists of ports 0 and 1 without a loss. Not mended.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -264,6 +256,11 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=suspend +seed=5` | tx_suspend timing, long suspends, orbit words, busy |
 | `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits |
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
+| `+test=ports +part=enable_at_record_entry +seed=9` | a PORT_ENABLE set that reaches clk_core as a record enters, swept over the write time |
+| `+test=workload +part=packet_rate +seed=10` | packets of 0 to 6 hits from stored data, n + 2 cycles each |
+| `+test=ports +part=port_closes +seed=11`, `+part=offset_writes +seed=12` | each port closes a record as missing and one by timeout; register-port and link writes of PORT_OFFSET that meet, and offset changes in every record-table entry |
+| `+test=workload +part=busy_event_lists +seed=13` | accepts at the full rate under tx_suspend with busy obeyed, no hit dropped |
+| `+test=ports +part=orbit_reset_odd +seed=14` | rst_bc_n after an odd and an even orbit word and while one waits |
 | concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
 
 Known weaknesses of the bench are listed in runs/runs.rst.
