@@ -105,11 +105,9 @@
       "+test=ports +seed=7",
       "+test=reset_lengths +seed=8",
       "+test=ports +part=enable_at_record_entry +seed=9",
-      "+test=workload +part=packet_rate +seed=10",
-      "+test=ports +part=port_closes +seed=11",
-      "+test=ports +part=offset_writes +seed=12",
-      "+test=workload +part=busy_event_lists +seed=13",
-      "+test=ports +part=orbit_reset_odd +seed=14"
+      "+test=workload +part=packet_rate,busy_event_lists +seed=10",
+      "+test=ports +part=port_closes,orbit_reset_odd +seed=11",
+      "+test=ports +part=offset_writes +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,6 +87,10 @@ package test_ports_pkg;
         "enable_at_record_entry": enable_at_record_entry();
         "orbit_length_reset":     orbit_length_reset();
         "port_closes":            port_closes();
+        "port_closes,orbit_reset_odd": begin
+          port_closes();
+          orbit_reset_odd();
+        end
         "orbit_reset_odd":        orbit_reset_odd();
         "offset_writes": begin
           port_offset_meets_link();

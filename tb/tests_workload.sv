@@ -123,6 +123,10 @@ package test_workload_pkg;
       case (part)
         "packet_rate": packet_rate();
         "busy_event_lists": busy_event_lists();
+        "packet_rate,busy_event_lists": begin
+          packet_rate();
+          busy_event_lists();
+        end
         default:       bench_log::error($sformatf("workload: no part named %s", part));
       endcase
       env.final_checks();
