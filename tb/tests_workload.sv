@@ -127,6 +127,12 @@ package test_workload_pkg;
           packet_rate();
           busy_event_lists();
         end
+        "event_lists_full": event_lists_full();
+        "packet_rate,busy_event_lists,event_lists_full": begin
+          packet_rate();
+          busy_event_lists();
+          event_lists_full();
+        end
         default:       bench_log::error($sformatf("workload: no part named %s", part));
       endcase
       env.final_checks();
@@ -278,6 +284,101 @@ package test_workload_pkg;
         env.expect_trailer(events[i].event_id, 32'h2000_0000 | 32'h03FF_0000, 32'(hits) << 16, "stored while the merge stalled");
       end
       bench_log::end_check("busy with a stalled merge", check);
+    endtask
+
+    // Every port's event list is filled to its 20 entries, one for each
+    // record that can wait for the port. TRIGGER_THRESHOLD at 31 keeps busy
+    // low, so that nothing but the offered count limits the trigger FIFO.
+    // Under tx_suspend two 64-hit events fill the output path and the third
+    // record stalls the merge. Its 24 hits on each port are more than one
+    // port's hit queue and merge nodes can hold, so every leaf stops inside
+    // it and none runs ahead. The record table then holds it and three more,
+    // four ahead of every port, and the trigger FIFO the last 16, all of
+    // which the block must hold without a loss. Each port answers the
+    // later accepts with 1 to 3 hits. Once tx_suspend falls every packet,
+    // and those of a few events sent after, must arrive whole and in order
+    // with no flag.
+    task event_lists_full();
+      localparam int FULL_EVENTS  = 2;
+      localparam int FULL_HITS    = 8;
+      localparam int STALL_HITS   = 24;
+      localparam int SMALL_EVENTS = 19;
+      localparam int AFTER_EVENTS = 4;
+      event_data events[$];
+      int        waiting = 0;
+      int        check;
+      bench_log::test("workload: every port's event list filled to 20 events under tx_suspend, every packet whole");
+      check = bench_log::begin_check("event lists full");
+      env.write(REG_TRIGGER_THRESHOLD, 32'h1F);
+      env.monitor.suspend = 1;
+
+      // Output path full
+      for (int i = 0; i < FULL_EVENTS; i++) begin
+        event_data ev = env.new_event();
+        env.patterns.spread_over(ev, 8'hFF, FULL_HITS, 2000);
+        env.send(ev);
+        events.push_back(ev);
+      end
+      env.wait_tdc_idle();
+      #(2000.0);
+
+      // Record that stalls the merge
+      begin
+        event_data ev = env.new_event();
+        env.patterns.spread_over(ev, 8'hFF, STALL_HITS, 2000);
+        env.send(ev);
+        events.push_back(ev);
+      end
+      env.wait_tdc_idle();
+      #(2000.0);
+
+      // Small events up to a full list
+      for (int i = 0; i < SMALL_EVENTS; i++) begin
+        event_data ev = env.new_event();
+        env.patterns.spread_over(ev, 8'hFF, 1 + i % 3, 1000);
+        env.send(ev);
+        events.push_back(ev);
+      end
+      env.wait_tdc_idle();
+      #(2000.0);
+      if (env.bus.busy) bench_log::error("busy high with TRIGGER_THRESHOLD at 31");
+
+      // Lists and trigger FIFO full. At TRIGGER_THRESHOLD 16 busy is high
+      // only with all 16 records in the trigger FIFO, so one accept short of
+      // the count fails here, and one over is lost and counted.
+      for (int i = FULL_EVENTS; i < events.size(); i++)
+        if (!env.monitor.trailers.exists(events[i].event_id)) waiting++;
+      env.write(REG_TRIGGER_THRESHOLD, 32'd16);
+      env.bc_cycles(4);
+      bench_log::note($sformatf("%0d accepts taken, %0d events stored on every port and not yet read out, busy %0d at TRIGGER_THRESHOLD 16",
+                                events.size(), waiting, env.bus.busy));
+      if (!env.bus.busy) bench_log::error("busy low at TRIGGER_THRESHOLD 16, the trigger FIFO holds fewer than 16 records");
+
+      // Drain
+      env.monitor.suspend = 0;
+      env.wait_idle();
+
+      // A wrong end address in a list entry need not spoil its own packet,
+      // since the port reads on into the next event of the same ring. The
+      // words it reads past its last event show only in a later packet.
+      for (int i = 0; i < AFTER_EVENTS; i++) begin
+        event_data ev = env.new_event();
+        env.patterns.spread_over(ev, 8'hFF, 2, 1000);
+        env.send(ev);
+        events.push_back(ev);
+      end
+      env.wait_idle();
+      #(2500.0);
+      for (int k = 0; k < 8; k++) env.expect_read(REG_DROP_COUNT + 5'(k), 32'h0, $sformatf("DROP_COUNT%0d", k));
+      env.expect_read(REG_OVERFLOW_COUNT, 32'h0, "OVERFLOW_COUNT");
+      env.expect_read(REG_TRIGGER_LOST, 32'h0, "TRIGGER_LOST");
+      foreach (events[i]) begin
+        int hits = 0;
+        for (int k = 0; k < 8; k++) hits += events[i].hits[k].size();
+        env.expect_trailer(events[i].event_id, 32'h3FFF_0000, 32'(hits) << 16, "stored with every event list full");
+      end
+      env.write(REG_TRIGGER_THRESHOLD, 32'h0B);
+      bench_log::end_check("event lists full", check);
     endtask
   endclass
 
