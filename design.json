@@ -105,7 +105,7 @@
       "+test=ports +seed=7",
       "+test=reset_lengths +seed=8",
       "+test=ports +part=enable_at_record_entry +seed=9",
-      "+test=workload +part=packet_rate,busy_event_lists +seed=10",
+      "+test=workload +part=packet_rate,busy_event_lists,event_lists_full +seed=10",
       "+test=ports +part=port_closes,orbit_reset_odd +seed=11",
       "+test=ports +part=offset_writes +seed=12"
     ]

@@ -257,7 +257,7 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits |
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
 | `+test=ports +part=enable_at_record_entry +seed=9` | a PORT_ENABLE set that reaches clk_core as a record enters, swept over the write time |
-| `+test=workload +part=packet_rate,busy_event_lists +seed=10` | packets of 0 to 6 hits from stored data at n + 2 cycles each, then accepts at the full rate under tx_suspend with busy obeyed and no hit dropped |
+| `+test=workload +part=packet_rate,busy_event_lists,event_lists_full +seed=10` | packets of 0 to 6 hits from stored data at n + 2 cycles each, accepts at the full rate under tx_suspend with busy obeyed and no hit dropped, then every event list at its 20 entries with TRIGGER_THRESHOLD at 31 |
 | `+test=ports +part=port_closes,orbit_reset_odd +seed=11` | each port closes a record as missing and one by timeout, then rst_bc_n after an odd and an even orbit word and while one waits |
 | `+test=ports +part=offset_writes +seed=12` | register-port and link writes of PORT_OFFSET that meet, and offset changes in every record-table entry |
 | concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
