@@ -173,6 +173,13 @@ c0f9ff3   bench with the busy_event_lists and  20 of 20 items pass; both new run
           orbit_reset_odd runs, event list of  RTL of 5da5d6f
           20, orbit marker held over the
           bunch counter's clear
+38b13a4   bench, mutants, coverage, the new    18 of 18 items pass; 27 of 30 and 19 of 20
+          parts chained onto runs 10 and 11    (survivors 10, 29 and 109, mutant 7
+          (the design allows 12 runs)          equivalent); coverage 100.0% lines, 99.7%
+                                               branches
+9b0d4ea   bench, mutants, coverage with        18 of 18 items pass; 28 of 30 and 19 of 20
+          event_lists_full chained onto run    (survivors 10 and 109); coverage passes
+          10
 ========  ===================================  =================================================
 
 The record table of commit 5b24713 holds eight records so that packets of
@@ -198,6 +205,17 @@ on the RTL before, DROP_COUNT0 to 7 read 1 or 2 (12 hits lost, one packet
 with the lost-hits flag), and on 3baeb7d none is dropped. It also passes
 with PORT_FIFO_DEPTH 16 and 32 in a copy of the RTL, where the overflow run
 fails (37 errors), since that run's expected drops assume depth 8.
+
+Under busy the lists reach 19 entries at most, so the 20th was never used.
+Survivor 29 of the new draw broke the write of entry 17 of port 7's list;
+busy_event_lists did not catch it, because the damaged event was the last
+one and nothing was read behind it. The event_lists_full part sets
+TRIGGER_THRESHOLD to 31, stops the merge inside one record with a 24-hit
+event so that every port has four records ahead of it, and fills the
+trigger FIFO, so that every list holds 20 events (busy rises once
+TRIGGER_THRESHOLD is set back to 16, which proves the 16 entries). Four
+events follow after the drain. It fails on the mutant and passes on the
+RTL.
 
 In the same commit the bunch counter clears one clk_bc edge after
 orbit_rst_n falls, and the transmitter takes no restart while orbit_rst_n is
