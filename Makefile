@@ -290,22 +290,34 @@ $(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sha1
 # with the kit's rules of that corner and the cut resistances of the kit's
 # technology LEF, and routes again only what it touches (eco_final.tcl). It
 # has a stamp of its own, so that a change to it redoes only this round.
+# The nets that a pass touches are repaired on placement estimates, and
+# their new routes read slower once extracted (run 27: +0.096 ns after the
+# first pass, -0.186 ns at sign-off), so the round repeats on its own output,
+# extracted again, until a pass changes no cell, for at most three passes.
 KIT_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 KIT_TECH_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 ECO_FINAL_SCRIPTS = flow/eco_final.tcl flow/eco_extract.tcl flow/eco_common.tcl flow/grt_pre.tcl flow/padding.tcl flow/clock_layers.tcl \
                     constraints/func.sdc constraints/flow.sdc constraints/crossings.tcl
+ECO_FINAL_PASSES = 1 2 3
 $(eval $(call stamp,eco_final,$(ECO_FINAL_SCRIPTS)))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/eco_final.sha1
 	@test -n "$(PDK_ROOT)" || { echo "route: PDK_ROOT is not set"; exit 1; }
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_8_eco_*.spef
-	for pair in slow:max typ:nom fast:min; do \
-	  DATABASE=$(RESULTS)/5_2_eco.odb RULES=$(KIT_RCX_RULES).$${pair#*:}.calibre TECH_LEF=$(KIT_TECH_LEF) \
-	    SPEF=$(RESULTS)/5_8_eco_$${pair%:*}.spef openroad -no_init -threads 1 -exit flow/eco_extract.tcl \
-	    > $(LOGS)/5_8_eco_extract_$${pair%:*}.log 2>&1 || { tail -5 $(LOGS)/5_8_eco_extract_$${pair%:*}.log; exit 1; }; \
-	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final
-	test -f $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_8_eco_*.spef $(RESULTS)/5_8_eco_pass_*.odb
+	input=5_2_eco.odb; \
+	for pass in $(ECO_FINAL_PASSES); do \
+	  for pair in slow:max typ:nom fast:min; do \
+	    DATABASE=$(RESULTS)/$$input RULES=$(KIT_RCX_RULES).$${pair#*:}.calibre TECH_LEF=$(KIT_TECH_LEF) \
+	      SPEF=$(RESULTS)/5_8_eco_$${pair%:*}.spef openroad -no_init -threads 1 -exit flow/eco_extract.tcl \
+	      > $(LOGS)/5_8_eco_extract_$${pair%:*}_$$pass.log 2>&1 || { tail -5 $(LOGS)/5_8_eco_extract_$${pair%:*}_$$pass.log; exit 1; }; \
+	  done; \
+	  ECO_FINAL_INPUT=$$input $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final_$$pass || exit 1; \
+	  test -f $(RESULTS)/5_2_route.odb || exit 1; \
+	  mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_8_eco_pass_$$pass.odb; \
+	  input=5_8_eco_pass_$$pass.odb; \
+	  grep -q '^eco_final: the repair added, moved or resized 0 cells' $(LOGS)/5_8_eco_final_$$pass.log && break; \
+	done; \
+	cp $(RESULTS)/$$input $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

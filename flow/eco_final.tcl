@@ -14,7 +14,12 @@
 
 utl::set_metrics_stage "eco_final__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco.odb 5_1_grt.sdc
+# ECO_FINAL_INPUT names a later pass's input (the Makefile repeats the round)
+if {[info exists ::env(ECO_FINAL_INPUT)] && $::env(ECO_FINAL_INPUT) ne ""} {
+  load_design $::env(ECO_FINAL_INPUT) 5_1_grt.sdc
+} else {
+  load_design 5_2_eco.odb 5_1_grt.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_common.tcl

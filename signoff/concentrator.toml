@@ -58,14 +58,17 @@ from   = ["u_busy_monitor.core_busy", "u_config_shadow.acknowledge_toggle", "u_c
           "u_config_shadow.status_acknowledge", "u_config_shadow.status_toggle", "u_config_shadow.waiting_valid",
           "u_output_fifo.read_binary[4]", "u_output_fifo.read_gray", "u_output_fifo.write_binary[4]",
           "u_output_fifo.write_gray",
-          "u_port_fifo_*.read_binary[3]", "u_port_fifo_*.read_gray", "u_port_fifo_*.write_gray",
+          "u_port_fifo_*.read_binary[3]", "u_port_fifo_*.read_gray", "u_port_fifo_*.write_binary[3]",
+          "u_port_fifo_*.write_gray",
           "u_register_port.acknowledge_level", "u_register_port.request_level",
           "u_trigger_fifo.read_binary[4]", "u_trigger_fifo.read_gray", "u_trigger_fifo.write_binary[4]",
           "u_trigger_fifo.write_gray"]
 reason = "Gray pointers, their wrap bits, handshake toggles and levels, each into a two-register synchronizer of the receiving clock"
 # The wrap bit is the top bit of a binary pointer: bit 4 of the 16-entry
 # trigger and output FIFOs, and bit 3 of the port FIFOs at PORT_FIFO_DEPTH 8,
-# the depth that is built (bit 5 at depth 32).
+# the depth that is built (bit 5 at depth 32). Synthesis merges a Gray
+# pointer's top bit with the equal wrap bit, so either name can drive the
+# synchronizer (u_port_fifo_7's write side in run 27).
 
 [[crossing]]
 scheme = "reset"
