@@ -128,6 +128,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               event-building   +0.105 after             extract)    16 after
               changes          the ECO's                            its
                                repair                               repair
+27   3baeb7d  GDS, make        -0.186        -2.047     +0.052      0         0      47.5% of 6.40 mm2
+              signoff; fails   (ss, func,    (ss)       (ff, func)                   (fill and decap
+              slack and        extracted)                                            left out)
+              crossings
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

@@ -58,9 +58,10 @@ event building and of the constraints (a configuration set applied to a
 record that a disabled port had already discarded its data for, packets of
 0 and 1 hits slower than n + 2 cycles, ORBIT_LENGTH cleared between clk_bc
 edges, the hold-repair split, and two crossing exceptions wider than their
-reasons). Run 26 lays out that RTL with the new distribution
-(runs/26-event-building-layout.rst); its figures replace these once its
-sign-off has run.
+reasons), and since commit 3baeb7d it gives each event list 20 entries and
+holds the orbit marker over the bunch counter's clear. Run 27 lays out the
+RTL of 3baeb7d with the new distribution (runs/27-event-list-layout.rst);
+its figures replace these once its sign-off passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -163,14 +164,18 @@ Open:
   yet through the last ECO round, fill or sign-off, so the figures above stay
   those of release 1.0, whose make check-clocks fails on the insertion at
   ss. **The block is not signed off.**
-- Run 26, the layout of the current RTL with that tree
-  (runs/26-event-building-layout.rst), reached the ECO's detailed route:
-  insertion at ss 3.363 ns (clk_core) and 3.452 ns (clk_bc) after global
-  route with every clock check met at ss, tt and ff in both modes, and a
-  detailed route with no violation. Its last ECO round, fill, sign-off,
-  views, exit reports and make signoff's project checks have not run, so
-  whether the new layout passes sign-off is not known, and release 1.1 is
-  not declared.
+- Run 27, the layout of 3baeb7d (runs/27-event-list-layout.rst), reached
+  GDS and sign-off. Its sign-off printed SIGNOFF FAIL on two checks:
+  setup at ss in func mode (-0.186 ns on
+  u_event_sequencer.applied_offset[0][3], 22 endpoints), where the last ECO
+  round had repaired the nets it touched on placement estimates, and one
+  crossing that its entry did not name (the write wrap bit of
+  u_port_fifo_7, which synthesis merged with the Gray top bit). Every
+  other check passed, drc and lvs among them. Commit 7bb7224 repeats the
+  last ECO round on its own extracted output and names the write wrap
+  bit. The route stage and sign-off of run 27 are being run again with
+  it; until they pass, whether the new layout passes sign-off is not
+  known, and release 1.1 is not declared.
 - The clock distribution review (doc/design_review.rst, section 6) leaves
   R1 and R3 to R7 open; R2 is fixed.
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
