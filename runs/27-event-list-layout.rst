@@ -109,3 +109,69 @@ until a pass changes no cell (at most three), and lists the write side's
 wrap bit of the port FIFOs as a synchronizer source with the read side's.
 The route stage was then run again in a copy of the build (from 5_2_eco.odb,
 the ECO's database, unchanged), and sign-off after it.
+
+After the repeated last round
+-----------------------------
+
+The route stage of 7bb7224 ran from the ECO's database of run 27 in a copy
+of its build (the eco_final stamp alone had changed). Its first pass gave
+the same lines as before, and the passes on their own extracted output
+went on:
+
+=====  ===============  ==============  =============  ==========================
+Pass   Setup before     Cells changed   Setup after,   Antenna nets after the
+       (ns, ss, func)                   estimated      round's repair
+=====  ===============  ==============  =============  ==========================
+1      -1.198           18 (2 split)    +0.096         0
+2      -0.186           4               +0.121         0
+3      +0.062           2               +0.164         0
+=====  ===============  ==============  =============  ==========================
+
+Sign-off on the result printed **SIGNOFF PASS** (31 checks; frozen, levels
+and record not applicable):
+
+========================  ==========================================================
+Check                     Figure
+========================  ==========================================================
+setup, func, ss           +0.136 ns (write_pointer[3] to applied_offset[0][18])
+setup, func, tt / ff      +3.388 / +4.254 ns
+setup, shift, ss          +3.524 ns
+hold, worst               +0.052 ns (func, ff, reg_wdata[1]); shift +0.086 ns at ff
+slew, load                worst slew 0.693 ns at ss (SRAM addr1[7] of input buffer
+                          2) against 0.75 ns; SRAM outputs at most 21.73 fF
+crossings                 passes, with the write wrap bit listed
+size                      48,630 logic cells, 52,394 after synthesis
+utilization               47.5% of the core (fill and decap left out)
+power, IR drop            154.8 mW on the workload at tt; 0.045% (VDD)
+routing, antenna, drc,    clean, 4,243,807 um of wire
+lvs
+mutants                   29 of 30 (one equivalent) and 19 of 20; 28 of 30 by the
+                          bench alone
+========================  ==========================================================
+
+The project's scripts on the final database with sign-off's extraction
+(make check-clocks, check-hold, check-hold-area and check-utilization, run
+by hand on the same database while make signoff's own copies queued):
+
+========  ======================  ==============  ==============  ==============
+Clock     Figure                  ss              tt              ff
+========  ======================  ==============  ==============  ==============
+clk_core  insertion / skew (ns)   3.212 / 0.347   1.817 / 0.202   1.242 / 0.146
+clk_bc    insertion / skew (ns)   3.291 / 0.395   1.876 / 0.212   1.284 / 0.155
+clk_tx    insertion / skew (ns)   2.284 / 0.296   1.298 / 0.149   0.892 / 0.097
+clk_cfg   insertion / skew (ns)   2.178 / 0.086   1.236 / 0.051   0.854 / 0.036
+========  ======================  ==============  ==============  ==============
+
+All 36 items of make check-clocks passed in both modes: no clock pin took a
+transition from the wrong source edge, and no tree pin was over its limit
+(worst trunk pin clk_bc_branch_1194_7_3/A at 0.628 ns against 0.65 ns at
+ss, 0.087 ns at tt). Hold at tt was +0.122 ns (func) and +0.185 ns
+(shift). Hold repair took 0.54% of 942,698 um2: 240 buffers on scan chains,
+265 others, none at crossings or SRAM pins, and no hold buffer lay on a
+path between clocks. Utilization was 47.5% (target 45% +/- 3). The
+four-state checks on the RTL and on the final netlist passed. The view
+checks and the scan shift on the final netlist had not finished when this
+record was written.
+
+runs/route27.png shows the first pass's final database, drawn by make
+picture; the later passes changed six cells.

@@ -132,6 +132,10 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               signoff; fails   (ss, func,    (ss)       (ff, func)                   (fill and decap
               slack and        extracted)                                            left out)
               crossings
+27   7bb7224  GDS, sign-off    +0.136        0.000      +0.052      0         0      47.5% of 6.40 mm2
+              passes; last     (ss, func,    (ss)       (ff, func)                   (fill and decap
+              round repeated   extracted)                                            left out)
+              on its output
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,

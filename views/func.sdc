@@ -13,28 +13,28 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_bc,max    3.744
-    clk_bc,min    3.388
-    clk_cfg,max   2.957
-    clk_cfg,min   2.676
-    clk_tx,max    2.861
-    clk_tx,min    2.588
+    clk_bc,max    2.909
+    clk_bc,min    2.632
+    clk_cfg,max   1.981
+    clk_cfg,min   1.792
+    clk_tx,max    1.810
+    clk_tx,min    1.638
   }
   tt_025C_1v80 {
-    clk_bc,max    2.076
-    clk_bc,min    1.878
-    clk_cfg,max   1.658
-    clk_cfg,min   1.501
-    clk_tx,max    1.637
-    clk_tx,min    1.481
+    clk_bc,max    1.719
+    clk_bc,min    1.555
+    clk_cfg,max   1.115
+    clk_cfg,min   1.009
+    clk_tx,max    1.053
+    clk_tx,min    0.953
   }
   ff_n40C_1v95 {
-    clk_bc,max    1.462
-    clk_bc,min    1.323
-    clk_cfg,max   1.139
-    clk_cfg,min   1.031
-    clk_tx,max    1.128
-    clk_tx,min    1.021
+    clk_bc,max    1.177
+    clk_bc,min    1.065
+    clk_cfg,max   0.772
+    clk_cfg,min   0.699
+    clk_tx,max    0.745
+    clk_tx,min    0.674
   }
 }
 if {![info exists ::block_corner]} {
@@ -75,7 +75,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_transition 0.75 [current_design]
-set_max_transition -clock_path 0.220 [get_clocks {clk_core clk_bc clk_tx clk_cfg}]
+set_max_transition -clock_path 0.650 [get_clocks {clk_core clk_bc clk_tx clk_cfg}]
 
 # ==============================================================================
 # Port budgets
@@ -114,17 +114,17 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # the top.
 #   set_timing_derate -early 0.90 -cell_delay 2 library cells (sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8)
 #   set_timing_derate -late 1.10 -cell_delay 2 library cells (sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8)
-#   set_max_delay 12.475 -ignore_clock_latency -from 10 cells (scan_lockup_0_0, scan_lockup_0_1, ...)
-#   set_false_path -hold -from 10 cells (scan_lockup_0_0, scan_lockup_0_1, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 8 cells (scan_lockup_0_0, scan_lockup_0_1, ...)
+#   set_false_path -hold -from 8 cells (scan_lockup_0_0, scan_lockup_0_1, ...)
 #   set_max_delay 12.475 -ignore_clock_latency -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
 #   set_false_path -hold -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29213 pins (_67664_/D, _67664_/RESET_B, ...)
-#   set_false_path -hold -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 29213 pins (_67664_/D, _67664_/RESET_B, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67666_/D, _67666_/RESET_B, ...)
-#   set_false_path -hold -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67666_/D, _67666_/RESET_B, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 437 pins (scan_lockup_0_2/D, u_output_fifo.read_binary[0]$_DFFE_PN0P_/D, ...)
-#   set_false_path -hold -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 437 pins (scan_lockup_0_2/D, u_output_fifo.read_binary[0]$_DFFE_PN0P_/D, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 38 pins (u_register_port.port_address[0]$_DFFE_PP_/CLK, u_register_port.port_address[1]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67666_/D, _67666_/RESET_B, ...)
-#   set_false_path -hold -from 38 pins (u_register_port.port_address[0]$_DFFE_PP_/CLK, u_register_port.port_address[1]$_DFFE_PP_/CLK, ...) -to 12241 pins (_67666_/D, _67666_/RESET_B, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 30691 pins (_76318_/D, _76318_/RESET_B, ...)
+#   set_false_path -hold -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 30691 pins (_76318_/D, _76318_/RESET_B, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12204 pins (_76319_/D, _76319_/RESET_B, ...)
+#   set_false_path -hold -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 12204 pins (_76319_/D, _76319_/RESET_B, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 441 pins (scan_lockup_0_2/D, u_output_fifo.read_binary[0]$_DFFE_PN0P_/D, ...)
+#   set_false_path -hold -from 592 pins (u_config_shadow.held_status[0]$_DFFE_PP_/CLK, u_config_shadow.held_status[10]$_DFFE_PP_/CLK, ...) -to 441 pins (scan_lockup_0_2/D, u_output_fifo.read_binary[0]$_DFFE_PN0P_/D, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 38 pins (u_register_port.port_address[0]$_DFFE_PP_/CLK, u_register_port.port_address[1]$_DFFE_PP_/CLK, ...) -to 12204 pins (_76319_/D, _76319_/RESET_B, ...)
+#   set_false_path -hold -from 38 pins (u_register_port.port_address[0]$_DFFE_PP_/CLK, u_register_port.port_address[1]$_DFFE_PP_/CLK, ...) -to 12204 pins (_76319_/D, _76319_/RESET_B, ...)
 #   set_max_delay 12.475 -ignore_clock_latency -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 384 pins (u_register_port.pin_address[0]$_DFF_P_/D, u_register_port.pin_address[0]$_DFF_P_/SCD, ...)
 #   set_false_path -hold -from 2745 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 384 pins (u_register_port.pin_address[0]$_DFF_P_/D, u_register_port.pin_address[0]$_DFF_P_/SCD, ...)

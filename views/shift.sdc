@@ -13,16 +13,16 @@
 
 set insertion {
   ss_100C_1v60 {
-    clk_scan,max  3.533
-    clk_scan,min  3.196
+    clk_scan,max  2.837
+    clk_scan,min  2.566
   }
   tt_025C_1v80 {
-    clk_scan,max  2.020
-    clk_scan,min  1.828
+    clk_scan,max  1.622
+    clk_scan,min  1.467
   }
   ff_n40C_1v95 {
-    clk_scan,max  1.355
-    clk_scan,min  1.226
+    clk_scan,max  1.105
+    clk_scan,min  1.000
   }
 }
 if {![info exists ::block_corner]} {
@@ -57,7 +57,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_transition 0.75 [current_design]
-set_max_transition -clock_path 0.220 [get_clocks {clk_scan}]
+set_max_transition -clock_path 0.650 [get_clocks {clk_scan}]
 
 # ==============================================================================
 # Port budgets
@@ -90,5 +90,5 @@ set_false_path -hold -from [get_ports {rst_bc_n rst_cfg_n rst_core_n rst_tx_n}]
 #   set_timing_derate -late 1.10 -cell_delay 2 library cells (sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8)
 #   set_max_delay 12.475 -ignore_clock_latency -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
 #   set_false_path -hold -to 101 pins (u_busy_monitor.u_core_busy_sync/first_stage$_DFF_PN1_/D, u_config_shadow.u_acknowledge_sync/first_stage$_DFF_PN0_/D, ...)
-#   set_max_delay 12.475 -ignore_clock_latency -from 3375 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 13526 pins (_67664_/D, _67665_/D, ...)
-#   set_false_path -hold -from 3375 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 13526 pins (_67664_/D, _67665_/D, ...)
+#   set_max_delay 12.475 -ignore_clock_latency -from 3375 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 13631 pins (_76318_/D, _76319_/D, ...)
+#   set_false_path -hold -from 3375 pins (u_config_shadow.held_snapshot[0]$_DFFE_PP_/CLK, u_config_shadow.held_snapshot[100]$_DFFE_PP_/CLK, ...) -to 13631 pins (_76318_/D, _76319_/D, ...)

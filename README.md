@@ -27,7 +27,7 @@ the open items). Releases are named by commit, since a clone carries no
 tag. **Release 1.0 is not signed off.** The sign-off command passes on it,
 but the project's clock check fails on the insertion at ss (clk_core
 3.91 ns and clk_bc 4.05 ns against 3.5 ns), so make signoff ends with an
-error, and signoff/pending lists that miss. Its layout and figures come from the flow of commit
+error, and signoff/pending listed that miss until run 27 met it. Its layout and figures come from the flow of commit
 d5d1de5. Run 20 is `make signoff` of d5d1de5 in a clone whose build/ held
 run 19's databases up to the ECO's detailed route (runs/20-final-eco.rst).
 Run 21 is `make signoff` of d5d1de5 from a fresh clone with build/ empty:
@@ -51,48 +51,49 @@ runs 21 and 22 gave the same.
 
 ## Targets and measured figures
 
-The figures below are those of release 1.0's layout. Since commit ab10f16
-the flow builds the clock distribution of the fourth attempt at insertion
-instead, and since commits 5b24713 and 7f3ab55 the RTL mends five faults of
-event building and of the constraints (a configuration set applied to a
-record that a disabled port had already discarded its data for, packets of
-0 and 1 hits slower than n + 2 cycles, ORBIT_LENGTH cleared between clk_bc
-edges, the hold-repair split, and two crossing exceptions wider than their
-reasons), and since commit 3baeb7d it gives each event list 20 entries and
-holds the orbit marker over the bunch counter's clear. Run 27 lays out the
-RTL of 3baeb7d with the new distribution (runs/27-event-list-layout.rst);
-its figures replace these once its sign-off passes.
+The figures below are those of run 27 (runs/27-event-list-layout.rst), the
+layout of the RTL of commit 3baeb7d with the flow of commit 7bb7224: `make
+signoff NUM_CORES=12`, whose route stage, sign-off and project scripts ran
+with the last ECO round of 7bb7224 on the databases of the same run up to
+the ECO. Its sign-off printed **SIGNOFF PASS** (31 checks; frozen, levels
+and record not applicable). A row that names run 20 still holds release
+1.0's figure, because run 27's script had not finished when these figures
+were written.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 20 sign-off, bench |
-| Function (bench, 8 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start | run 20 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 20 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 20 of 20 control; the bench alone, which binds at a release, caught 28 of 30 on the same RTL | run 20 sign-off, mutants; bench alone: mutants run on 922f98d |
-| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 20 sign-off, equiv and rtl |
-| Size | at most 99,000 logic cells | 44,203 cells, buffers and ties aside | run 20 sign-off, size |
-| Setup, both modes, ss/tt/ff, extracted | met | func +0.080 ns at ss (u_event_sequencer.write_pointer[2] to applied_offset[0][5]), +3.920 ns at tt, +4.612 ns at ff; shift +3.576 ns at ss | run 20 sign-off, slack |
-| Hold, both modes, ss and ff | met | +0.044 ns worst (ff, func); shift +0.077 ns at ff | run 20 sign-off, slack |
-| Hold at tt_025C_1v80, both modes | met | func +0.096 ns, shift +0.175 ns | run 20, make check-hold |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met at every corner (worst slew 0.669 ns at ss against 0.75 ns; SRAM outputs at most 23.51 fF against 27.56); every port buffered | run 20 sign-off, electrical |
-| Insertion delay | 3.5 ns per domain, every corner | met at tt (2.30 ns worst) and ff (1.57 ns); at ss **missed** on clk_core (3.91 ns) and clk_bc (4.05 ns), on the pending row; clk_tx 3.16 ns and clk_cfg 3.15 ns met | run 20, make check-clocks |
-| Skew | 0.6 ns per domain, every corner | 0.43 ns worst (clk_bc at ss) | run 20, make check-clocks |
-| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (87 ps; 0.63 ns) | run 20 sign-off, clocks |
-| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 150 ps at tt | met: 0.207 ns at ss, 0.125 ns at tt, 0.092 ns at ff, in both modes | run 20, make check-clocks |
-| Hold-repair area | under 8% of cell area | 0.56% of 910,531 um2 | run 20, make check-hold-area |
-| Utilization, fill and decap left out | 45% | 47.0% of the frozen core | run 20, make check-utilization |
-| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 20 sign-off, goals |
-| Power, static IR drop | 2% per rail | 164.9 mW on the workload at tt; 0.04% drop (VSS), fed over all met5 pin shapes | run 20 sign-off, power and ir |
-| Router DRC, opens, shorts | none | none | run 20 sign-off, routing |
-| Antennas | none | none | run 20 sign-off, antenna |
-| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 20 sign-off, drc |
-| LVS | clean | clean (SRAMs as black boxes) | run 20 sign-off, lvs |
-| Crossings | every crossing listed and of its scheme | passes | run 20 sign-off, crossings |
+| Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 27 sign-off, bench |
+| Function (bench, 12 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start (18 items, 24 netlist items) | run 27 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 27 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 19 of 20 control; the bench alone, which binds at a release, caught 28 of 30 and 19 of 20 (survivors 10 and 109, runs/runs.rst) | run 27 sign-off, mutants |
+| Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 27 sign-off, equiv and rtl |
+| Size | at most 99,000 logic cells | 48,630 cells, buffers and ties aside | run 27 sign-off, size |
+| Setup, both modes, ss/tt/ff, extracted | met | func +0.136 ns at ss (u_event_sequencer.write_pointer[3] to applied_offset[0][18]), +3.388 ns at tt, +4.254 ns at ff; shift +3.524 ns at ss | run 27 sign-off, slack |
+| Hold, both modes, ss and ff | met | +0.052 ns worst (ff, func, reg_wdata[1]); shift +0.086 ns at ff | run 27 sign-off, slack |
+| Hold at tt_025C_1v80, both modes | met | func +0.122 ns, shift +0.185 ns | run 27, make check-hold |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met at every corner (worst slew 0.693 ns at ss against 0.75 ns; SRAM outputs at most 21.73 fF against 27.56); every port buffered | run 27 sign-off, electrical |
+| Insertion delay | 3.5 ns per domain, every corner | met: at ss clk_core 3.212 ns, clk_bc 3.291 ns, clk_tx 2.284 ns, clk_cfg 2.178 ns; 1.876 ns worst at tt and 1.284 ns at ff | run 27, make check-clocks |
+| Skew | 0.6 ns per domain, every corner | 0.395 ns worst (clk_bc at ss) | run 27, make check-clocks |
+| Clock-pin slew at tt, shift port skew | 150 ps, 1.5 ns | met (87 ps; 0.83 ns at ss) | run 27 sign-off, clocks |
+| Slew on every tree pin | 0.22 ns at ss (SDC clock-path limit), 0.65 ns on trunk pins, 150 ps at tt | met at ss, tt and ff in both modes: worst trunk pin 0.628 ns at ss, 0.087 ns at tt | run 27, make check-clocks |
+| Hold-repair area | under 8% of cell area | 0.54% of 942,698 um2 (240 buffers on scan chains, 265 others, none at crossings or SRAM pins) | run 27, make check-hold-area |
+| Utilization, fill and decap left out | 45% | 47.5% of the frozen core | run 27, make check-utilization |
+| Die area | 6,500,000 to 6,520,000 um2 | 6,508,320 um2 (3,120 x 2,086 um) | run 27 sign-off, goals |
+| Power, static IR drop | 2% per rail | 154.8 mW on the workload at tt; 0.05% drop (VDD), fed over all met5 pin shapes | run 27 sign-off, power and ir |
+| Router DRC, opens, shorts | none | none | run 27 sign-off, routing |
+| Antennas | none | none | run 27 sign-off, antenna |
+| DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 27 sign-off, drc |
+| LVS | clean | clean (SRAMs as black boxes) | run 27 sign-off, lvs |
+| Crossings | every crossing listed and of its scheme | passes | run 27 sign-off, crossings |
 | Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 20, make views and check-views |
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 20, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 20, tests/fourstate |
 
-The views in views/ are those of run 20, built by its make signoff from its final database and sign-off's extraction. The project's scripts in run 20's make signoff passed the view checks, the four-state checks, the scan shift, check-hold, check-hold-area and check-utilization; check-clocks failed on insertion at ss alone, so make signoff ended with an error.
+The views in views/ are those of run 27, built by its make signoff from its
+final database and sign-off's extraction. make check-clocks, check-hold,
+check-hold-area, check-utilization and the four-state checks on the RTL and
+the final netlist passed on run 27; its check-views and scan shift on the
+final netlist had not finished when this was written.
 
 ## Closed and open
 
@@ -129,53 +130,28 @@ The hold-repair split now classifies
 each buffer by the launch and capture clocks of its hold paths, and the
 held-register exceptions no longer reach the clock gate enables.
 
-Closed in run 20 as well: setup and hold in every clock, mode and corner,
-slew and load at every corner, and the slew on every tree pin, through the
-last ECO round on the final routes (flow/eco_final.tcl). Run 20
-(runs/20-final-eco.rst) printed **SIGNOFF PASS**: 31 checks passed, and
-frozen, levels and record were not applicable; run 21 printed the same.
-Release 1.0 is declared (doc/release.rst) without sign-off, since
-check-clocks fails on the insertion at ss.
+Closed in run 27: every sign-off check (SIGNOFF PASS), setup and hold in
+every clock, mode and corner, slew and load at every corner, and clock
+insertion, skew, polarity and tree-pin slew at every corner in both modes
+(make check-clocks, which release 1.0 failed on the insertion at ss). The
+last ECO round repeats on its own extracted output (commit 7bb7224): its
+first pass left setup at -0.186 ns at ss once its routes were extracted,
+the second and third passes took it to +0.136 ns at sign-off. Release 1.0
+(doc/release.rst, run 20) stays the last declared release; release 1.1 is
+not yet declared, and its notes and release bars have not been run on
+run 27's build.
 
 Open:
 
-- Clock insertion at ss, in signoff/pending as a row of the project's
-  own: clk_core 3.91 ns and clk_bc 4.05 ns against 3.5 ns in run 20 (run
-  21 the same; run 19: 3.94 and 4.06 ns; run 14: 4.14 and 4.16 ns). At
-  the 0.22 ns slew limit on every tree pin each driver reaches about
-  800 um and the farthest sinks sit behind about ten drivers; three
-  attempts, with their figures, are in runs/11-clock-distribution.rst.
-  A fourth attempt, single clkinv_16 stages with a graded slew limit and
-  the polarity set at each rib, was budgeted over every balance point of
-  the tree before any build (make clock-budget, runs/24-clock-budget.rst,
-  doc/spec.rst section 5.4). With the wire capacitance of the routed tree
-  and run 11's ratio of measured to modelled delay, its budget closes
-  (clk_core 3.26 ns and clk_bc 3.27 ns nominal against 3.33 ns). The flow
-  now builds that tree (runs/25-single-stage-tree.rst): at the clock tree
-  stage, on estimated parasitics, insertion at ss is 3.375 ns (clk_core)
-  and 3.450 ns (clk_bc), skew at most 0.274 ns, no clock pin of the wrong
-  polarity and no tree pin over its limit, at ss, tt and ff in both modes;
-  after global route (no overflow), on the route's own parasitics, 3.398
-  and 3.393 ns with skew at most 0.417 ns; after detailed route (no router
-  or antenna violation), on the kit's extraction, 3.210 and 3.283 ns with
-  skew at most 0.503 ns, but 8 trunk pins over the 0.65 ns slew limit at
-  ss; after the ECO's detailed route 3.213 and 3.269 ns with every clock
-  check at ss met (tt, ff and timing not read there). The new tree is not
-  yet through the last ECO round, fill or sign-off, so the figures above stay
-  those of release 1.0, whose make check-clocks fails on the insertion at
-  ss. **The block is not signed off.**
-- Run 27, the layout of 3baeb7d (runs/27-event-list-layout.rst), reached
-  GDS and sign-off. Its sign-off printed SIGNOFF FAIL on two checks:
-  setup at ss in func mode (-0.186 ns on
-  u_event_sequencer.applied_offset[0][3], 22 endpoints), where the last ECO
-  round had repaired the nets it touched on placement estimates, and one
-  crossing that its entry did not name (the write wrap bit of
-  u_port_fifo_7, which synthesis merged with the Gray top bit). Every
-  other check passed, drc and lvs among them. Commit 7bb7224 repeats the
-  last ECO round on its own extracted output and names the write wrap
-  bit. The route stage and sign-off of run 27 are being run again with
-  it; until they pass, whether the new layout passes sign-off is not
-  known, and release 1.1 is not declared.
+- check-views and the scan shift on run 27's final netlist, and a `make
+  signoff` of 7bb7224 from a fresh clone with build/ empty (run 27 ran the
+  route stage again in a copy of its build). The exit reports and the
+  integration notes' layout figures are still those of run 20 where they do
+  not name run 27.
+- The global route stage repairs timing on the distribution nets' routes
+  before it straightens them, so its hold repair reads clock arrivals that
+  the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
+  unstraightened routes). The ECO repairs again on the detailed routes.
 - The clock distribution review (doc/design_review.rst, section 6) leaves
   R1 and R3 to R7 open; R2 is fixed.
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
