@@ -169,9 +169,10 @@ ss, 0.087 ns at tt). Hold at tt was +0.122 ns (func) and +0.185 ns
 (shift). Hold repair took 0.54% of 942,698 um2: 240 buffers on scan chains,
 265 others, none at crossings or SRAM pins, and no hold buffer lay on a
 path between clocks. Utilization was 47.5% (target 45% +/- 3). The
-four-state checks on the RTL and on the final netlist passed. The view
-checks and the scan shift on the final netlist had not finished when this
-record was written.
+four-state checks on the RTL and on the final netlist passed, and make
+signoff's own copies of these scripts gave the same lines. check-views
+passed (no FAIL line at any mode and corner), and the scan shift through
+the eight chains of the final netlist passed (5,157 cycles at 20 MHz).
 
 runs/route27.png shows the first pass's final database, drawn by make
 picture; the later passes changed six cells.

@@ -56,9 +56,9 @@ layout of the RTL of commit 3baeb7d with the flow of commit 7bb7224: `make
 signoff NUM_CORES=12`, whose route stage, sign-off and project scripts ran
 with the last ECO round of 7bb7224 on the databases of the same run up to
 the ECO. Its sign-off printed **SIGNOFF PASS** (31 checks; frozen, levels
-and record not applicable). A row that names run 20 still holds release
-1.0's figure, because run 27's script had not finished when these figures
-were written.
+and record not applicable). A row that names run 20 holds release 1.0's
+figure where run 27's is not yet entered; run 27's check-views and scan
+shift passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,10 +90,10 @@ were written.
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 20, tests/fourstate |
 
 The views in views/ are those of run 27, built by its make signoff from its
-final database and sign-off's extraction. make check-clocks, check-hold,
-check-hold-area, check-utilization and the four-state checks on the RTL and
-the final netlist passed on run 27; its check-views and scan shift on the
-final netlist had not finished when this was written.
+final database and sign-off's extraction. Every project script of run 27's make signoff
+passed: check-views, the four-state checks on the RTL and the final
+netlist, the scan shift on the final netlist (8 chains, 5,157 cycles at
+20 MHz), check-clocks, check-hold, check-hold-area and check-utilization.
 
 ## Closed and open
 
@@ -143,9 +143,8 @@ run 27's build.
 
 Open:
 
-- check-views and the scan shift on run 27's final netlist, and a `make
-  signoff` of 7bb7224 from a fresh clone with build/ empty (run 27 ran the
-  route stage again in a copy of its build). The exit reports and the
+- A `make signoff` of 7bb7224 from a fresh clone with build/ empty (run 27
+  ran the route stage again in a copy of its build). The exit reports and the
   integration notes' layout figures are still those of run 20 where they do
   not name run 27.
 - The global route stage repairs timing on the distribution nets' routes
