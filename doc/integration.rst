@@ -20,9 +20,11 @@ specification. The outline is derived again at RTL freeze (design
 specification, section 9.1), and the views carry the outline as built.
 
 The RTL has changed since release 1.0 (event building, the reset of
-ORBIT_LENGTH), and run 26 lays it out (runs/26-event-building-layout.rst).
-Its views are not yet built, so the views in views/ and the figures below
-remain those of release 1.0, unless a section names run 26.
+ORBIT_LENGTH, the event lists and the orbit marker), and run 27 lays it out
+and passes sign-off (runs/27-event-list-layout.rst). The views in views/
+are run 27's. The figures below that are not yet taken again remain those
+of release 1.0 and say so, and a section that names run 27 gives its
+figures.
 
 Every figure in these notes that the layout decides is taken from run 20,
 the latest complete sign-off (make signoff of commit d5d1de5 from run 19's
@@ -439,14 +441,12 @@ when its hold paths stay in one clock. In func mode only the timed clk_bc
 to clk_tx paths into the transmitter carry a hold check between clocks.
 The limit is 8% (design specification, section 11).
 
-On the detailed route of run 26, the layout of the current RTL before its
-ECO rounds, hold repair took 0.28% of 885,554 um2 (28 buffers on scan
-chains, 219 others, none at crossings or SRAM pins), and after the ECO's
-detailed route 0.45% of 898,749 um2 (170 on scan chains, 230 others, none
-at crossings or SRAM pins). The split of its final database is not yet
-read. Run 20's released database gave 0.56% (213 on
-scan chains and 301 others) under an earlier split that could not report
-a crossing (runs/20-exit-reports.rst).
+On the final database of run 27, hold repair took 0.54% of 942,698 um2:
+240 buffers on scan chains, 265 others, none at crossings or SRAM pins. No
+hold buffer lies on a path between clocks, so the clk_bc to clk_tx paths
+into the transmitter met hold without repair. Run 20's released database
+gave 0.56% (213 on scan chains and 301 others) under an earlier split that
+could not report a crossing (runs/20-exit-reports.rst).
 
 13 SRAM models
 ==============
@@ -467,7 +467,8 @@ The items below were open after run 20 and bear on integration.
 Item                                         Run 20
 ===========================================  ======================================================
 clock insertion at ss                        clk_core 3.91 ns and clk_bc 4.05 ns with the derate,
-                                             limit 3.5 ns; met at tt and ff
+                                             limit 3.5 ns; met at tt and ff. Met in run 27
+                                             (3.212 and 3.291 ns)
 IR drop                                      measured over every met5 pin, not at the chip's feed
                                              points
 ===========================================  ======================================================
