@@ -12,11 +12,12 @@ is one flat sky130hd block with eight 256x32 input-buffer SRAMs and two
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 20 (3,120 x 2,086 um, commit
-d5d1de5): standard cells coloured by clock domain, the planned clock
-distribution from the four pins at the south-west corner (spines, passage
-drivers, branches, ribs, nodes, taps and gate copies, drawn as straight
-lines between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
+The picture shows the final layout of run 27 (3,120 x 2,086 um, the RTL of
+commit 3baeb7d with the flow of commit 7bb7224, after the last ECO round):
+standard cells coloured by clock domain, the planned clock distribution
+from the four pins at the south-west corner (spines, passage drivers,
+branches, ribs, nodes, taps and gate copies, drawn as straight lines
+between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
 central channel between the rows and the two event banks in the south-east.
 
 ## Release 1.0
@@ -56,9 +57,7 @@ layout of the RTL of commit 3baeb7d with the flow of commit 7bb7224: `make
 signoff NUM_CORES=12`, whose route stage, sign-off and project scripts ran
 with the last ECO round of 7bb7224 on the databases of the same run up to
 the ECO. Its sign-off printed **SIGNOFF PASS** (31 checks; frozen, levels
-and record not applicable). A row that names run 20 holds release 1.0's
-figure where run 27's is not yet entered; run 27's check-views and scan
-shift passed.
+and record not applicable).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,9 +84,9 @@ shift passed.
 | DRC | clean | clean (the kit's deck; SRAMs as black boxes, density not checked) | run 27 sign-off, drc |
 | LVS | clean | clean (SRAMs as black boxes) | run 27 sign-off, lvs |
 | Crossings | every crossing listed and of its scheme | passes | run 27 sign-off, crossings |
-| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 20, make views and check-views |
-| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (4,902 cycles at 20 MHz); every scan port behind a buffer | run 20, make scan-shift |
-| Four-state reset | no control output unknown | RTL and final netlist pass | run 20, tests/fourstate |
+| Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 27, make views and check-views |
+| Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (1,702 or 1,703 registers a chain, 5,157 cycles at 20 MHz); every scan port behind a buffer | run 27, make scan-shift |
+| Four-state reset | no control output unknown | RTL and final netlist pass | run 27, tests/fourstate |
 
 The views in views/ are those of run 27, built by its make signoff from its
 final database and sign-off's extraction. Every project script of run 27's make signoff
@@ -109,8 +108,8 @@ GDS), eight stitched and buffered scan chains, gate-level simulation and
 the four-state check on the final netlist, equivalence, hold in every mode
 and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
 clock checks, the hand-off views and their checks, the integration notes
-(doc/integration.rst), the exit reports (runs/20-exit-reports.rst, run 20,
-the released database), the release notes (doc/release.rst), the
+(doc/integration.rst, with run 27's figures), the exit reports
+(runs/27-exit-reports.rst, run 27), the release notes of release 1.0 (doc/release.rst), the
 review of the clock distribution (doc/design_review.rst, section 4) and of
 the fourth attempt at insertion (section 5), the clock polarity check in
 make check-clocks (finding K9, run 24), and the scan shift with every
@@ -143,10 +142,8 @@ run 27's build.
 
 Open:
 
-- A `make signoff` of 7bb7224 from a fresh clone with build/ empty (run 27
-  ran the route stage again in a copy of its build). The exit reports and the
-  integration notes' layout figures are still those of run 20 where they do
-  not name run 27.
+- A `make signoff` of the current flow from a fresh clone with build/ empty
+  (run 27 ran the route stage again in a copy of its build).
 - The global route stage repairs timing on the distribution nets' routes
   before it straightens them, so its hold repair reads clock arrivals that
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
@@ -157,7 +154,7 @@ Open:
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
   route clock distribution nets again outside their comb; the last round
-  lays them again (two nets in run 20).
+  lays them again (two nets in run 20, none in run 27).
 - Mutant survivors 10 (the first stage of u_reset_port_bc without reset)
   and 109 (none_taken held at 1 in the event sequencer's cfg_accept) are
   observable by no stimulus that the interface specification allows
