@@ -631,11 +631,12 @@ listed below with their handling.
        0.3 ns input and 0.668 ns with 0.6 ns, and more on a crowded met4
        channel. Run 25 read 0.669 ns on 8 trunk pins before the ECO.
      - high
-     - Open. The stage rule is unchanged in run 26, whose final database is
-       judged by make check-clocks on the sign-off extraction. A lower stage
-       load adds stages and needs a new budget. The builder's comment no
-       longer claims the limit.
-     - run 26 (make check-clocks)
+     - Open. The stage rule is unchanged. The final database is judged by
+       make check-clocks on the sign-off extraction: in run 27 the worst
+       trunk pin read 0.628 ns against 0.65 ns at ss, 0 of 23,510 tree
+       pins over. A lower stage load adds stages and needs a new budget.
+       The builder's comment no longer claims the limit.
+     - run 27 (make check-clocks)
    * - R2
      - make check-clocks read a SPEF without confirming that the clock nets
        were in it. A tree whose clock nets were missing from the SPEF passed
@@ -662,8 +663,9 @@ listed below with their handling.
        and one above gets a buf_8 inside the tree without the clock nets'
        spacing rule or layers.
      - medium
-     - Open. Run 26's final database is read for trunk pins over 0.65 ns.
-     - run 26 (make check-clocks)
+     - Open. The final database is read for trunk pins over 0.65 ns: none
+       in run 27 (worst 0.628 ns at ss).
+     - run 27 (make check-clocks)
    * - R5
      - The builder does not clamp channel columns to the core, so drivers
        of the west-margin channel and of one channel east of bank 1 are
@@ -678,7 +680,8 @@ listed below with their handling.
        full 0.55 pF stage of 2,300 um or more, can put 0.21 to 0.24 ns on
        the pair's inner net, which check-clocks holds to 0.22 ns.
      - low
-     - Open. Not seen in run 25.
+     - Open. Not seen in run 25, nor in run 27, where make check-clocks
+       found no tree pin over its limit at any corner.
      - make check-clocks
    * - R7
      - Channel slots are counted per branch with a fixed phase per clock,

@@ -246,9 +246,10 @@ in shift mode have no budget. Each path from or to them is bounded inside
 the block by set_max_delay of 12.475 ns with -ignore_clock_latency and has
 no hold check. The model turns such a bound into a setup arc against the
 clock pin that counts the insertion as well, so the top must time these
-ports by the bound of the port SDC, not by those arcs. At ss in run 10 the
-block used 1.42 to 1.81 ns of the bound from the reset pins and 0.54 to
-2.09 ns from scan_in.
+ports by the bound of the port SDC, not by those arcs. At ss in run 27 the
+block used 1.23 to 2.26 ns of the bound from the reset pins and 1.43 to
+2.36 ns from scan_in, read as the bound less each pin's worst slack in func
+mode on the final database with sign-off's extraction.
 
 6 Constraints
 =============
