@@ -138,10 +138,15 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               on its output
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
-RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77,
-unchanged since. Those runs called for no RTL change: their misses lay in
-the scan stitching, the floorplan rows, the placement of the row B read
-registers and the clock tree. The routed standard-cell area at freeze is
+RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77.
+Those runs called for no RTL change: their misses lay in the scan
+stitching, the floorplan rows, the placement of the row B read registers
+and the clock tree. The RTL changed after the freeze in 1b2dc52 (the merge
+clock-gate enable, for run 10's setup miss), 922f98d (the input-buffer
+clock request, review finding K5), 5b24713 and 7f3ab55 (event building
+and the reset of ORBIT_LENGTH, for five faults with failing tests) and
+3baeb7d (the event list of 20 and the orbit marker, for two faults with
+failing tests). The routed standard-cell area at freeze is
 787,374 um2 (run 09), and the outline that 45% gives, a 3,100 x 2,066 um
 core in a 3,120 x 2,086 um die, is derived in the design specification
 (section 9.1). Later RTL changes need a reason from a report, a review or
