@@ -672,9 +672,8 @@ listed below with their handling.
        planned at x below 0 or above 3,110 um before legalization, and the
        spine lane is not checked against a macro near the core edge.
      - medium
-     - Open. Where the legalizer puts those drivers, and whether they then
-       run bundled, was not checked.
-     - none
+     - Open; not met in run 27 (section 7). The clamp is still missing.
+     - run 27 (section 7)
    * - R6
      - A rib that needs a clkinv_4 and clkinv_16 pair at its node, after a
        full 0.55 pF stage of 2,300 um or more, can put 0.21 to 0.24 ns on
@@ -690,4 +689,69 @@ listed below with their handling.
        would create one passage name twice.
      - low
      - Open. Only clk_core's central channel has more than eight branches.
-     - none
+       In run 27 no passage name repeats and clk_tx and clk_cfg share no
+       column, but the central channel's branches run side by side
+       (section 7, D1).
+     - run 27 (section 7)
+
+7 Measurement of the distribution of run 27
+===========================================
+
+Findings R5 and R7 were measured on the final database of run 27 and its
+DEF. The planned driver positions were recovered by running the clock tree
+stage's builder (flow/clock_trunks.tcl) again on run 27's placed database
+up to legalization; its channels, node counts and 2,844 buffers equal
+those in the log of run 27's clock tree stage. The wires were read as
+centrelines from the DEF, vias left out, for the 213 distribution nets
+(pin, spine, passage, branch and rib nets). The measuring scripts are not
+part of the repository. The core spans x 10.12 to 3,109.60 um.
+
+R5: the two channels at the core's edges each hold one branch. The west
+channel (clk_bc) spans -4.88 to 60.12 um and the east channel (clk_core)
+3,054.6 to 3,144.6 um, but their columns lie at 43.87 and 3,077.10 um, so
+no driver of the 2,844 was planned outside the core. Legalization moved
+the edge drivers by at most 5.5 um. No other distribution net runs within
+2 um of either edge branch, and every spine and pin wire clears the
+macros' 10 um halos by 101 um or more.
+
+R7: the passages of the central channel are clk_core_passage_1194 and
+its copies _2 to _4, with no name repeated, and clk_tx and clk_cfg share
+no channel. The findings below are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - The central channel holds 30 clk_core and 7 clk_bc branches. Their
+       columns are 3.00 um and 12.86 um apart, seven clk_bc columns lie
+       within 2 um of a clk_core column, and legalization stacks the
+       branch drivers in rows at y 29.9 to 49.0 um. The routed branch nets
+       run on neighbouring met4 tracks (0.92 or 1.84 um apart): 29 pairs
+       side by side over more than 100 um, the longest
+       clk_bc_branch_1194_8_0_out beside clk_core_branch_1194_30_0_out over
+       1,911 um. clk_core and clk_bc are asynchronous. The flow runs no
+       crosstalk analysis, and sign-off lists no crosstalk check.
+     - medium
+     - Open. Insertion, skew and tree-pin slew meet their limits on the
+       extracted layout (make check-clocks). Delay and noise from coupling
+       between the two trees are not analysed. A spacing rule on the branch
+       nets, or a wider channel, would reduce it.
+     - run 27 (measurement)
+   * - D2
+     - The builder planned rib driver clk_bc_rib_2339_32 at (2,370.6,
+       1,951.8) um, inside a hard placement blockage, and legalization moved
+       it 206.7 um west to (2,179.0, 1,936.6) um. Branch nets of the central
+       channel run 417.5 um on met4 inside the halos of input buffers 2 and
+       6, and three clk_core rib drivers sit in the soft blockage between
+       input buffers 5 and 6.
+     - low
+     - Open. The builder does not check its points against placement
+       blockages. make check-clocks passes on the moved driver.
+     - run 27 (measurement)
+

@@ -149,7 +149,11 @@ Open:
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
   unstraightened routes). The ECO repairs again on the detailed routes.
 - The clock distribution review (doc/design_review.rst, section 6) leaves
-  R1 and R3 to R7 open; R2 is fixed.
+  R1 and R3 to R7 open; R2 is fixed. Measured on run 27 (section 7), the
+  central channel's clk_core and clk_bc branch nets run on neighbouring met4
+  tracks, up to 1,911 um side by side, and no crosstalk analysis is run
+  (D1); one rib driver planned in a placement blockage was moved 207 um
+  (D2).
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
