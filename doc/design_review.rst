@@ -732,16 +732,30 @@ no channel. The findings below are new.
        columns are 3.00 um and 12.86 um apart, seven clk_bc columns lie
        within 2 um of a clk_core column, and legalization stacks the
        branch drivers in rows at y 29.9 to 49.0 um. The routed branch nets
-       run on neighbouring met4 tracks (0.92 or 1.84 um apart): 29 pairs
-       side by side over more than 100 um, the longest
-       clk_bc_branch_1194_8_0_out beside clk_core_branch_1194_30_0_out over
-       1,911 um. clk_core and clk_bc are asynchronous. The flow runs no
-       crosstalk analysis, and sign-off lists no crosstalk check.
-     - medium
+       run on neighbouring met4 tracks (0.92 or 1.84 um apart; their rule
+       of double spacing still allows the next track): 29 pairs side by
+       side over more than 100 um, the longest clk_bc_branch_1194_8_0_out
+       beside clk_core_branch_1194_30_0_out over 1,911 um, with 0.126 pF of
+       coupling against 0.390 pF in all. clk_core and clk_bc are
+       asynchronous. The flow runs no crosstalk analysis, and sign-off
+       lists no crosstalk check.
+     - high
      - Open. Insertion, skew and tree-pin slew meet their limits on the
-       extracted layout (make check-clocks). Delay and noise from coupling
-       between the two trees are not analysed. A spacing rule on the branch
-       nets, or a wider channel, would reduce it.
+       extracted layout (make check-clocks). A bound was taken with
+       make check-clocks's script on sign-off's extraction with every
+       coupling capacitance doubled (each neighbour switching against the
+       net) and removed (each switching with it): clk_core and clk_bc
+       insertion at ss reads 3.594 and 3.575 ns doubled, over the 3.5 ns
+       limit, and 2.996 and 3.097 ns removed. One clock pin's arrival moves
+       by up to +0.409 and -0.375 ns at ss and +0.161 and -0.155 ns at ff
+       (clk_core; clk_bc +0.353 and -0.334 ns at ss, +0.140 and -0.131 ns
+       at ff), against a worst hold slack of +0.052 ns at ff. The bound
+       lets every neighbour switch at once; of the 9.67 pF of coupling on
+       the 213 distribution nets, 3.09 pF is to other distribution nets,
+       much of it between branches of one clock, which switch together. It
+       is not a crosstalk analysis, and its scripts are not in the
+       repository. Wider spacing or shields between the branch nets, or a
+       wider channel, would reduce the coupling; that needs a new layout.
      - run 27 (measurement)
    * - D2
      - The builder planned rib driver clk_bc_rib_2339_32 at (2,370.6,

@@ -454,13 +454,20 @@ view.
 14 Open items
 =============
 
-The item below is open after run 27 and bears on integration.
+The items below are open after run 27 and bear on integration.
 
 ===========================================  ======================================================
 Item                                         Run 27
 ===========================================  ======================================================
 IR drop                                      measured over every met5 pin (0.045%), not at the
                                              chip's feed points
+crosstalk                                    not analysed. The clk_core and clk_bc branch nets of
+                                             the central channel run on neighbouring met4 tracks
+                                             over up to 1,911 um. With every coupling capacitance
+                                             doubled, insertion at ss reads 3.594 ns (clk_core)
+                                             and 3.575 ns (clk_bc); one clock pin's arrival moves
+                                             by up to 0.41 ns at ss and 0.16 ns at ff (Concentrator
+                                             design review, section 7, D1)
 ===========================================  ======================================================
 
 Setup, hold, slew and load met at every corner in run 27, clock insertion
