@@ -741,21 +741,26 @@ no channel. The findings below are new.
        lists no crosstalk check.
      - high
      - Open. Insertion, skew and tree-pin slew meet their limits on the
-       extracted layout (make check-clocks). A bound was taken with
-       make check-clocks's script on sign-off's extraction with every
+       extracted layout (make check-clocks). Two bounds were taken with
+       make check-clocks's script on sign-off's extraction. With every
        coupling capacitance doubled (each neighbour switching against the
-       net) and removed (each switching with it): clk_core and clk_bc
-       insertion at ss reads 3.594 and 3.575 ns doubled, over the 3.5 ns
-       limit, and 2.996 and 3.097 ns removed. One clock pin's arrival moves
-       by up to +0.409 and -0.375 ns at ss and +0.161 and -0.155 ns at ff
-       (clk_core; clk_bc +0.353 and -0.334 ns at ss, +0.140 and -0.131 ns
-       at ff), against a worst hold slack of +0.052 ns at ff. The bound
-       lets every neighbour switch at once; of the 9.67 pF of coupling on
-       the 213 distribution nets, 3.09 pF is to other distribution nets,
-       much of it between branches of one clock, which switch together. It
-       is not a crosstalk analysis, and its scripts are not in the
-       repository. Wider spacing or shields between the branch nets, or a
-       wider channel, would reduce the coupling; that needs a new layout.
+       net) or removed (switching with it), clk_core and clk_bc insertion
+       at ss reads 3.594 and 3.575 ns doubled, over the 3.5 ns limit, and
+       2.996 and 3.097 ns removed; that bound lets every neighbour switch at
+       once, including branches of the same clock, which switch together.
+       With only the 758 coupling capacitances between nets of different
+       clocks doubled (1.48 pF at ss), insertion at ss reads 3.319 ns
+       (clk_core) and 3.413 ns (clk_bc) and skew 0.365 and 0.445 ns, within
+       the limits. Doubled or removed, those capacitances shift each clk_bc
+       pin's arrival by 0.012 to 0.076 ns at ff; the part that differs
+       between two clk_bc pins reaches 0.064 ns each way, while the worst
+       register-to-register hold slack inside clk_bc at ff is +0.086 ns.
+       Whether any hold path's two pins differ by that much was not read
+       path by path, so hold under crosstalk is not settled. These bounds
+       are not a crosstalk analysis, and their scripts are not in the
+       repository. Wider spacing or shields between the branch nets of
+       different clocks, or a channel of their own for each clock, would
+       reduce the coupling; that needs a new layout.
      - run 27 (measurement)
    * - D2
      - The builder planned rib driver clk_bc_rib_2339_32 at (2,370.6,

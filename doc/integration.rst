@@ -463,11 +463,10 @@ IR drop                                      measured over every met5 pin (0.045
                                              chip's feed points
 crosstalk                                    not analysed. The clk_core and clk_bc branch nets of
                                              the central channel run on neighbouring met4 tracks
-                                             over up to 1,911 um. With every coupling capacitance
-                                             doubled, insertion at ss reads 3.594 ns (clk_core)
-                                             and 3.575 ns (clk_bc); one clock pin's arrival moves
-                                             by up to 0.41 ns at ss and 0.16 ns at ff (Concentrator
-                                             design review, section 7, D1)
+                                             over up to 1,911 um. With the coupling between
+                                             different clocks' nets doubled, insertion stays within
+                                             3.5 ns (3.413 ns at ss); hold under crosstalk is not
+                                             settled (Concentrator design review, section 7, D1)
 ===========================================  ======================================================
 
 Setup, hold, slew and load met at every corner in run 27, clock insertion

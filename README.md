@@ -152,11 +152,12 @@ Open:
   R1 and R3 to R7 open; R2 is fixed. Measured on run 27 (section 7), the
   central channel's clk_core and clk_bc branch nets run on neighbouring met4
   tracks, up to 1,911 um side by side, and no crosstalk analysis is run
-  (D1). A bound with every coupling capacitance of sign-off's extraction
-  doubled puts clk_core and clk_bc insertion at ss at 3.594 and 3.575 ns,
-  over 3.5 ns, and moves one clock pin's arrival by up to 0.16 ns at ff,
-  against a worst hold slack of +0.052 ns; the bound lets every neighbour
-  switch at once. One rib driver planned in a placement blockage was moved
+  (D1). With the coupling between different clocks' nets doubled, clock
+  insertion and skew stay within their limits (3.413 ns worst at ss), but
+  the arrival that differs between two clk_bc pins reaches 0.064 ns each
+  way at ff against +0.086 ns of hold slack inside clk_bc, and hold under
+  crosstalk is not settled; with every coupling doubled, insertion at ss
+  reads 3.594 ns. One rib driver planned in a placement blockage was moved
   207 um (D2).
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
