@@ -739,28 +739,33 @@ no channel. The findings below are new.
        coupling against 0.390 pF in all. clk_core and clk_bc are
        asynchronous. The flow runs no crosstalk analysis, and sign-off
        lists no crosstalk check.
-     - high
+     - medium
      - Open. Insertion, skew and tree-pin slew meet their limits on the
-       extracted layout (make check-clocks). Two bounds were taken with
-       make check-clocks's script on sign-off's extraction. With every
-       coupling capacitance doubled (each neighbour switching against the
-       net) or removed (switching with it), clk_core and clk_bc insertion
-       at ss reads 3.594 and 3.575 ns doubled, over the 3.5 ns limit, and
-       2.996 and 3.097 ns removed; that bound lets every neighbour switch at
+       extracted layout (make check-clocks). Bounds were taken with make
+       check-clocks's script and an STA session of the same setup on
+       sign-off's extraction, in func mode. With every coupling
+       capacitance doubled (each neighbour switching against the net) or
+       removed (switching with it), clk_core and clk_bc insertion at ss
+       reads 3.594 and 3.575 ns doubled, over the 3.5 ns limit, and 2.996
+       and 3.097 ns removed; that bound lets every neighbour switch at
        once, including branches of the same clock, which switch together.
        With only the 758 coupling capacitances between nets of different
        clocks doubled (1.48 pF at ss), insertion at ss reads 3.319 ns
        (clk_core) and 3.413 ns (clk_bc) and skew 0.365 and 0.445 ns, within
-       the limits. Doubled or removed, those capacitances shift each clk_bc
-       pin's arrival by 0.012 to 0.076 ns at ff; the part that differs
-       between two clk_bc pins reaches 0.064 ns each way, while the worst
-       register-to-register hold slack inside clk_bc at ff is +0.086 ns.
-       Whether any hold path's two pins differ by that much was not read
-       path by path, so hold under crosstalk is not settled. These bounds
-       are not a crosstalk analysis, and their scripts are not in the
-       repository. Wider spacing or shields between the branch nets of
-       different clocks, or a channel of their own for each clock, would
-       reduce the coupling; that needs a new layout.
+       the limits. At ff those capacitances, doubled or removed, shift each
+       clk_bc pin's arrival by 0.012 to 0.076 ns. Every hold path at ff
+       with under 0.25 ns of slack (10,761) was taken with its capture pin
+       made late and its launch pin early by that bound; the 55 that came
+       under +0.02 ns were traced to the last tree pin that launch and
+       capture share, whose own shift (the smaller of its two transitions)
+       was taken off both. None went below zero: the worst is +0.004 ns,
+       u_port_fifo_4.held_memory[7][25] to [1][25], whose common pin is
+       clk_bc's trunk pin. Coupling between clock nets and data nets, and
+       crosstalk on the data paths, are outside these bounds, which are
+       not a crosstalk analysis; their scripts are not in the repository.
+       Wider spacing or shields between the branch nets of different
+       clocks, or a channel of their own for each clock, would reduce the
+       coupling; that needs a new layout.
      - run 27 (measurement)
    * - D2
      - The builder planned rib driver clk_bc_rib_2339_32 at (2,370.6,

@@ -464,9 +464,11 @@ IR drop                                      measured over every met5 pin (0.045
 crosstalk                                    not analysed. The clk_core and clk_bc branch nets of
                                              the central channel run on neighbouring met4 tracks
                                              over up to 1,911 um. With the coupling between
-                                             different clocks' nets doubled, insertion stays within
-                                             3.5 ns (3.413 ns at ss); hold under crosstalk is not
-                                             settled (Concentrator design review, section 7, D1)
+                                             different clocks' nets doubled or removed, insertion
+                                             stays within 3.5 ns (3.413 ns at ss) and hold at ff
+                                             stays met (+0.004 ns worst); clock-to-data coupling
+                                             is not bounded (Concentrator design review, section
+                                             7, D1)
 ===========================================  ======================================================
 
 Setup, hold, slew and load met at every corner in run 27, clock insertion

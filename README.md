@@ -152,13 +152,13 @@ Open:
   R1 and R3 to R7 open; R2 is fixed. Measured on run 27 (section 7), the
   central channel's clk_core and clk_bc branch nets run on neighbouring met4
   tracks, up to 1,911 um side by side, and no crosstalk analysis is run
-  (D1). With the coupling between different clocks' nets doubled, clock
-  insertion and skew stay within their limits (3.413 ns worst at ss), but
-  the arrival that differs between two clk_bc pins reaches 0.064 ns each
-  way at ff against +0.086 ns of hold slack inside clk_bc, and hold under
-  crosstalk is not settled; with every coupling doubled, insertion at ss
-  reads 3.594 ns. One rib driver planned in a placement blockage was moved
-  207 um (D2).
+  (D1). With the coupling between different clocks' nets doubled or
+  removed, clock insertion and skew stay within their limits (3.413 ns
+  worst at ss) and hold at ff stays met by +0.004 ns at worst, once the
+  shift common to launch and capture is taken off; with every coupling
+  doubled, insertion at ss reads 3.594 ns. Coupling between clock and data
+  nets is outside these bounds, and no crosstalk analysis is run. One rib
+  driver planned in a placement blockage was moved 207 um (D2).
 - IR drop is measured with every met5 pin shape as a feed point (0.04%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
