@@ -176,3 +176,26 @@ the eight chains of the final netlist passed (5,157 cycles at 20 MHz).
 
 runs/route27.png shows the first pass's final database, drawn by make
 picture; the later passes changed six cells.
+
+Release bars and reproduction
+-----------------------------
+
+``signoff run signoff/concentrator.toml --release --out
+build/signoff-release -j 3`` was run on run 27's build in a clone of
+commit 970cc6a, whose files that the sign-off command reads equal those of
+36a16ab. It printed ``SIGNOFF PASS concentrator: 32 passed; not applicable:
+frozen, levels`` in 61 minutes, with the figures line of run 27's sign-off
+unchanged. Under the release bars the mutants check counts the bench alone:
+its survivors were 10 and 18 of the draw (28 of 30 caught) and 109 of the
+control draw (19 of 20); survivor 18 is caught by the clock-gate bench,
+which the release bars do not count (runs/runs.rst).
+
+Run 28 is `make signoff NUM_CORES=12` from a fresh clone of 36a16ab with
+build/ empty, started at 02:41 on the development machine. Its databases
+were compared byte for byte with run 27's as they were written: synthesis
+(1_synth.odb and 1_2_yosys.v), floorplan, placement, the clock tree stage,
+global route, the first detailed route (5_2_drt.odb), the ECO's shift and
+func repairs and the ECO's global route (5_4_eco_grt.odb) are identical,
+and the ECO's extraction differs only in the date of its header. At the
+last comparison (06:00) the ECO stage was running; the route stage's last
+rounds, sign-off and the project scripts had not yet run.

@@ -64,7 +64,7 @@ and record not applicable).
 | Throughput, 64-hit events | at most 66.03 cycles per event | 66.01 (bench workload) | run 27 sign-off, bench |
 | Function (bench, 12 runs, and the clock-gate bench) | every run passes | RTL, synthesized and final netlists pass from every start (18 items, 24 netlist items) | run 27 sign-off, bench and gatesim |
 | Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | run 27 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 19 of 20 control; the bench alone, which binds at a release, caught 28 of 30 and 19 of 20 (survivors 10 and 109, runs/runs.rst) | run 27 sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 with the clock-gate bench (one more proved equivalent), 19 of 20 control; the bench alone, which binds at a release, caught 28 of 30 and 19 of 20 (survivors 10 and 18 of the draw and 109 of the control draw, runs/runs.rst; 18 is caught by the clock-gate bench) | run 27 sign-off, mutants |
 | Equivalence, final netlist to synthesis and to RTL | proved | passes (functional mode) | run 27 sign-off, equiv and rtl |
 | Size | at most 99,000 logic cells | 48,630 cells, buffers and ties aside | run 27 sign-off, size |
 | Setup, both modes, ss/tt/ff, extracted | met | func +0.136 ns at ss (u_event_sequencer.write_pointer[3] to applied_offset[0][18]), +3.388 ns at tt, +4.254 ns at ff; shift +3.524 ns at ss | run 27 sign-off, slack |
@@ -137,13 +137,19 @@ last ECO round repeats on its own extracted output (commit 7bb7224): its
 first pass left setup at -0.186 ns at ss once its routes were extracted,
 the second and third passes took it to +0.136 ns at sign-off. Release 1.0
 (doc/release.rst, run 20) stays the last declared release; release 1.1 is
-not yet declared, and its notes and release bars have not been run on
-run 27's build.
+not yet declared. The release bars, `signoff run signoff/concentrator.toml
+--release`, printed `SIGNOFF PASS concentrator: 32 passed; not applicable:
+frozen, levels` on run 27's build in a clone of 970cc6a (61 minutes at
+-j 3, runs/27-event-list-layout.rst).
 
 Open:
 
 - A `make signoff` of the current flow from a fresh clone with build/ empty
-  (run 27 ran the route stage again in a copy of its build).
+  (run 27 ran the route stage again in a copy of its build). Run 28, `make
+  signoff NUM_CORES=12` of 36a16ab from a fresh clone, wrote databases
+  byte-identical to run 27's from synthesis through the ECO's global route,
+  and had not reached the route stage's last rounds or sign-off when this
+  was written (runs/27-event-list-layout.rst). Release 1.1 waits on it.
 - The global route stage repairs timing on the distribution nets' routes
   before it straightens them, so its hold repair reads clock arrivals that
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
@@ -210,18 +216,18 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`env -u HOME .ci/run` passed in 47 minutes (2,807 s) on 8 threads from a
-fresh clone of 0a72b24 (the single-stage tree, the scan shift with changing
-inputs) with build/ empty, beside a route of 6 threads on the machine; its
+`env -u HOME .ci/run` passed in 47 minutes (2,813 s) on 8 threads from a
+fresh clone of 970cc6a with build/ empty, beside run 28 on 12 threads; its
 early sign-off and its run of lock, design, bench, coverage and mutants
-printed SIGNOFF PARTIAL with no check failed. Later commits change only
-documents and run records. On release 1.0 (ebe901a) it passed in 36
-minutes (2,152 s). .ci/run
+printed SIGNOFF PARTIAL with no check failed, and it exited 0. Later
+commits change only documents and run records. On release 1.0 (ebe901a) it
+passed in 36 minutes (2,152 s). .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
 fresh clone took 4 h 12 min on 8 threads, beside CI in its first 36
 minutes (run 22), and 5 h 45 min beside other runs (run 21), most of it in
-detailed routing and the ECO.
+detailed routing and the ECO. Run 28, on 12 threads, reached the ECO's
+global route in 2 h 58 min, beside CI and the release bars.
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Every result is rebuilt from committed files.
 
