@@ -111,7 +111,8 @@ clock checks, the hand-off views and their checks, the integration notes
 (doc/integration.rst, with run 27's figures), the exit reports
 (runs/27-exit-reports.rst, run 27), the release notes of release 1.0 (doc/release.rst), the
 review of the clock distribution (doc/design_review.rst, section 4) and of
-the fourth attempt at insertion (section 5), the clock polarity check in
+the fourth attempt at insertion (section 5), the measurement of run 27's
+distribution (section 7), the clock polarity check in
 make check-clocks (finding K9, run 24), and the scan shift with every
 functional input changing, which asserts the reason of the two shift-mode
 exceptions inside clk_scan (run 23).
@@ -157,15 +158,14 @@ Open:
 - The clock distribution review (doc/design_review.rst, section 6) leaves
   R1 and R3 to R7 open; R2 is fixed. Measured on run 27 (section 7), the
   central channel's clk_core and clk_bc branch nets run on neighbouring met4
-  tracks, up to 1,911 um side by side, and no crosstalk analysis is run
-  (D1). With the coupling between different clocks' nets doubled or
+  tracks, up to 1,911 um side by side (D1). With the coupling between different clocks' nets doubled or
   removed, clock insertion and skew stay within their limits (3.413 ns
   worst at ss) and hold at ff stays met by +0.004 ns at worst, once the
   shift common to launch and capture is taken off; with every coupling
   doubled, insertion at ss reads 3.594 ns. Coupling between clock and data
   nets is outside these bounds, and no crosstalk analysis is run. One rib
   driver planned in a placement blockage was moved 207 um (D2).
-- IR drop is measured with every met5 pin shape as a feed point (0.04%);
+- IR drop is measured with every met5 pin shape as a feed point (0.045%);
   the drop from the chip's own bumps or pads is not measured here.
 - The ECO's step 4 (flow/eco_detail.tcl) still lets its antenna repair
   route clock distribution nets again outside their comb; the last round
