@@ -23,7 +23,8 @@ Every figure in these notes that the layout decides is taken from run 27
 (runs/27-event-list-layout.rst), the layout of the RTL of commit 3baeb7d
 with the flow of commit 7bb7224, whose sign-off printed SIGNOFF PASS, and
 is marked so, except where a section names another run. The views in
-views/ are run 27's. The items that stay open are in section 14.
+views/ are run 27's, and release 1.1 (doc/release.rst) delivers them. The
+items that stay open are in section 14.
 
 2 Views
 =======

@@ -195,7 +195,12 @@ build/ empty, started at 02:41 on the development machine. Its databases
 were compared byte for byte with run 27's as they were written: synthesis
 (1_synth.odb and 1_2_yosys.v), floorplan, placement, the clock tree stage,
 global route, the first detailed route (5_2_drt.odb), the ECO's shift and
-func repairs and the ECO's global route (5_4_eco_grt.odb) are identical,
-and the ECO's extraction differs only in the date of its header. At the
-last comparison (06:00) the ECO stage was running; the route stage's last
-rounds, sign-off and the project scripts had not yet run.
+func repairs and the ECO's global route (5_4_eco_grt.odb), its detailed
+routes (5_2_eco.odb), the three passes of the last round (5_8_eco_pass_1
+to 3), the route stage's result (5_2_route.odb), fill and the final
+database, netlist and DEF
+(6_final.odb, 6_final.v, 6_final.def) are identical, and the ECO's
+extraction differs only in the date of its header. The final database was
+written at 07:27, 4 h 46 min after the start, beside CI and the release
+bars. Run 28's sign-off and project scripts had not ended at the last
+comparison (07:32).

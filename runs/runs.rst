@@ -136,12 +136,13 @@ Run  Commit   Stage reached    WNS (ns)      TNS (ns)   Hold (ns)   Overflow  DR
               passes; last     (ss, func,    (ss)       (ff, func)                   (fill and decap
               round repeated   extracted)                                            left out)
               on its output
-28   36a16ab  ECO, running;    not read      not read   not read    0         n/a    not read
+28   36a16ab  GDS, make        not read      not read   not read    0         n/a    not read
+              signoff from a
               fresh clone;
-              databases equal
-              to run 27's up
-              to the ECO's
-              global route
+              final database
+              equal to run
+              27's; sign-off
+              still running
 ===  =======  ===============  ============  =========  ==========  ========  =====  =====================
 
 RTL freeze is declared after runs 09 and 10 on the RTL of commit 4268c77.

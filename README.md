@@ -20,35 +20,24 @@ branches, ribs, nodes, taps and gate copies, drawn as straight lines
 between drivers), input buffers 0 to 3 (row A) and 4 to 7 (row B), the
 central channel between the rows and the two event banks in the south-east.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ebe901a; its notes are in doc/release.rst (the
-views delivered with their sizes, the reproduction, the release bars and
-the open items). Releases are named by commit, since a clone carries no
-tag. **Release 1.0 is not signed off.** The sign-off command passes on it,
-but the project's clock check fails on the insertion at ss (clk_core
-3.91 ns and clk_bc 4.05 ns against 3.5 ns), so make signoff ends with an
-error, and signoff/pending listed that miss until run 27 met it. Its layout and figures come from the flow of commit
-d5d1de5. Run 20 is `make signoff` of d5d1de5 in a clone whose build/ held
-run 19's databases up to the ECO's detailed route (runs/20-final-eco.rst).
-Run 21 is `make signoff` of d5d1de5 from a fresh clone with build/ empty:
-its final database, netlist and DEF are byte-identical to run 20's, its
-sign-off printed SIGNOFF PASS (31 checks; frozen, levels and record not
-applicable) with the same recorded figures, and its project scripts gave
-run 20's results. The files that make and the sign-off command read are
-the same at the release commit, apart from one Makefile comment, the
-pending list and the views that run 20 wrote (doc/release.rst, section 1).
-`signoff run --release` on run 21's build printed `SIGNOFF PASS
-concentrator: 32 passed; not applicable: frozen, levels`, and CI passed on
-ebe901a from a fresh clone (36 minutes). On run 22's build (below) the
-release bars printed the same verdict.
-Run 22, `make signoff` of ebe901a itself from a fresh clone (4 h 12 min on
-8 threads), wrote a final database, netlist and DEF byte-identical to run
-21's, printed SIGNOFF PASS (31 checks) with the same recorded figures and
-left runs/signoff.csv and views/ unchanged; its project scripts gave the
-same results (check-clocks fails on insertion at ss alone). Every figure
-in the table below comes from run 20 unless its row names another run;
-runs 21 and 22 gave the same.
+Release 1.1 is the commit that adds its notes to doc/release.rst (the
+changes since release 1.0, the reproduction, the release bars, the views
+delivered with their sizes and the open items). Its layout and figures are
+those of run 27, the RTL of commit 3baeb7d with the flow of commit 7bb7224,
+and it is signed off: sign-off printed SIGNOFF PASS and every project
+script of make signoff passed. The release bars printed `SIGNOFF PASS
+concentrator: 32 passed; not applicable: frozen, levels` on run 27's build.
+Run 28, `make signoff NUM_CORES=12` of 36a16ab from a fresh clone with
+build/ empty, wrote a final database, netlist and DEF byte-identical to run
+27's; its own sign-off had not ended when this was written.
+
+Release 1.0 is commit ebe901a, with the layout of the flow of commit
+d5d1de5 (run 20, reproduced by runs 21 and 22 from fresh clones). It was
+not signed off: make check-clocks failed on the insertion at ss (clk_core
+3.91 ns and clk_bc 4.05 ns against 3.5 ns). Its notes are doc/release.rst
+at that commit. Releases are named by commit, since a clone carries no tag.
 
 ## Targets and measured figures
 
@@ -109,7 +98,7 @@ the four-state check on the final netlist, equivalence, hold in every mode
 and corner, antennas, router DRC, LVS, power and IR drop, the sign-off's
 clock checks, the hand-off views and their checks, the integration notes
 (doc/integration.rst, with run 27's figures), the exit reports
-(runs/27-exit-reports.rst, run 27), the release notes of release 1.0 (doc/release.rst), the
+(runs/27-exit-reports.rst, run 27), the release notes of release 1.1 (doc/release.rst), the
 review of the clock distribution (doc/design_review.rst, section 4) and of
 the fourth attempt at insertion (section 5), the measurement of run 27's
 distribution (section 7), the clock polarity check in
@@ -136,21 +125,15 @@ insertion, skew, polarity and tree-pin slew at every corner in both modes
 (make check-clocks, which release 1.0 failed on the insertion at ss). The
 last ECO round repeats on its own extracted output (commit 7bb7224): its
 first pass left setup at -0.186 ns at ss once its routes were extracted,
-the second and third passes took it to +0.136 ns at sign-off. Release 1.0
-(doc/release.rst, run 20) stays the last declared release; release 1.1 is
-not yet declared. The release bars, `signoff run signoff/concentrator.toml
---release`, printed `SIGNOFF PASS concentrator: 32 passed; not applicable:
-frozen, levels` on run 27's build in a clone of 970cc6a (61 minutes at
--j 3, runs/27-event-list-layout.rst).
+the second and third passes took it to +0.136 ns at sign-off. Release 1.1
+(doc/release.rst) delivers this layout; its release bars passed on run
+27's build in a clone of 970cc6a (61 minutes at -j 3).
 
 Open:
 
-- A `make signoff` of the current flow from a fresh clone with build/ empty
-  (run 27 ran the route stage again in a copy of its build). Run 28, `make
-  signoff NUM_CORES=12` of 36a16ab from a fresh clone, wrote databases
-  byte-identical to run 27's from synthesis through the ECO's global route,
-  and had not reached the route stage's last rounds or sign-off when this
-  was written (runs/27-event-list-layout.rst). Release 1.1 waits on it.
+- Run 28's own sign-off and project scripts (make signoff of 36a16ab from
+  a fresh clone, whose final database, netlist and DEF equal run 27's) had
+  not ended when this was written.
 - The global route stage repairs timing on the distribution nets' routes
   before it straightens them, so its hold repair reads clock arrivals that
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
