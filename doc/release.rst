@@ -9,8 +9,8 @@ Concentrator release 1.1
 1 Release
 =========
 
-Release 1.1 is the commit that adds these notes. Its layout, views and figures are those
-of run 27 (runs/27-event-list-layout.rst): the RTL of commit 3baeb7d laid
+Release 1.1 is commit 4da8ea9. Its layout, views and figures are those of
+run 27 (runs/27-event-list-layout.rst): the RTL of commit 3baeb7d laid
 out with the flow of commit 7bb7224. A clone of the repository carries no
 release tag, so every release is named by its commit.
 

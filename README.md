@@ -22,7 +22,7 @@ central channel between the rows and the two event banks in the south-east.
 
 ## Releases
 
-Release 1.1 is the commit that adds its notes to doc/release.rst (the
+Release 1.1 is commit 4da8ea9; its notes are in doc/release.rst (the
 changes since release 1.0, the reproduction, the release bars, the views
 delivered with their sizes and the open items). Its layout and figures are
 those of run 27, the RTL of commit 3baeb7d with the flow of commit 7bb7224,
