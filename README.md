@@ -31,7 +31,8 @@ script of make signoff passed. The release bars printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels` on run 27's build.
 Run 28, `make signoff NUM_CORES=12` of 36a16ab from a fresh clone with
 build/ empty, wrote a final database, netlist and DEF byte-identical to run
-27's; its own sign-off had not ended when this was written.
+27's, and the same views; its own sign-off had passed every check but drc
+(running) and the four after it when this was written.
 
 Release 1.0 is commit ebe901a, with the layout of the flow of commit
 d5d1de5 (run 20, reproduced by runs 21 and 22 from fresh clones). It was
@@ -131,9 +132,9 @@ the second and third passes took it to +0.136 ns at sign-off. Release 1.1
 
 Open:
 
-- Run 28's own sign-off and project scripts (make signoff of 36a16ab from
-  a fresh clone, whose final database, netlist and DEF equal run 27's) had
-  not ended when this was written.
+- Run 28's own drc and the checks after it, and its project scripts (make
+  signoff of 36a16ab from a fresh clone, whose final database, netlist, DEF
+  and views equal run 27's), had not ended when this was written.
 - The global route stage repairs timing on the distribution nets' routes
   before it straightens them, so its hold repair reads clock arrivals that
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
