@@ -210,13 +210,13 @@ check-hold-area: flow/hold_repair_area.tcl
 # Continuous integration
 # ==============================================================================
 
-# Function checks on the RTL, the flow to a placed and stitched database, the
-# floorplan targets, the scan shift and the early sign-off of constraints and
-# taps.
+# Function checks on the RTL and the project's planted faults, the flow to a
+# placed and stitched database, the floorplan targets, the scan shift and the
+# early sign-off of constraints and taps.
 ci:
 	tests/fourstate/run.sh
 	$(MAKE) probes
-	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
+	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift

@@ -133,6 +133,13 @@ patch   = "tests/faults/orbit_toggle_unreset.patch"
 command = "tests/fourstate/run.sh"
 says    = "FOURSTATE FAIL"
 
+# Bit 15 of TRIGGER_LOST is lost on the read path; only a count of 0x8000 or
+# more shows it, which the overflow run reaches with accepts lost under
+# rst_core_n
+[[fault]]
+patch = "tests/faults/trigger_lost_bit15.patch"
+fails = "bench:run/test=overflow,seed=6"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
