@@ -71,10 +71,9 @@ database, netlist and DEF (6_final.odb, 6_final.v, 6_final.def) are
 identical, and the ECO's extraction differs only in the date of its
 header. The final database was written 4 h 46 min after the start, beside
 CI and the release bars (section 3), and its views equal the committed
-ones byte for byte. Its own sign-off, on that final database, had passed
-every check but drc, which was running, and the four that follow it when
-these notes were last brought up to date (08:19 on the development
-machine); its project scripts had not yet run. Run 27's results on the same
+ones byte for byte. Its own sign-off, on that final database, passed every
+check up to drc and was then stopped, before drc and the four checks that
+follow it had run; its project scripts did not run. Run 27's results on the same
 database are given in section 1 (runs/27-event-list-layout.rst).
 
 3 Release bars

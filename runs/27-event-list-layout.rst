@@ -202,7 +202,7 @@ database, netlist and DEF
 (6_final.odb, 6_final.v, 6_final.def) are identical, and the ECO's
 extraction differs only in the date of its header. The final database was
 written at 07:27, 4 h 46 min after the start, beside CI and the release
-bars. Its views equal the committed ones byte for byte. At 08:19 its
-sign-off had passed every check but drc, which was running, and the four
-that follow it (levels, goals, faults and record); the project scripts had
-not yet run.
+bars. Its views equal the committed ones byte for byte. Its sign-off
+passed every check up to drc and was then stopped, before drc and the four
+checks that follow it (levels, goals, faults and record) had run; the
+project scripts did not run, and its build is no longer on the machine.

@@ -31,8 +31,8 @@ script of make signoff passed. The release bars printed `SIGNOFF PASS
 concentrator: 32 passed; not applicable: frozen, levels` on run 27's build.
 Run 28, `make signoff NUM_CORES=12` of 36a16ab from a fresh clone with
 build/ empty, wrote a final database, netlist and DEF byte-identical to run
-27's, and the same views; its own sign-off had passed every check but drc
-(running) and the four after it when this was written.
+27's, and the same views; its own sign-off passed every check up to drc
+and was then stopped, before drc and the four checks after it had run.
 
 Release 1.0 is commit ebe901a, with the layout of the flow of commit
 d5d1de5 (run 20, reproduced by runs 21 and 22 from fresh clones). It was
@@ -77,6 +77,15 @@ and record not applicable).
 | Hand-off views | built and checked | LEF, six Liberty models, netlists, SPEF and port SDCs; check-views passes (430 signal pins, 432 GDS labels; 33 port groups in func and 22 in shift within 20 ps or 2% at every corner; port SDC slacks within 0.5 ps) | run 27, make views and check-views |
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (1,702 or 1,703 registers a chain, 5,157 cycles at 20 MHz); every scan port behind a buffer | run 27, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 27, tests/fourstate |
+
+The bench changed after run 27: commit 2fa085c adds a part to the overflow
+run that reads TRIGGER_LOST at 0x8000 and at its 0xFFFF limit (runs/runs.rst).
+With it, `signoff run --only` at 2fa085c passed design and bench (18 of 18
+items), faults (2 of 2, the new fault caught by the overflow run), coverage
+(100.0% lines, 99.7% branches) and mutants (29 of 30 and 19 of 20, the same
+survivors), and gatesim passed every run from every start on the synthesized
+netlist of run 34 (make of 11ec83c, the RTL and flow of run 27). The RTL and
+flow are unchanged, so no layout figure above moves.
 
 The views in views/ are those of run 27, built by its make signoff from its
 final database and sign-off's extraction. Every project script of run 27's make signoff
@@ -132,9 +141,15 @@ the second and third passes took it to +0.136 ns at sign-off. Release 1.1
 
 Open:
 
-- Run 28's own drc and the checks after it, and its project scripts (make
-  signoff of 36a16ab from a fresh clone, whose final database, netlist, DEF
-  and views equal run 27's), had not ended when this was written.
+- Run 28 (make signoff of 36a16ab from a fresh clone, whose final
+  database, netlist, DEF and views equal run 27's) stopped after its
+  sign-off had passed every check up to drc; its drc, the checks after it
+  and its project scripts did not run, and its build is no longer on the
+  machine.
+- The bench reads the counters other than TRIGGER_LOST only at small counts
+  (69 at most, OVERFLOW_COUNT), so a fault that drops one of their upper
+  bits, or bit 0 of TRUNCATED_COUNT, or their 0xFFFF limit, passes every
+  run (runs/runs.rst lists the bits each counter's reads set).
 - The global route stage repairs timing on the distribution nets' routes
   before it straightens them, so its hold repair reads clock arrivals that
   the detailed route does not keep (run 27: 3.716 ns insertion at ss on the
@@ -186,7 +201,7 @@ sign-off verdict.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the four-state check, the RTL watches, lock, design, bench, coverage and mutants, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
+| `make ci` | the test command: the four-state check, the RTL watches, lock, design, bench, coverage, mutants and the planted faults, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
@@ -230,7 +245,7 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=resets +seed=3` | each reset alone in traffic, queued words under tx_suspend, configuration after rst_core_n |
 | `+test=reset_lengths +seed=4`, `+seed=8` | minimum-length resets alone and together, sweeps across transfers |
 | `+test=suspend +seed=5` | tx_suspend timing, long suspends, orbit words, busy |
-| `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits |
+| `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits, TRIGGER_LOST read at 0x8000 and at its 0xFFFF limit after 65,539 accepts lost under rst_core_n |
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
 | `+test=ports +part=enable_at_record_entry +seed=9` | a PORT_ENABLE set that reaches clk_core as a record enters, swept over the write time |
 | `+test=workload +part=packet_rate,busy_event_lists,event_lists_full +seed=10` | packets of 0 to 6 hits from stored data at n + 2 cycles each, accepts at the full rate under tx_suspend with busy obeyed and no hit dropped, then every event list at its 20 entries with TRIGGER_THRESHOLD at 31 |
@@ -238,4 +253,5 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=ports +part=offset_writes +seed=12` | register-port and link writes of PORT_OFFSET that meet, and offset changes in every record-table entry |
 | concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
 
-Known weaknesses of the bench are listed in runs/runs.rst.
+Known weaknesses of the bench are listed in runs/runs.rst, among them the
+counters other than TRIGGER_LOST, which no run reads above 69.
