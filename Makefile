@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: FORCE all kit synth floorplan place check-floorplan picture probes fourstate scan-shift check-clocks clock-budget check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean views check-views
+.PHONY: FORCE all kit synth floorplan place check-floorplan picture probes extra-bench fourstate scan-shift check-clocks clock-budget check-hold check-hold-area check-utilization fourstate-final ci cts grt route final signoff clean views check-views
 .DELETE_ON_ERROR:
 
 all: place
@@ -144,6 +144,9 @@ picture: $(PICTURE_PNG)
 probes:
 	tests/probes/run.sh
 
+extra-bench:
+	tests/extra/run.sh
+
 fourstate:
 	tests/fourstate/run.sh
 
@@ -216,6 +219,7 @@ check-hold-area: flow/hold_repair_area.tcl
 ci:
 	tests/fourstate/run.sh
 	$(MAKE) probes
+	$(MAKE) extra-bench
 	signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -114,6 +114,17 @@ files    = ["model/concentrator_model.sv", "tb/concentrator_bus.sv", "tb/bench_r
             "tb/tests_clock_gates.sv", "tb/concentrator_gate_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Runs outside the main bench, whose 12 runs are the most a bench may hold
+# and whose files are locked: TRIGGER_LOST through bit 15 to its 0xFFFF
+# limit. tests/extra/run.sh runs them alone, from this entry.
+[[extra_bench]]
+top      = "concentrator_extra_tb"
+files    = ["model/concentrator_model.sv", "tb/concentrator_bus.sv", "tb/bench_random.sv", "tb/bench_log.sv",
+            "tb/event_data.sv", "tb/hit_pattern.sv", "tb/tdc_driver.sv", "tb/link_driver.sv",
+            "tb/register_host.sv", "tb/output_monitor.sv", "tb/bench_env.sv",
+            "tb/tests_counters.sv", "tb/concentrator_extra_tb.sv"]
+plusargs = ["+test=counters +seed=13"]
+
 # ------------------------------------------------------------------------------
 # Scan port budgets, shift mode
 # ------------------------------------------------------------------------------
@@ -134,11 +145,12 @@ command = "tests/fourstate/run.sh"
 says    = "FOURSTATE FAIL"
 
 # Bit 15 of TRIGGER_LOST is lost on the read path; only a count of 0x8000 or
-# more shows it, which the overflow run reaches with accepts lost under
-# rst_core_n
+# more shows it, which the counters run of the extra bench reaches with
+# accepts lost under rst_core_n
 [[fault]]
-patch = "tests/faults/trigger_lost_bit15.patch"
-fails = "bench:run/test=overflow,seed=6"
+patch   = "tests/faults/trigger_lost_bit15.patch"
+command = "tests/extra/run.sh"
+says    = "EXTRA FAIL  +test=counters"
 
 # ------------------------------------------------------------------------------
 # Structure
