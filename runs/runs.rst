@@ -201,30 +201,34 @@ c0f9ff3   bench with the busy_event_lists and  20 of 20 items pass; both new run
 9b0d4ea   bench, mutants, coverage with        18 of 18 items pass; 28 of 30 and 19 of 20
           event_lists_full chained onto run    (survivors 10 and 109); coverage passes
           10
-2fa085c   bench, faults, mutants, coverage     18 of 18 items pass (11.7 s of RTL simulation);
-          with TRIGGER_LOST read at 0x8000     faults 2 of 2 (the bit-15 fault fails the
-          and 0xFFFF in the overflow run       overflow run); 29 of 30 and 19 of 20, 28 of 30
-                                               by the bench alone (survivors 10 and 109);
-                                               coverage 100.0% lines, 99.7% branches
+34fad4a   lock, bench, faults, mutants,        lock passes; 18 of 18 items pass; the counters
+          coverage with the extra bench        run of the extra bench passes; faults 2 of 2
+          concentrator_extra_tb (counters      (the bit-15 fault fails the counters run); 29
+          run)                                 of 30 and 19 of 20, 28 of 30 by the bench
+                                               alone (survivors 10 and 109); coverage 100.0%
+                                               lines, 99.7% branches
 ========  ===================================  =================================================
 
-Commit 2fa085c adds a part to the overflow run for a fault that passed every
-run: a read path of TRIGGER_LOST that drops bit 15
-(tests/faults/trigger_lost_bit15.patch, listed as a fault that the overflow
-run must catch). No run could show it before, since the longest run lasts
-584 us and so offers fewer than 23,500 link words, and bit 15 needs 32,768
-lost accepts. The part holds the hit path in reset with rst_core_n and
-loses 65,539 accepts, one a clk_bc cycle. It reads TRIGGER_LOST at 0x8000,
-at 0xFFFF, after four more losses (0xFFFF, the limit) and after the release
-of rst_core_n, which does not clear it, and the first record after the
-release carries the trigger-lost flag. With the fault the overflow run fails
-at the read of 0x8000, which returns 0. The part adds 1.64 ms of simulated
-time: the overflow run takes 2.7 s on the RTL, and rst_core_n is low for 86%
-of it (the bench check asks for some run with the reset under half its time).
+Commit 34fad4a adds the extra bench concentrator_extra_tb
+(tb/concentrator_extra_tb.sv, with its runs in tb/tests_counters.sv) for a
+fault that passed every run: a read path of TRIGGER_LOST that drops bit 15
+(tests/faults/trigger_lost_bit15.patch). The main bench could not show it,
+since its longest run lasts 584 us and so offers fewer than 23,500 link
+words, and bit 15 needs 32,768 lost accepts; it already holds the 12 runs
+that a bench may have, and its files are locked. The extra bench's counters
+run holds the hit path in reset with rst_core_n and loses 65,539 accepts,
+one a clk_bc cycle. It reads TRIGGER_LOST at 0x8000, at 0xFFFF, after four
+more losses (0xFFFF, the limit) and after the release of rst_core_n, which
+does not clear it, and the first record after the release carries the
+trigger-lost flag. It simulates 1.66 ms in 2.6 s on the RTL. With the fault
+the run fails at the read of 0x8000, which returns 0; the fault is listed in
+the sign-off configuration with tests/extra/run.sh as its test. The extra
+bench counts for coverage and mutants but not at a release, and it does not
+run on the netlists.
 
 The other counters are read only at small counts. A scratch build of the
-bench at 2fa085c, not committed, printed every counter read that the model
-judges; over all 12 runs the highest values read and the bits ever set are:
+main bench, not committed, printed every counter read that the model
+judges; over its 12 runs the highest values read and the bits ever set are:
 
 ================  =======  =================
 Counter           Highest  Bits ever set
@@ -237,18 +241,19 @@ DROP_COUNT4       11       3:0
 DROP_COUNT5       6        2:0
 DROP_COUNT6       7        2:0
 DROP_COUNT7       8        3 and 0
-TRIGGER_LOST      65,535   15:0
+TRIGGER_LOST      30       4:1
 MISSING_COUNT     8        3:0
 TIMEOUT_COUNT     8        3:0
-UNMATCHED_COUNT   6        2:0
-TRUNCATED_COUNT   2        1
+UNMATCHED_COUNT   8        3:0
+TRUNCATED_COUNT   4        2:1
 OVERFLOW_COUNT    69       6:2 and 0
 ================  =======  =================
 
-A fault that holds at 0 or drops a bit that no read sets, in one of these
-counters or in its read path, passes every run, and so does a fault in the
-0xFFFF limit of every counter but TRIGGER_LOST. This is a known weakness of
-the bench; no test has been added for it.
+The counters run adds TRIGGER_LOST at 0x8000 and 0xFFFF, which sets every
+bit of it. A fault that holds at 0 or drops a bit that no read sets, in one
+of the other counters or in its read path, passes every run, and so does a
+fault in the 0xFFFF limit of every counter but TRIGGER_LOST. This is a
+known weakness of the benches; no test has been added for it.
 
 The record table of commit 5b24713 holds eight records so that packets of
 0 and 1 hits can follow at n + 2 cycles. With nothing else changed, the

@@ -78,14 +78,15 @@ and record not applicable).
 | Scan chains | eight, equal within one register | shift through all eight chains of the final netlist passes (1,702 or 1,703 registers a chain, 5,157 cycles at 20 MHz); every scan port behind a buffer | run 27, make scan-shift |
 | Four-state reset | no control output unknown | RTL and final netlist pass | run 27, tests/fourstate |
 
-The bench changed after run 27: commit 2fa085c adds a part to the overflow
-run that reads TRIGGER_LOST at 0x8000 and at its 0xFFFF limit (runs/runs.rst).
-With it, `signoff run --only` at 2fa085c passed design and bench (18 of 18
-items), faults (2 of 2, the new fault caught by the overflow run), coverage
-(100.0% lines, 99.7% branches) and mutants (29 of 30 and 19 of 20, the same
-survivors), and gatesim passed every run from every start on the synthesized
-netlist of run 34 (make of 11ec83c, the RTL and flow of run 27). The RTL and
-flow are unchanged, so no layout figure above moves.
+The benches changed after run 27: commit 34fad4a adds the extra bench
+concentrator_extra_tb, whose counters run reads TRIGGER_LOST at 0x8000 and
+at its 0xFFFF limit (runs/runs.rst). With it, `signoff run --only
+lock,design,bench,coverage,mutants,faults` at 34fad4a passed every check it
+ran: lock, design, bench (18 of 18 items), coverage (100.0% lines, 99.7%
+branches), mutants (29 of 30 and 19 of 20, the same survivors) and faults
+(2 of 2; the new fault, tests/faults/trigger_lost_bit15.patch, fails the
+counters run). The main bench, the RTL and the flow are unchanged, so no
+figure above moves.
 
 The views in views/ are those of run 27, built by its make signoff from its
 final database and sign-off's extraction. Every project script of run 27's make signoff
@@ -184,7 +185,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/files.f lists them |
 | model/ | transaction-level reference model and SRAM simulation models |
-| tb/ | self-checking top-level testbench (runs listed in design.json) |
+| tb/ | self-checking top-level testbench (runs listed in design.json) and the extra benches concentrator_gate_tb and concentrator_extra_tb (runs listed in the sign-off configuration) |
 | constraints/ | func.sdc, shift.sdc, the flow's copy and the crossing bounds |
 | flow/ | ORFS settings, the hooks for floorplan, pins, grid, taps and scan, the clock tree, global route and ECO stages, the view scripts and the project's checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
@@ -201,11 +202,12 @@ sign-off verdict.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the four-state check, the RTL watches, lock, design, bench, coverage, mutants and the planted faults, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
+| `make ci` | the test command: the four-state check, the RTL watches, the extra bench's runs, lock, design, bench, coverage, mutants and the planted faults, the flow to a placed and stitched database, the floorplan check, the scan shift and the early sign-off |
 | `make place` | synthesis, floorplan and placement under build/concentrator, with slow-corner timing reports |
 | `make check-floorplan` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make picture` | the layout picture of the placed database (PICTURE_STAGE=6_final for the routed one) |
 | `make probes` | the bench parts that watch signals inside the RTL (the bunch counter's ORBIT_LENGTH input under rst_bc_n), in a Verilator build of their own |
+| `make extra-bench` | the runs of the extra bench concentrator_extra_tb on the RTL (tests/extra/run.sh), as the sign-off configuration lists them |
 | `make fourstate`, `make scan-shift` | the four-state reset check on the RTL, the shift through every chain of the placed netlist with every functional input changing (SCAN_DATABASE=... for another) |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, each saved as a database; `final` writes 6_final.odb and 6_final.gds |
 | `make signoff` | rebuilds to GDS, extracts, builds the views, runs the sign-off command with --record and the project's scripts on the final database |
@@ -245,13 +247,14 @@ BENCH PASS or BENCH FAIL. The runs are listed below.
 | `+test=resets +seed=3` | each reset alone in traffic, queued words under tx_suspend, configuration after rst_core_n |
 | `+test=reset_lengths +seed=4`, `+seed=8` | minimum-length resets alone and together, sweeps across transfers |
 | `+test=suspend +seed=5` | tx_suspend timing, long suspends, orbit words, busy |
-| `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits, TRIGGER_LOST read at 0x8000 and at its 0xFFFF limit after 65,539 accepts lost under rst_core_n |
+| `+test=overflow +seed=6` | input, crossing and trigger buffers full, events over 512 hits |
 | `+test=ports +seed=7` | offsets, enables, timeouts, mismatched ports, configuration sets |
 | `+test=ports +part=enable_at_record_entry +seed=9` | a PORT_ENABLE set that reaches clk_core as a record enters, swept over the write time |
 | `+test=workload +part=packet_rate,busy_event_lists,event_lists_full +seed=10` | packets of 0 to 6 hits from stored data at n + 2 cycles each, accepts at the full rate under tx_suspend with busy obeyed and no hit dropped, then every event list at its 20 entries with TRIGGER_THRESHOLD at 31 |
 | `+test=ports +part=port_closes,orbit_reset_odd +seed=11` | each port closes a record as missing and one by timeout, then rst_bc_n after an odd and an even orbit word and while one waits |
 | `+test=ports +part=offset_writes +seed=12` | register-port and link writes of PORT_OFFSET that meet, and offset changes in every record-table entry |
 | concentrator_gate_tb, `+seed=1`, `+seed=2` | extra bench: the input-buffer clock gates stay closed in reset and while idle (design specification, section 5.3); runs on the RTL only |
+| concentrator_extra_tb, `+test=counters +seed=13` | extra bench (make extra-bench): TRIGGER_LOST read at 0x8000, at its 0xFFFF limit and after the release of rst_core_n, after 65,539 accepts lost under rst_core_n; runs on the RTL only |
 
 Known weaknesses of the bench are listed in runs/runs.rst, among them the
 counters other than TRIGGER_LOST, which no run reads above 69.
