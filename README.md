@@ -217,12 +217,13 @@ sign-off verdict.
 | `make fourstate-final` | the four-state check on the final netlist |
 | `signoff run signoff/concentrator.toml --only bench --out build/signoff-bench` | the testbench alone |
 
-`env -u HOME .ci/run` passed in 47 minutes (2,813 s) on 8 threads from a
-fresh clone of 970cc6a with build/ empty, beside run 28 on 12 threads; its
-early sign-off and its run of lock, design, bench, coverage and mutants
-printed SIGNOFF PARTIAL with no check failed, and it exited 0. Later
-commits change only documents and run records. On release 1.0 (ebe901a) it
-passed in 36 minutes (2,152 s). .ci/run
+`env -u HOME .ci/run` passed in 69 minutes (4,124 s) on 8 threads from a
+fresh clone of 34fad4a with build/ empty: the extra bench's counters run
+printed EXTRA PASS, its run of lock, design, bench, coverage, mutants and
+faults and its early sign-off printed SIGNOFF PARTIAL with no check failed,
+and it exited 0. Later commits change only documents and run records. From
+a fresh clone of 970cc6a it passed in 47 minutes (2,813 s), beside run 28
+on 12 threads, and on release 1.0 (ebe901a) in 36 minutes (2,152 s). .ci/run
 installs make, tcl and git from Debian's packages where they are missing
 and stops if another tool or the kit is missing. `make signoff` from a
 fresh clone took 4 h 12 min on 8 threads, beside CI in its first 36
